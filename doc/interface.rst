@@ -1,0 +1,459 @@
+Primitive distributor interface
+===============================
+
+The primitive distributor (``primdist``) takes one primitive descriptor per
+cycle from geometry assembly, numbers it and writes a work item into the work
+FIFO of every shader engine whose tiles the primitive's screen box touches.
+Engines send one ordered request for each ordered work item they receive, and
+the block releases those requests to its counter unit in API order and returns
+one 32-bit offset for each request. This page states what you see at the ports
+and registers, cycle by cycle, so that you can build a model or a testbench
+from it.
+
+Cycle conventions
+-----------------
+
+Every port except the AXI4-Lite group is synchronous to ``core_clk``. Edges of
+``core_clk`` are numbered. A value "in cycle t" is the value held after rising
+edge t and before edge t+1. An input is sampled at an edge, so a valid pulse
+that you drive in cycle t is taken at edge t+1. Every output changes only just
+after a ``core_clk`` edge (the AXI4-Lite outputs just after an ``axi_clk``
+edge), except the ready and credit outputs, which also fall at once when their
+domain's reset is asserted.
+
+``axi_clk`` runs at half the rate of ``core_clk`` and is edge-aligned with it.
+Every second ``core_clk`` edge is an ``axi_clk`` edge. In this page A always
+names a ``core_clk`` edge that is also an ``axi_clk`` edge.
+
+Ports
+-----
+
+N is the engine number, 0 to 7. Every engine has its own copy of each ``eN_``
+port (``e0_wk_valid`` to ``e7_wk_valid`` and so on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 937.5 MHz (1066.67 ps)
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 468.75 MHz, divided from the same generator
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI domain reset, active low
+   * - ``pa_valid``, ``pa_desc``
+     - in
+     - 1, 128
+     - core
+     - primitive descriptor from geometry assembly
+   * - ``pa_ready``
+     - out
+     - 1
+     - core
+     - the block takes the descriptor at the next edge
+   * - ``eN_wk_valid``, ``eN_wk_data``
+     - out
+     - 1, 64
+     - core
+     - work item to engine N, one per credit
+   * - ``eN_wk_credit``
+     - in
+     - 1
+     - core
+     - one work credit returned by engine N per cycle high
+   * - ``eN_rq_valid``, ``eN_rq_data``
+     - in
+     - 1, 48
+     - core
+     - ordered request from engine N, one per credit
+   * - ``eN_rq_credit``
+     - out
+     - 1
+     - core
+     - one request credit granted to engine N per cycle high
+   * - ``eN_of_valid``, ``eN_of_data``
+     - out
+     - 1, 32
+     - core
+     - offset returned for engine N's oldest unanswered request
+   * - ``s_axi_*``
+     - both
+     - 112
+     - axi
+     - AXI4-Lite slave, 12-bit address, 32-bit data, with ``awprot`` and
+       ``arprot`` (ignored)
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     - 1, 16
+     - both
+     - scan shift enable and chain inputs, held at 0 in functional use
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - both
+     - scan chain outputs (0 in functional use)
+
+Formats
+-------
+
+.. list-table:: Primitive descriptor (``pa_desc``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``x_min``, pixels
+   * - 31:16
+     - ``y_min``, pixels
+   * - 47:32
+     - ``x_max``, pixels, inclusive
+   * - 63:48
+     - ``y_max``, pixels, inclusive
+   * - 95:64
+     - vertex-batch pointer
+   * - 110:96
+     - draw ID
+   * - 111
+     - ordered
+   * - 127:112
+     - reserved, ignored
+
+.. list-table:: Work item (``eN_wk_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - ordered
+   * - 62:47
+     - sequence tag
+   * - 46:32
+     - draw ID
+   * - 31:0
+     - vertex-batch pointer
+
+.. list-table:: Ordered request (``eN_rq_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:32
+     - sequence tag of the ordered work item it answers
+   * - 31:27
+     - counter, 0 to 31
+   * - 26:24
+     - operation
+   * - 23:0
+     - amount, unsigned
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Counter after
+     - Offset returned
+   * - 0
+     - release only
+     - unchanged
+     - counter value
+   * - 1
+     - add
+     - value + amount (mod 2^32)
+     - value before the add
+   * - 2
+     - subtract
+     - value - amount (mod 2^32)
+     - value before the subtract
+   * - 3 to 7
+     - reserved
+     - unchanged, as release only
+     - counter value
+
+Tiles and ownership
+-------------------
+
+A tile is 64 by 64 pixels. The box covers tile columns ``x_min[15:6]`` to
+``x_max[15:6]`` and tile rows ``y_min[15:6]`` to ``y_max[15:6]``. A box with
+``x_max < x_min`` or ``y_max < y_min`` covers no tile. Ownership repeats every
+8 by 8 tiles: tile (column, row) belongs to the engine written in
+``OWNER_ROW[row mod 8]`` at column ``column mod 8``. Engine N hits a primitive
+when its enable bit is set and the box covers at least one tile that belongs
+to it. Engine N receives a work item for every primitive it hits, and nothing
+for the others.
+
+Sequence tags and ordered primitives
+------------------------------------
+
+Every accepted primitive gets the next 16-bit sequence tag, starting at 0
+after a core reset and wrapping at 65536. Tags count every primitive, so the
+tags of ordered primitives increase but are not consecutive. The owner mask of
+an ordered primitive is the set of engines that hit it.
+
+The engines must keep this contract:
+
+- Engine N sends exactly one request for every ordered work item it receives,
+  in the order in which it received them, carrying that item's tag. It uses
+  operation 0 where no counter changes.
+- Engine N never has more requests in flight than the request credits it
+  holds, and never more work items than the work credits it has granted.
+
+The block keeps this one: requests are released in API order (every request
+for an ordered primitive is released before any request for a later one), and
+each engine receives its offsets in the order of its requests. Requests for
+one ordered primitive from several engines are released in engine order 0 to
+7 within one token visit.
+
+Credits and links
+-----------------
+
+Work items flow against credits granted by the engine, and requests against
+credits granted by the block.
+
+- After a core reset the block holds no work credits. Engine N grants 8, as
+  pulses on ``eN_wk_credit``, and returns one pulse for every work item it
+  takes. Each cycle high on ``eN_wk_credit`` is one credit. An engine must
+  never hold out more than 8 credits in total.
+- After a core reset slice N grants ``ORQ_DEPTH`` request credits as pulses
+  on ``eN_rq_credit``, and returns one pulse for every request that leaves its
+  queue (its release).
+- The engines' link state is reset with ``core_rst_n``. An engine may leave
+  reset up to 8 ``core_clk`` cycles before or after the block. To avoid losing
+  a credit pulse in that window, each side waits 16 cycles after its own reset
+  release before it sends its first credit pulse.
+
+Timing at the ports
+-------------------
+
+R names the release edge of a core reset: the second rising edge of
+``core_clk`` after ``core_rst_n`` rises. Every core flop holds its reset value
+in cycle R. The rules below give each output exactly.
+
+Intake
+~~~~~~
+
+The block has a two-entry input buffer. ``pa_ready`` is a register: it is high
+in cycle t when the buffer holds at most one primitive after edge t, so a
+primitive that you drive in a cycle with ``pa_ready`` high is always taken. A
+primitive taken at edge E is numbered and leaves the buffer at the first edge
+after E at which the buffer head is free to issue, which is E+1 when nothing
+stalls. The head cannot issue in cycle c (it stays for edge c+1) when either
+holds:
+
+- an almost-full flag was seen: some slice's FIFO held 120 or more items
+  after edge c-1 (the count includes writes and reads at that edge), or
+- the head is ordered and 256 ordered primitives are unretired after edge c.
+
+``pa_ready`` is low in cycle R and goes high in cycle R+1.
+
+Work items
+~~~~~~~~~~
+
+A primitive issued at edge I is tested against every slice's ownership at edge
+I+3 and written into the FIFO of every engine that hits it at edge I+4. The
+FIFO holds 128 items. Slice N reads its FIFO at edge c+1 when, after edge c,
+it holds at least one item and at least one work credit. The item then appears
+on ``eN_wk_valid`` and ``eN_wk_data`` in cycle c+2, for exactly one cycle,
+and one credit is used. A credit pulse that you drive in cycle c counts from
+edge c+2 on, so it can release a read at edge c+3 at the earliest.
+
+At an idle port (empty FIFO, a credit available) the work item of a primitive
+taken at edge E is on ``eN_wk_valid`` in cycle E+7. That is the figure
+``visible_cycles`` (7, against the specification's limit of 8).
+
+Box tests at edge t use the ``OWNER_ROW`` and ``ENABLE`` values that were
+written at or before edge t-2.
+
+Requests, releases and offsets
+------------------------------
+
+A request that you drive in cycle q-1 is taken at edge q and enters slice N's
+request queue at edge q+1. It can be released at edge q+2 at the earliest.
+
+The token ring has nine stations: slice 0 to slice 7 and then the ring master,
+in a loop. One token circulates and moves one station every cycle, so a
+rotation always takes exactly 9 cycles (the figure ``rotation_cycles``). The
+token carries the oldest unretired ordered primitive with an owner: its tag
+and its remaining owner mask. When the token is at slice N, the mask bit of N
+is set and the head of queue N carries the token's tag, slice N releases the
+head and clears its mask bit. When the token reaches the master with an empty
+mask, the master retires that primitive and loads the next one. An ordered
+primitive whose owner mask is empty (no enabled engine hits it) is retired by
+the master without going on the ring. The ring master's exact phase is stated
+in the architecture, section Ordering. At most one request is released per
+cycle.
+
+A request released at edge t is applied to its counter at edge t+3, and its
+offset is on ``eN_of_valid`` and ``eN_of_data`` in cycle t+5. The released
+request's queue entry is freed at edge t, and the request credit for it is
+sent as a pulse on ``eN_rq_credit`` in cycle t+1, or later if earlier credits
+are still waiting (one pulse per cycle). After a core reset the
+``ORQ_DEPTH`` initial credits are sent in cycles R+17 to R+16+``ORQ_DEPTH``.
+
+Ordered throughput
+~~~~~~~~~~~~~~~~~~
+
+One token with one sequence retires at most one ordered primitive per
+rotation. The order table holds 256 unretired ordered primitives, so a stream
+in which more than 1 primitive in 9 is ordered fills it, and the intake then
+stalls to the retirement rate, unordered primitives included. One primitive
+per cycle into all eight FIFOs holds for streams in which at most 1 primitive
+in 9 is ordered and the engines return credits and send their requests at full
+rate.
+
+Registers
+---------
+
+The registers sit behind a 32-bit AXI4-Lite slave with a 12-bit address. Bits
+1:0 of the address are ignored. The register storage is in the ``core_clk``
+domain, so it is reset by ``core_rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5044_01xx
+     - bits 31:16 0x5044, bits 15:8 revision (1), bits 7:0 ``ORQ_DEPTH``
+   * - 0x004
+     - ``ENABLE``
+     - RW
+     - 0x0000_00FF
+     - bit N enables engine N; bits 31:8 read 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see text
+     - bit 0 ``ORDERED_IDLE``, bit 1 ``TABLE_FULL``, bits 15:8
+       ``ALMOST_FULL`` of FIFO N
+   * - 0x00C
+     - ``ERROR``
+     - W1C
+     - 0
+     - bit N ``TAG_ERROR`` of slice N; write 1 to clear
+   * - 0x010
+     - ``RETIRED``
+     - RO
+     - 0
+     - ordered primitives retired, modulo 2^32
+   * - 0x014
+     - ``ACCEPTED``
+     - RO
+     - 0
+     - primitives taken at ``pa_*``, modulo 2^32
+   * - 0x040 + 4r
+     - ``OWNER_ROW[r]``
+     - RW
+     - (c + 3r) mod 8 at each column c
+     - bits 3c+2:3c give the engine that owns tile column c of tile row r
+       (r, c = 0 to 7); bits 31:24 read 0
+   * - 0x080 + 4n
+     - ``COUNTER[n]``
+     - RW
+     - 0
+     - counter n (n = 0 to 31): a write sets it, a read returns its value
+
+Reads of other addresses return 0, and writes to them or to read-only
+registers are ignored. Both answer OKAY. A write whose ``wstrb`` is not
+0b1111 is ignored and answered SLVERR.
+
+``ORDERED_IDLE`` is 1 when no ordered primitive that has left the input buffer
+is unretired and no release is on its way to the counter unit, so every
+counter holds its final value for that ordered work. ``TABLE_FULL`` is 1 when 256 ordered primitives are
+unretired. ``ALMOST_FULL`` bit N is 1 when FIFO N holds 120 items or more.
+``TAG_ERROR`` bit N is set when the token reaches slice N with N's mask bit
+set and the head of queue N carries another tag.
+
+AXI4-Lite timing
+~~~~~~~~~~~~~~~~
+
+The slave holds one write and one read at a time. ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are registers, low while either domain
+is in reset. After an AXI reset they are high again from the first ``axi_clk``
+edge after the AXI reset's release edge (the second ``axi_clk`` edge after
+``axi_rst_n`` rises). After a core reset they are high again in cycle R. AW and W may
+arrive together or apart. A write executes in the ``axi_clk`` cycle that
+starts at edge A when, after A, both its address and its data are held and
+no write response is waiting. It is applied to the registers at ``core_clk``
+edge A+1, and to a counter at edge A+2. Its response is on ``s_axi_bvalid``
+from edge A+2. A read taken at edge A returns the registers as they stand in
+cycle A, and is on ``s_axi_rvalid`` from edge A+2. A write accepted at edge A
+and a read taken at edge A therefore meet with the read returning the value
+from before the write.
+
+Where requests meet
+-------------------
+
+- A register write and a release on one counter in one cycle: the write is
+  applied first and the release acts on the written value, so the counter
+  holds the written value plus the amount and the offset returned is the
+  written value. Against releases still in the pipes (released but not yet
+  applied), the order of a counter write is free. To make it definite, wait
+  for ``ORDERED_IDLE`` before you write a counter.
+- An AXI write and read of one register: see AXI4-Lite timing.
+- An engine disabled with owned ordered primitives outstanding: disabling
+  engine N takes effect for box tests two edges after the write. Work items
+  already in its FIFO are still delivered, and ordered primitives whose mask
+  already holds N still wait for N's requests. You must let engine N answer
+  every ordered item it has received before you stop it, or ordered
+  retirement stops there.
+- A request whose tag the token never carries: it blocks its queue. When the
+  token next reaches that slice with the slice's mask bit set, ``TAG_ERROR``
+  is set and nothing is released. Ordered retirement stops, the order table
+  fills and the intake stalls until a core reset.
+- The ``ERROR`` clear and a new tag error in one cycle: the new error wins.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-stage synchronizer in its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+     - What it leaves
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - every core flop: intake and tags, FIFOs and credits, queues, the ring,
+       the order table's pointers, counters, the register storage
+     - the AXI handshake state (transfers in progress complete, see below)
+   * - ``axi_rst_n``
+     - 2 ``axi_clk`` cycles
+     - the AXI handshake state: held addresses and data, responses
+     - every register and all core state
+
+While a domain is in reset, no port behind it takes a transfer: ``pa_ready``,
+every ``eN_rq_credit`` and the three AXI ready outputs are low, and
+``eN_wk_credit``, ``eN_rq_valid`` and ``pa_valid`` are ignored. A write or read
+that executes in an ``axi_clk`` cycle in which the core domain is in reset at
+its ``core_clk`` step is dropped and answered SLVERR (a read returns 0). A
+write whose core step came before an AXI reset is applied, and its response
+is lost with the reset.

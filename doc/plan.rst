@@ -1,0 +1,369 @@
+Primitive distributor specification
+===================================
+
+The primitive distributor (``primdist``) feeds the eight shader engines of the
+GPU. It takes one primitive descriptor per cycle from geometry assembly, gives
+it a sequence tag, tests its screen box against each engine's tiles and writes
+a work item into the work FIFO of every engine that owns part of the box.
+Ordered primitives are also entered in an order table. A token circulates
+through one hop station per engine and releases the engines' ordered requests
+to the counter unit in API order. The block is one flat level in ASAP7 at
+937.5 MHz, with about 50,000 instances and ten ``fakeregfile_128x64`` macros
+(128 words of 64 bits, one read and one write port).
+
+What the ports and registers show is specified in the interface page
+(Primitive distributor interface). This page gives the structure behind it,
+stage by stage, and the floorplan and clocking. The floorplan's sizes are
+derived in the floorplan page.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - ``intake``
+     - ``u_intake``
+     - input buffer, sequence tags, tile masks, table ordinals, stalls
+   * - ``spine``
+     - ``u_spine_west``, ``u_spine_east``
+     - two registered broadcast stages to slices 0 to 3 and 4 to 7
+   * - ``slice``
+     - ``g_slice[N].u_slice``
+     - box test, work FIFO (``u_fifo``), credit counter, request queue
+       (``u_queue``), hop station (``u_station``), release and offset pipes
+   * - ``ring_master``
+     - ``u_master``
+     - ninth ring stage, token reload, prefetch window, retirement count
+   * - ``order_table``
+     - ``u_table``
+     - table writer and two macro banks of tag and owner mask
+   * - ``counter_unit``
+     - ``u_counter``
+     - 32 counters of 32 bits, one read-modify-write per cycle
+   * - ``regs``
+     - ``u_regs``
+     - AXI4-Lite slave, register storage, configuration to the slices
+   * - wrappers
+     -
+     - ``sram_1r1w`` (macro), ``clock_gate`` (ICG with test enable),
+       ``reset_sync``, ``sync_bit``
+
+``ORQ_DEPTH``, the request queue depth of each slice, is the size parameter
+(planned 4, accepted 2 to 8). Every other size is fixed: 8 slices, FIFO depth
+128, table depth 256, 32 counters. Neither the broadcast rate nor the rotation
+depends on ``ORQ_DEPTH``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1066.67 ps (937.5 MHz, one thirty-second of the 30 Gb/s GDDR7 pin rate)
+     - everything except the AXI4-Lite front end
+   * - ``axi_clk``
+     - 2133.33 ps (468.75 MHz)
+     - AXI4-Lite handshake and response registers
+
+The two clocks come from one generator and are edge-aligned. Paths between
+them are timed as one ``core_clk`` period in both directions and are not
+asynchronous crossings. The ``axi_clk`` tree is balanced to the mean insertion
+delay of the ``core_clk`` tree.
+
+Each domain has a ``reset_sync`` of two asynchronous-clear flops. The reset
+asserts at once and is released at the second clock edge after the input
+rises. Every other flop has a synchronous reset or none, because no ASAP7 scan
+flop has an asynchronous reset. Data registers have no reset. Their valid bits
+and all control state do. Ready and credit outputs are a register ANDed with
+the domain's synchronized reset, so they fall as soon as the reset is
+asserted. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are also
+ANDed with the core domain's reset, because the register storage is there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``core_clk`` 1066.67 ps, ``axi_clk`` 2133.33 ps
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both clocks at 10 ns (100 MHz)
+     - ``scan_en`` = 1
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 32 ps
+of setup and 8 ps of hold uncertainty and 5% OCV. The macro has only a
+typical view, so it is timed at every corner with a 10% derate, and every
+figure that rests on it is an estimate.
+
+Primitive pipeline
+------------------
+
+Edges are counted from the edge E at which the descriptor is taken. With
+nothing stalled the primitive moves one stage per edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work done in the cycle before
+   * - E
+     - input buffer (two entries)
+     - handshake
+   * - E+1
+     - intake register
+     - stall test, tag and ordinal, tile masks
+   * - E+2
+     - spine A (west and east)
+     - broadcast
+   * - E+3
+     - spine B
+     - broadcast
+   * - E+4
+     - slice box-test register
+     - box test against the slice's ownership mask and enable
+   * - E+5
+     - FIFO macro write, hit return register
+     - write address and data from the box-test register
+   * - E+6
+     - FIFO macro read, table writer's hit register
+     - read when the FIFO is not empty and a credit is held
+   * - E+7
+     - ``eN_wk_*`` output register, order table macro write
+     - macro read data, ``{tag, mask}`` at ordinal k
+   * - E+8
+     - table read by the master (earliest)
+     - ordinal k is written
+   * - E+9
+     - prefetch window (earliest)
+     - macro read data
+
+The intake computes, from the descriptor at the head of its input buffer, the
+tile column mask and row mask. The column mask has bit c set when some
+covered tile column is c modulo 8. When the box covers 8 or more columns every
+bit is set. Otherwise it is a run of ``x_max[15:6] - x_min[15:6] + 1`` bits
+starting at bit ``x_min[8:6]``, wrapping at 8. The row mask is built the same
+way. An empty box gives two zero masks. The spine carries the two masks and
+the 64-bit work item.
+
+Each slice holds a registered 64-bit ownership mask (bit 8r+c set when
+``OWNER_ROW[r]`` names the slice at column c) and its enable bit, copied every
+cycle from the register storage. The box test is the OR over the 64 tiles of
+ownership AND row mask AND column mask, ANDed with the enable.
+
+Work FIFO
+~~~~~~~~~
+
+Each slice has a 128-entry FIFO in one macro, with 7-bit write and read
+pointers and an 8-bit count. A hit writes the item at the write pointer. The
+read side reads when the count after the last edge is at least 1 and the
+credit counter is at least 1, so a word is never read in the cycle it is
+written. The credit counter counts up on each registered ``eN_wk_credit``
+pulse and down on each read. The almost-full flag is a register set when the
+count after an edge is 120 or more. The intake sees the OR of the eight flags
+one edge later and stops issuing. The round trip from a write to the intake's
+stall is five primitives (issued at the five edges before the stall takes
+effect), so the FIFO holds at most 125 items and never overflows. An
+assertion in the slice checks that.
+
+Request queue and hop station
+-----------------------------
+
+The request input register takes ``eN_rq_valid`` and ``eN_rq_data`` at the
+port edge. The next edge pushes the request into a queue of ``ORQ_DEPTH``
+registers. The queue exposes its head and its second entry. The hop station is
+one register of the token ring, ``{valid, tag, mask}``. At each edge it loads
+the token from the previous station (slice N-1, or the master for slice 0).
+When the incoming token is valid, has mask bit N set and the queue head is
+valid with the token's tag, the station releases the head: the head is popped
+at that edge, the request enters the release pipe, and mask bit N is cleared
+in the outgoing token. When the incoming token is valid with bit N set and the
+head is valid with another tag, the station flags a tag error and passes the
+token unchanged. Otherwise the token passes unchanged.
+
+Each slice counts pending request credits, starting at ``ORQ_DEPTH`` after a
+core reset, and adds one for each release. From 16 edges after the reset
+release edge it sends one pending credit per cycle through its credit output
+register.
+
+Ordering
+--------
+
+The ring is nine registers in a loop: stations 0 to 7 and then the master's
+register. Every register loads the previous one at every edge, so the token
+never waits and a rotation is exactly 9 cycles. Exactly one token exists. The
+master keeps a phase counter modulo 9, which is 8 in cycle R (the reset
+release) and counts up by one every cycle. In every cycle in which the phase
+is 8 the master's input (the register of station 7) holds the token, and in
+every other cycle it holds an idle slot. The master writes idle slots as
+invalid, so the eight idle slots stay invalid for ever, and it reloads only
+the slot that brings the token back.
+
+The master's register and its busy flag (an entry is on the ring) follow these
+rules in a cycle with phase 8, where T is the incoming token:
+
+1. If busy and T's mask is not empty, T passes unchanged.
+2. Otherwise, if busy, T's entry is retired. Then, if the window head has a
+   non-empty mask, it is loaded (valid, its tag and mask), popped, and busy is
+   set. If the window head has an empty mask it is retired and popped, and the
+   token leaves invalid. If the window is empty the token leaves invalid. Busy
+   is cleared in both of these cases.
+
+In a cycle with another phase, the master writes an invalid slot, and if busy
+is clear and the window head has an empty mask, it retires and pops that
+head. The master can therefore retire two entries at one edge. It sends the
+number it retired to the intake through a register, and the intake subtracts
+it from its unretired count at the next edge.
+
+The prefetch window holds four entries. The master reads ordinal ``rd`` from
+bank ``rd[0]`` at word ``rd[7:1]`` when the written count after the last edge
+is above ``rd`` and the window's entries plus the read in flight are fewer
+than four. Its data enter the window one edge after the read. Because the
+written count moves at the write edge and the read follows at a later edge, a
+word is never read in the cycle it is written, and the macro's
+read-during-write behaviour is never used.
+
+The intake gives an ordered primitive the next ordinal k (mod 256) and stalls
+an ordered head while 256 are unretired. The table writer receives ``{k,
+tag}`` from the intake through its own pipe and the eight hit bits from the
+slices through equal-length pipes, and writes ``{tag, mask}`` into bank k[0]
+at word k[7:1] (tag in bits 15:0, mask in bits 23:16). Its written count then
+moves on by one.
+
+Tags wrap at 65536, which is harmless because at most 256 ordered primitives
+are in flight and a station matches only its queue head and only with its
+mask bit set.
+
+One token with one sequence limits retirement to one ordered primitive per
+rotation, 1 in 9 cycles. The table absorbs bursts of up to 256 ordered
+primitives, but a stream whose ordered share stays above 1 in 9 fills it, and
+the intake then stalls to the retirement rate. The sustained workload uses 1
+ordered primitive in 10 and reports the retirement rate beside the broadcast
+rate.
+
+Counter unit
+------------
+
+A release at edge t enters the station's release pipe register, moves to a
+middle register at t+1 and into the counter unit's input register at t+2. The
+eight pipes have the same depth, so requests arrive in release order and are
+merged by one-hot OR, with the source engine kept as a one-hot vector. At
+t+3 the counter unit reads the counter, applies the operation with a
+log-depth adder and writes it back, and registers the value before the
+operation as the offset. The offset moves through one pipe register at t+4
+and reaches engine N's output register at t+5.
+
+The counter unit has one update port. Register writes reach it through a
+register in ``regs`` and are applied one edge after the register storage is
+written. When a register write and a release meet on one counter, the release
+acts on the written value, so the offset is the written value and the counter
+ends at the written value plus the operation.
+
+``ORDERED_IDLE`` in cycle c is 1 when the unretired count after edge c is 0
+and no release pipe, middle register or counter input register holds a valid
+request after edge c.
+
+Registers and the AXI4-Lite side
+--------------------------------
+
+The AXI side holds one write (address and data registers) and one read. A
+toggle register on ``axi_clk``, reset by neither reset, flips at every
+``axi_clk`` edge. A ``core_clk`` register copies it at every core edge, so the
+two differ exactly in the core cycle that starts at an ``axi_clk`` edge. That
+core cycle is the one in which a write is applied (at the next core edge) and
+in which read data are sampled into a core register, which the AXI side
+copies at the following ``axi_clk`` edge. The phase does not depend on which
+parity of ``core_clk`` a core reset was released on. Each accepted write
+gives exactly one core write strobe.
+
+The register storage drives a configuration bus to the slices (ownership masks
+and enables, copied into each slice's own registers every cycle) and a write
+port to the counter unit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macros
+     - Contents
+   * - work FIFOs
+     - 8
+     - 128 work items of 64 bits each
+   * - order table
+     - 2
+     - 256 entries ``{tag, mask}``, even ordinals in bank 0, odd in bank 1
+
+Every macro sits behind ``sram_1r1w``. The ``wmask_in`` pins are tied high.
+The read port's data appear after the read edge and are registered at the
+next edge.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - acceptance to ``eN_wk_valid`` at an idle port
+     - 7 cycles of the allowed 8
+   * - token rotation
+     - 9 cycles, always
+   * - intake rate
+     - one primitive per cycle into all eight FIFOs while the engines return
+       credits at full rate and at most 1 primitive in 9 is ordered
+   * - ordered retirement
+     - one per rotation
+   * - FIFO space
+     - almost-full at 120, five items in flight, no item dropped
+   * - instances
+     - about 50,000 at the first synthesis, plus about 4,000 hold buffers at
+       macro inputs and scan after layout
+   * - placed timing at SS with scan flops, clock gates, OCV and uncertainty
+     - within 5% of 1066.67 ps at the trial netlist, met at sign-off
+   * - SLVT
+     - at most 35% of cells
+   * - static IR drop
+     - 2% per rail with 3 mW per macro
+   * - layers
+     - signal M1 to M7, power straps M8 and M9 above the M1/M2 rails
+
+Clock and power structure
+-------------------------
+
+``core_clk`` enters at the south edge and is driven by a placed trunk to the
+centre, then to the west band, the east band and the north centre, below which
+the tree builder balances the leaves. Every gated net is listed to the tree
+builder, and port registers sit on ungated leaves so that they stay within the
+30 ps window around the mean arrival. The macros' clock pins are hung on the
+register tree after it is built. Clock gates are instantiated through
+``clock_gate`` for the descriptor pipes, FIFO data registers, queues and
+counters, with their test enable on ``scan_en``.
+
+The power grid has M1/M2 rails, sparse via stacks and an M8/M9 mesh, fed at
+the bump positions given in the integration notes. The macro's typical view
+charges about 5 mW per macro at 937.5 MHz on its clock pins, so power and IR
+use a run-time copy of the view without that energy, and each macro counts at
+exactly the specified 3 mW.
+
+Run-retirement revision
+-----------------------
+
+A later revision lets a token holder that alone owns the next ordered
+primitive, with that request already queued, retire both in one visit. The
+base is built so that this stays small: the prefetch window already holds k+1,
+each queue exposes its second entry, and the hop registers have room beside
+them.
