@@ -19,7 +19,9 @@ edge t and before edge t+1. An input is sampled at an edge, so a valid pulse
 that you drive in cycle t is taken at edge t+1. Every output changes only just
 after a ``core_clk`` edge (the AXI4-Lite outputs just after an ``axi_clk``
 edge), except the ready and credit outputs, which also fall at once when their
-domain's reset is asserted.
+domain's reset is asserted. A data output (``eN_wk_data``, ``eN_of_data``,
+``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_bresp``) is defined only while its
+valid is high, and its value in other cycles is not specified.
 
 ``axi_clk`` runs at half the rate of ``core_clk`` and is edge-aligned with it.
 Every second ``core_clk`` edge is an ``axi_clk`` edge. In this page A always
@@ -359,7 +361,8 @@ domain, so it is reset by ``core_rst_n`` alone.
      - ``RETIRED``
      - RO
      - 0
-     - ordered primitives retired, modulo 2^32
+     - ordered primitives retired, modulo 2^32; it moves one edge after the
+       retirement, with the unretired count
    * - 0x014
      - ``ACCEPTED``
      - RO

@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below was shown
+with a failing case, and the plan was fixed before the RTL was written. The
+last column names the test or run that covers the case and whether it has
+run. A second reading of the plan added the case marked S1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The master replaced any empty or idle slot, so an idle slot loaded
+       entry k a second time. With k owned by engines 2 and 5, each copy
+       cleared one bit, k never retired and the intake stopped at 256.
+     - deadlock
+     - Exactly one token, injected once after reset. The master reloads
+       only the slot that returns in its own phase, and writes the other
+       slots invalid.
+     - pipeline model with the faulty rule planted (counterexample); RTL
+       assertions: at most one valid ring slot, at most one release per
+       cycle, master input valid only in its phase
+   * - R2
+     - Revision with run retirement: the token (k, mask {3}, next-sole-owner
+       set) reaches station 3 with only k queued. Station 3 releases k
+       alone, the master retires k and k+1, and request k+1 heads queue 3
+       with a tag the token never carries again.
+     - deadlock
+     - A station that releases the head alone clears the bit. The master
+       advances by two only when the bit comes back set.
+     - both models with the faulty rule planted (counterexample); the
+       revision's testbench case with the owner stalled (not built yet)
+   * - R3
+     - ``pa_ready`` stayed high at the first edge of reset and a descriptor
+       was lost. Request credits held by the engine before a reset matched
+       new tags after it. Work credits restarted at 8 while the engine held
+       items.
+     - deadlock, wrong offset
+     - Ready and credit outputs are ANDed with the synchronized reset.
+       Credits are granted as pulses after reset, never assumed. The
+       engines' link state is reset with ``core_rst_n``.
+     - testbench runs ``reset_core`` and ``reset_both``: each reset in
+       mid-traffic at its minimum length with a transfer in the first cycle
+       after; the bench's check that no port takes a transfer in reset
+   * - R4
+     - With the core domain in reset, an AXI write to ``ENABLE`` completed
+       OKAY and was lost. A transfer phase taken from a core flop inverted
+       after half of the resets.
+     - wrong result
+     - AXI readies are also low while the core domain is in reset. The
+       phase comes from a toggle flop on ``axi_clk`` that neither reset
+       disturbs. A transfer whose core step falls in a core reset answers
+       SLVERR.
+     - testbench runs ``reset_core``, ``reset_axi`` and ``reset_both``, with
+       the core reset released on both parities of the ``axi_clk`` phase
+   * - R5
+     - A register write and a release on counter 3 in one cycle gave
+       0x1010, 0x1000 or 0x110.
+     - wrong result
+     - One update port. The write is applied first and the release acts on
+       it: counter 0x1010, offset 0x1000. Against releases in the pipes the
+       order is free unless software waits for ``ORDERED_IDLE``.
+     - testbench run ``collision``, checked against the reference model
+   * - R6
+     - An all-ordered stream retires one primitive per 9-cycle rotation, so
+       the table fills after about 288 cycles and the intake stalls.
+     - target
+     - None in the design: the bound follows from one token with one
+       sequence and a 256-entry table. The specification states it, and the
+       sustained workload uses 1 ordered primitive in 10.
+     - testbench runs ``workload`` (``FIGURE broadcast_rate_pct``) and
+       ``all_ordered`` (stall at the table limit, nothing lost or
+       reordered)
+   * - R7
+     - At a 50 um bump pitch the block's 2.7 W/mm2 (4 to 5 W/mm2 over the
+       east band) drops 2.4% overall and 3 to 4% in the east, and the
+       macro's view counts its clock-pin energy on top of the specified
+       3 mW.
+     - target
+     - Bumps at most 40 um apart per rail and closer over the east band,
+       wide M8/M9 straps, and a run-time copy of the macro view without its
+       clock-pin energy.
+     - sign-off ``ir`` check at the sustained workload (not run yet: needs
+       the routed layout)
+   * - R8
+     - The die sized before the scan swap lands at 49.4% instead of 46%,
+       and about five hold buffers per macro input were not budgeted.
+     - target
+     - The die is sized from the area after the scan swap. ``wmask_in`` is
+       tied high. Hold buffers are budgeted in the macro channels and the
+       instance count.
+     - floorplan target script (starting utilization after the swap); runs
+       table (cells at synthesis and after layout)
+   * - R9
+     - About 100 clock gates below a hand-built trunk are not balanced, which
+       puts port registers outside the 30 ps window and eats the 8 ps hold
+       margin.
+     - risk
+     - Every gated net is listed to the tree builder, port registers sit on
+       ungated leaves, and the spread is checked after the tree.
+     - sign-off ``clocks`` check and the port-register skew report (not run
+       yet: needs the clock tree)
+   * - R10
+     - A core tree of about 280 ps against an AXI tree of about 90 ps costs
+       about 200 ps of setup on core-to-AXI paths and about -70 ps of hold at
+       FF on about 55 AXI-to-core endpoints.
+     - risk
+     - The ``axi_clk`` tree is balanced to the mean insertion delay of
+       ``core_clk``, and the skew between them is reported at both corners.
+     - sign-off slack on the crossing paths in ``func`` at SS and FF, and the
+       inter-clock skew report (not run yet: needs the clock tree)
+   * - S1
+     - Both sides grant credits as pulses as soon as their own reset ends.
+       If engine 5's link leaves reset eight cycles after the block, the
+       slice's four request credits are lost and the first ordered primitive
+       that engine 5 owns never retires. A testbench that releases both
+       sides together passes.
+     - deadlock
+     - The specification bounds the release skew between the block and an
+       engine at 8 cycles, and each side waits 16 cycles after its own
+       release before its first credit pulse.
+     - testbench reset runs with the engines released up to 8 cycles before
+       and after the block
