@@ -1,0 +1,15 @@
+// Register file stand-in for shift tests
+
+module fakeregfile_128x64 (
+  input         rclk,
+  input         wclk,
+  input         ren_in,
+  input         wen_in,
+  input  [6:0]  raddr_in,
+  input  [6:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in,
+  output [63:0] rdata_out
+);
+  assign rdata_out = 64'd0;
+endmodule
