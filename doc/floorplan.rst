@@ -1,0 +1,251 @@
+Floorplan
+=========
+
+The primitive distributor is laid out flat as an L inside a box W wide and
+H tall, with W = 2 H. The command processor's tile takes the north-east
+corner from 0.7 W and 0.6 H, and the notch holds no rows, cells, wires, grid
+shapes or pins. Data enters at the north edge, fans out over two spine
+branches to the slices on the west and east edges, and the ordered requests
+gather at the counter unit in the centre. The floorplan follows that flow.
+
+You build it with ``make floorplan`` and place it with ``make place``. The
+settings are in ``flow/primdist/setup.tcl`` and the pin order in
+``flow/primdist/pins.txt``. Every size below is recomputed by the
+floorplan script from the synthesized netlist, so the figures in this
+document are the plan's estimates.
+
+Outline
+-------
+
+The die is sized for 46% utilization of the L's core, counting standard
+cells, taps and macros, after the scan flops are swapped in and before
+placement. The core is the die inset by 1.08 um (four rows, twenty sites)
+on every side, including the notch edges. For a rectilinear polygon inset
+by m, the core area is A - P m + 4 m^2, where A and P are the die's area and
+perimeter, because the L has five convex corners and one concave corner.
+
+The script makes a first outline from the netlist's area, runs the scan
+swap, and sizes the outline again from the swapped area. It starts from an
+estimate and grows H in steps of 0.54 um (one VDD and VSS rail pair) until
+the cells, the macros and an estimate of the taps fill at most 46% of the
+core. W is 2 H rounded to 0.432 um, the common multiple of the site width
+(0.054 um) and the M1 to M5 pitches. The notch corner is rounded to the
+site and rail grid.
+
+With the plan's figures the sizing works out as follows.
+
+========================================  ==============
+Item                                      Area (um2)
+========================================  ==============
+Standard cells with scan flops            about 7,300
+Ten macros, 8.36 um by 33.6 um            2,809
+Taps and end caps                         about 120
+Total                                     about 10,230
+Core at 46%                               about 22,240
+========================================  ==============
+
+The L's die is 0.88 W H = 1.76 H^2, so H is about 112 um and W about 224
+um. The first synthesized netlist is smaller than the plan, with 3,965 um2
+of cells after the swap, and gives a die of 187.92 um by 94.50 um at 45.78%.
+The floorplan report ``build/pnr/reports/2_floorplan_utilization.txt``
+gives the figure after the swap and the taps, and the target check holds it
+to 46% within 0.5 points.
+
+Regions
+-------
+
+Each unit is kept together by a region. Members are found by instance
+name, and unnamed logic joins the region whose named neighbours all lie in
+it. The placer closes a region's rows to all other cells, so the boxes
+leave free rows between them for logic that joins units. The regions only
+guide global placement. They are removed before design repair, because
+hold and repair buffers must reach the macro channels inside the slices.
+
+==============  ============================  =================================
+Region          Box (fractions of W and H)    Members
+==============  ============================  =================================
+slice0..slice3  x 0 to 0.22, one quarter of   ``g_slice[N].u_slice``, north to
+                H each                        south
+slice4..slice7  x 0.62 to 1, y 0, 0.12,       ``g_slice[N].u_slice``, south to
+                0.30, 0.48, 0.60              north
+north           x 0.27 to 0.60, y 0.76 to 1   ``u_intake``, ``u_spine_west``,
+                                              ``u_spine_east``, ``u_master``,
+                                              ``u_table``
+centre          x 0.38 to 0.58, y 0.24 to     ``u_counter``
+                0.52
+south           x 0.27 to 0.58, y 0 to 0.18   ``u_regs``
+==============  ============================  =================================
+
+The east stripes are unequal because the row of four macros takes half of
+the rows of slices 5 and 6. The release and offset pipes of each slice are
+left out of the slice regions, so that their stages spread along the way to
+the counter unit. The floorplan stage writes the fill of every region to
+``2_floorplan_regions.txt`` and stops if one is over 85%.
+
+Macros
+------
+
+All signal pins of ``fakeregfile_128x64`` lie on M4 along its west edge in
+R0, so only R0 (pins west) and MY (pins east) are used, and the pin edge
+faces the logic that uses it. M5 to M7 pass over the macros.
+
+==================  ===========  ==========================================
+Macros              Orientation  Place
+==================  ===========  ==========================================
+FIFOs of slices     R0           column at the inner edge of the west band,
+0 and 1                          top flush with the core
+FIFOs of slices     R0           column one macro and one channel further
+2 and 3                          west, bottom flush with the core
+FIFOs of slices     MY, R0, MY,  one row at 0.15 H from 0.63 W, two pairs
+4 to 7              R0           that face each other across a channel
+Table banks 0, 1    MY, R0       facing each other across a channel, top
+                                 flush with the core near 0.47 W
+==================  ===========  ==========================================
+
+Each macro's x is moved onto the M9 strap pitch (10.8 um), so that one VDD
+and one VSS strap cross it, and its y onto the row grid. A channel between
+two facing pin edges is then 2 x 10.8 - 8.36 = 13.24 um, of which 11.1 um
+has rows. That holds about five hold buffers for each of the 80 timed inputs
+of both macros (wdata, waddr, raddr, wen, ren) with room to spare, because
+every macro input needs about 50 ps of hold at every corner. The wmask
+inputs are tied high and need none.
+
+The halo is 20 sites (1.08 um) at the sides and two rows (0.54 um) below,
+and its top and right edges are rounded out to the row and site grid. The
+rows under the halo are cut, and every row piece gets an end cap at both
+ends, so the short rows in the channels are tapped too.
+
+Pins
+----
+
+``pins.txt`` lists each edge's pins in order, with the span of the edge
+that a group takes. West and east pins alternate between M4 and M6, north
+and south pins between M5 and M7.
+
+=======  ===========================  ====================================
+Edge     Span                         Pins
+=======  ===========================  ====================================
+West     one quarter of H per engine  engines 0 (north) to 3 (south), each
+                                      with its wk, rq and of groups
+East     0.15 H per engine, below     engines 4 (south) to 7 (north)
+         the notch
+North    0.20 W to 0.40 W             ``pa_valid``, ``pa_desc``, ``pa_ready``
+South    0.27 W to 0.63 W             ``scan_in``, AXI4-Lite write channels,
+                                      ``core_clk``, ``axi_clk``, resets,
+                                      ``scan_en``, read channels,
+                                      ``scan_out``
+=======  ===========================  ====================================
+
+The notch edges carry no pins. The floorplan stops if the table misses a
+port or names one twice.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The supply uses M1 and M2 rails along the rows
+and a mesh on M8 and M9.
+
+=========  ============================================================
+Layer      Shapes
+=========  ============================================================
+M1, M2     rails, 0.018 um, on every row edge
+M8         straps 0.36 um wide, centred on every fifth rail of their net,
+           so each net has one every 2.7 um
+M9         straps 1.6 um wide, 10.8 um apart per net, VDD and VSS 5.4 um
+           apart
+Stacks     from each M2 rail and each macro M4 supply pin up to every M9
+           strap of its net that crosses it, one row of at most four cuts
+=========  ============================================================
+
+The M8 straps are narrow on purpose. A stack from a rail to M9 passes the
+M8 level, so an M8 strap must never cover a rail of the other net, and at
+0.36 um a strap clears the other net's stacks on the rails 0.27 um to
+either side. Note that pdngen cannot draw these straps itself, because it
+takes a horizontal strap layer for the one that feeds the rails and stops
+on the rows between macros (PDN-0179). The script draws the M8 straps by
+database calls, stops them 0.2 um short of the macros, and leaves the
+vias to pdngen. Via cuts from the rails stand 0.098 um apart, above the
+0.078 um that V6 needs, and M8 to M9 cuts 0.114 um apart.
+
+Bumps
+-----
+
+The static IR target is 2% of the supply per rail, with 3 mW per macro. The
+IR check is fed on M9 from an assumed bump map, which the floorplan stage
+writes to ``build/pnr/primdist.bumps.toml`` as ``[power]`` sources for the
+sign-off configuration, and as a plain table of net, layer, x and y to
+``build/pnr/primdist.bumps.txt``.
+
+===============  ======================================================
+Item             Value
+===============  ======================================================
+Pitch per rail   36 um, the VSS lattice shifted by half a pitch in x
+                 and y
+East band        25 um per rail for x above 0.6 W and below the notch,
+                 where the slices and macros draw about 4 W/mm2
+Pad              16 um square, fed at every M9 strap of its net under it
+Keep-out         no bump within a quarter pad of the core edge or the
+                 notch
+===============  ======================================================
+
+A single feed point for each pad reads about twice the drop of the real
+pad on the thin M9, so each pad feeds every strap of its net that it
+covers. You include the file in the sign-off configuration next to the
+limits file.
+
+Placement
+---------
+
+Placement is timing-driven global placement with ``constraints/func.sdc``
+at the slow corner (SS), then the scan stitch, an incremental global
+placement with the chains, the split of shared tie cells, ``repair_design``
+and detailed placement. ``PNR_DETAILED_PLACE=0`` leaves detailed placement
+out for CI. The timing reports use estimated parasitics, one run for each
+mode:
+
+================================  =============================================
+Report                            Contents
+================================  =============================================
+``3_place_func_setup.rpt``        worst setup paths in func
+``3_place_shift_setup.rpt``       worst setup paths in shift
+``3_place_timing.txt``            WNS, TNS and hold in both modes, placed
+                                  utilization, global route overflow
+``3_place_congestion.rpt``        gcell edges over the adjusted capacity
+================================  =============================================
+
+The target at this stage is a placed WNS at SS of no worse than 5% of
+1066.67 ps (-53 ps) in both modes, with scan flops, clock gates, OCV and
+uncertainty. The global route runs with ``-allow_congestion`` and a layer
+adjustment of 0.25, so its overflow count is against the reduced capacity.
+
+Checks
+------
+
+``make check-layout`` runs ``flow/check/targets.tcl`` on the floorplan and
+on the placement, and fails on any miss. ``make check-layout-selftest``
+turns one macro to R180 and moves ``pa_ready`` onto a notch edge, and
+fails unless the check catches both.
+
+==================  =========================================================
+Check               Rule
+==================  =========================================================
+outline             the die is the L of the settings
+utilization         46% within 0.5 points at the floorplan, at most 52% placed
+notch               no row, cell, wire, grid shape or pin, and a blockage on
+                    every layer and for placement
+pin_sides           every port on its edge and within its span of the table
+pin_layers          M4 or M6 on west and east, M5 or M7 on north and south
+macro_orientation   R0 or MY
+macro_channels      a 5 um strip beside every pin edge inside the core and
+                    free of macros
+macro_halos         halo of at least 20 sites and 2 rows, outer edges on the
+                    grid, no rows inside
+macro_facing        placed logic on each macro's signal nets lies mostly on
+                    its pin side
+supply_layers       rails on M1 and M2, straps on M8 and M9, nothing above M9
+signal_layers       signal pins and wires on M1 to M7
+scan_chains         16 chains from ``scan_in[i]`` to ``scan_out[i]``, each on
+                    one clock, lengths within one flop per clock, no chain
+                    starting or ending on a synchronizer, every scan flop on
+                    a chain
+==================  =========================================================

@@ -1,0 +1,21 @@
+# Layout picture
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/setup.tcl
+
+# Read the layout as DEF
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+read_def $::env(PNR_DEF)
+
+# Draw cells, macros and pins
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Misc/Instances/Names false}
+save_image -width 900 {*}$options $::env(PNR_IMAGE)
+puts "\[layout\] wrote $::env(PNR_IMAGE)"
