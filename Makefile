@@ -1,0 +1,34 @@
+# Primitive distributor build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+THREADS ?= 8
+
+# Load stage rules
+include $(wildcard tools/*.mk)
+include $(wildcard flow/flow.mk tb/bench.mk model/model.mk)
+
+SIGNOFF_CONFIG := signoff/primdist.toml
+
+.PHONY: help ci check-function check-early signoff
+
+help:
+	@echo "targets: bench model synth floorplan place picture equiv check-targets ci signoff"
+
+# Chain the stages on their databases
+$(PNR_DIR)/stamps/floorplan.sum: $(PNR_NETLIST)
+$(PNR_DIR)/stamps/place.sum: $(PNR_DIR)/2_floorplan.odb
+$(PNR_DIR)/stamps/report.sum: $(PNR_DIR)/3_place.odb
+
+# Run what CI runs
+ci: check-function place equiv check-early check-targets
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function -j $(THREADS)
+
+check-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff/ci-early -j $(THREADS)
+
+# Rebuild every level to GDS and sign off
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
