@@ -1,0 +1,454 @@
+-- Ordering token messages
+
+const
+  ECO: false;
+  FAULT_R1: false;
+  FAULT_R2: false;
+
+  STATIONS: 3;
+  PRIMS: 3;
+  TABLE_WORDS: 2;
+  WINDOW: 4;
+  ORQ_DEPTH: 2;
+  SLOTS: STATIONS + 1;
+
+type
+  station_t: 0..STATIONS-1;
+  hop_t: 0..STATIONS;
+  prim_t: 0..PRIMS-1;
+  count_t: 0..PRIMS;
+  word_t: 0..TABLE_WORDS-1;
+  mask_t: array [station_t] of boolean;
+
+  slot_t: record
+    valid: boolean;
+    tag: prim_t;
+    mask: mask_t;
+    nso: boolean;
+  end;
+
+  entry_t: record
+    tag: prim_t;
+    mask: mask_t;
+  end;
+
+  word_state_t: record
+    live: boolean;
+    entry: entry_t;
+  end;
+
+  tag_fifo_t: record
+    count: count_t;
+    tags: array [prim_t] of prim_t;
+  end;
+
+  request_queue_t: record
+    count: 0..ORQ_DEPTH;
+    tags: array [0..ORQ_DEPTH-1] of prim_t;
+  end;
+
+  read_state_t: enum { READ_IDLE, READ_SENT, READ_DATA };
+
+var
+  -- intake and hit pipe
+  issued: count_t;
+  hit_count: 0..TABLE_WORDS;
+  hit_pipe: array [word_t] of entry_t;
+
+  -- engines and request queues
+  pending: array [station_t] of tag_fifo_t;
+  queue: array [station_t] of request_queue_t;
+
+  -- order table
+  table: array [word_t] of word_state_t;
+
+  -- ring, by position (stations, then the master)
+  ring: array [hop_t] of slot_t;
+
+  -- master
+  phase: 0..SLOTS-1;
+  busy: boolean;
+  read_next: count_t;
+  read_state: read_state_t;
+  read_data: entry_t;
+  window_count: 0..WINDOW;
+  window: array [0..WINDOW-1] of entry_t;
+  retired: count_t;
+
+  -- checker
+  owners: array [prim_t] of mask_t;
+  released: array [prim_t] of mask_t;
+
+-- Mask helpers
+
+function empty_mask(m: mask_t): boolean;
+begin
+  return forall i: station_t do !m[i] end;
+end;
+
+function one_hot(m: mask_t): boolean;
+begin
+  return exists i: station_t do m[i] & forall j: station_t do j = i | !m[j] end end;
+end;
+
+function same_mask(a: mask_t; b: mask_t): boolean;
+begin
+  return forall i: station_t do a[i] = b[i] end;
+end;
+
+function only_bit(m: mask_t; s: station_t): boolean;
+begin
+  return forall i: station_t do m[i] = (i = s) end;
+end;
+
+function fully_released(p: prim_t): boolean;
+begin
+  return forall i: station_t do !owners[p][i] | released[p][i] end;
+end;
+
+-- Tag FIFO helpers
+
+procedure push_tag(var f: tag_fifo_t; t: prim_t);
+begin
+  assert f.count < PRIMS "tag FIFO overflow";
+  f.tags[f.count] := t;
+  f.count := f.count + 1;
+end;
+
+procedure pop_tag(var f: tag_fifo_t);
+begin
+  for n := 0 to PRIMS - 2 do
+    if n + 1 < f.count then
+      f.tags[n] := f.tags[n + 1];
+    end;
+  end;
+  f.count := f.count - 1;
+  undefine f.tags[f.count];
+end;
+
+procedure pop_request(s: station_t);
+begin
+  for n := 0 to ORQ_DEPTH - 2 do
+    if n + 1 < queue[s].count then
+      queue[s].tags[n] := queue[s].tags[n + 1];
+    end;
+  end;
+  queue[s].count := queue[s].count - 1;
+  undefine queue[s].tags[queue[s].count];
+end;
+
+-- Release to the counter unit
+
+-- The release pipes have equal depth, so the order of these calls is the
+-- order the counter unit sees.
+procedure release(s: station_t; p: prim_t);
+begin
+  assert p >= retired & p < issued "release of an entry that is not in flight";
+  assert owners[p][s] "release by an engine that does not own the entry";
+  assert !released[p][s] "second release by one owner";
+  for q := 0 to PRIMS - 1 do
+    if q >= retired & q < p then
+      assert fully_released(q) "release ahead of an older entry";
+    end;
+  end;
+  released[p][s] := true;
+end;
+
+-- Master retirement
+
+procedure retire_head();
+begin
+  assert window_count > 0 "retire with an empty window";
+  assert window[0].tag = retired "retire out of order";
+  assert fully_released(retired) "retire with an owner not released";
+
+  table[retired % TABLE_WORDS].live := false;
+  undefine table[retired % TABLE_WORDS].entry;
+  undefine owners[retired];
+  undefine released[retired];
+  retired := retired + 1;
+
+  for n := 0 to WINDOW - 2 do
+    if n + 1 < window_count then
+      window[n] := window[n + 1];
+    end;
+  end;
+  window_count := window_count - 1;
+  undefine window[window_count];
+end;
+
+procedure load_head(var s: slot_t);
+begin
+  s.valid := true;
+  s.tag := window[0].tag;
+  s.mask := window[0].mask;
+  s.nso := ECO & one_hot(window[0].mask) & window_count > 1;
+  if s.nso then
+    s.nso := same_mask(window[0].mask, window[1].mask);
+  end;
+  busy := true;
+end;
+
+procedure clear_slot(var s: slot_t);
+begin
+  s.valid := false;
+  undefine s.tag;
+  undefine s.mask;
+  undefine s.nso;
+end;
+
+startstate
+begin
+  undefine hit_pipe;
+  undefine pending;
+  undefine queue;
+  undefine table;
+  undefine ring;
+  undefine window;
+  undefine read_data;
+  undefine owners;
+  undefine released;
+
+  issued := 0;
+  hit_count := 0;
+  for i: station_t do
+    pending[i].count := 0;
+    queue[i].count := 0;
+  end;
+  for w: word_t do
+    table[w].live := false;
+  end;
+
+  -- Reset every slot to invalid. The master output slot is the token.
+  for h: hop_t do
+    clear_slot(ring[h]);
+  end;
+
+  phase := 0;
+  busy := false;
+  read_next := 0;
+  read_state := READ_IDLE;
+  window_count := 0;
+  retired := 0;
+end;
+
+-- Intake
+
+ruleset m0: boolean; m1: boolean; m2: boolean do
+  rule "intake accepts an ordered primitive"
+    issued < PRIMS & issued - retired < TABLE_WORDS
+  ==>
+  var mask: mask_t;
+  begin
+    mask[0] := m0;
+    mask[1] := m1;
+    mask[2] := m2;
+    owners[issued] := mask;
+    for i: station_t do
+      released[issued][i] := false;
+    end;
+
+    assert hit_count < TABLE_WORDS "hit pipe overflow";
+    hit_pipe[hit_count].tag := issued;
+    hit_pipe[hit_count].mask := mask;
+    hit_count := hit_count + 1;
+
+    for i: station_t do
+      if mask[i] then
+        push_tag(pending[i], issued);
+      end;
+    end;
+    issued := issued + 1;
+  end;
+end;
+
+-- Table writer
+
+rule "writer stores an entry"
+  hit_count > 0
+==>
+var word: word_t;
+begin
+  word := hit_pipe[0].tag % TABLE_WORDS;
+  assert !table[word].live "write to a word that holds an unretired entry";
+  table[word].live := true;
+  table[word].entry := hit_pipe[0];
+
+  for n := 0 to TABLE_WORDS - 2 do
+    if n + 1 < hit_count then
+      hit_pipe[n] := hit_pipe[n + 1];
+    end;
+  end;
+  hit_count := hit_count - 1;
+  undefine hit_pipe[hit_count];
+end;
+
+-- Engines
+
+ruleset i: station_t do
+  rule "engine sends a request"
+    pending[i].count > 0 & queue[i].count < ORQ_DEPTH
+  ==>
+  begin
+    queue[i].tags[queue[i].count] := pending[i].tags[0];
+    queue[i].count := queue[i].count + 1;
+    pop_tag(pending[i]);
+  end;
+end;
+
+-- Ring
+
+procedure station_step(i: station_t; var s: slot_t);
+begin
+  if s.valid then
+    if s.mask[i] & queue[i].count > 0 then
+      assert queue[i].tags[0] >= s.tag "request at the queue head for a retired entry";
+      if queue[i].tags[0] = s.tag then
+        if ECO & s.nso & only_bit(s.mask, i) & queue[i].count >= 2 then
+          release(i, queue[i].tags[0]);
+          release(i, queue[i].tags[1]);
+          pop_request(i);
+          pop_request(i);
+        else
+          release(i, queue[i].tags[0]);
+          pop_request(i);
+          if ECO & !FAULT_R2 then
+            s.nso := false;
+          end;
+        end;
+        s.mask[i] := false;
+      end;
+    end;
+  end;
+end;
+
+procedure master_step(var s: slot_t);
+begin
+  if FAULT_R1 then
+    -- Plant fault R1, which reloads any empty or idle slot.
+    if !s.valid | empty_mask(s.mask) then
+      if s.valid then
+        retire_head();
+        busy := false;
+      end;
+      if window_count > 0 & !empty_mask(window[0].mask) then
+        load_head(s);
+      else
+        clear_slot(s);
+      end;
+    end;
+  elsif phase = 0 then
+    if s.valid & !empty_mask(s.mask) then
+      assert busy "token holds an entry while the master is idle";
+    else
+      assert s.valid = busy "token state differs from the master busy flag";
+      if s.valid then
+        assert window[0].tag = s.tag "token returns with an entry that is not the window head";
+        retire_head();
+        if ECO & s.nso then
+          retire_head();
+        end;
+        busy := false;
+      end;
+      if window_count > 0 & !empty_mask(window[0].mask) then
+        load_head(s);
+      else
+        clear_slot(s);
+      end;
+    end;
+  else
+    assert !s.valid "entry in a slot that is not the token";
+  end;
+end;
+
+-- Move every slot one position on. The station and master logic is one
+-- rule because the ring registers share the clock.
+rule "ring advances"
+  true
+==>
+var next: array [hop_t] of slot_t;
+begin
+  for h: hop_t do
+    next[(h + 1) % SLOTS] := ring[h];
+  end;
+  for i: station_t do
+    station_step(i, next[i]);
+  end;
+  master_step(next[STATIONS]);
+  phase := (phase + 1) % SLOTS;
+  ring := next;
+end;
+
+-- Master
+
+rule "master retires an entry with an empty mask"
+  !busy & window_count > 0
+==>
+begin
+  if empty_mask(window[0].mask) then
+    retire_head();
+  end;
+end;
+
+rule "master requests a table word"
+  read_state = READ_IDLE & read_next < issued - hit_count & window_count < WINDOW
+==>
+begin
+  read_state := READ_SENT;
+end;
+
+rule "table returns a word"
+  read_state = READ_SENT
+==>
+var word: word_t;
+begin
+  word := read_next % TABLE_WORDS;
+  assert table[word].live "read of a word that is not written";
+  assert table[word].entry.tag = read_next "read of a stale word";
+  read_data := table[word].entry;
+  read_state := READ_DATA;
+end;
+
+rule "master takes a table word"
+  read_state = READ_DATA
+==>
+begin
+  assert window_count < WINDOW "prefetch window overflow";
+  window[window_count] := read_data;
+  window_count := window_count + 1;
+  undefine read_data;
+  read_next := read_next + 1;
+  read_state := READ_IDLE;
+end;
+
+-- Properties
+
+function entries_on_ring(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for h: hop_t do
+    if ring[h].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+invariant "at most one slot holds an entry"
+  entries_on_ring() <= 1;
+
+invariant "every queued request belongs to an entry in flight"
+  forall i: station_t do
+    forall n: 0..ORQ_DEPTH-1 do
+      n >= queue[i].count | queue[i].tags[n] >= retired
+    end
+  end;
+
+liveness "every primitive retires"
+  retired = PRIMS;
+
+cover "token returns empty after a paired release"
+  !ECO | exists h: hop_t do
+    ring[h].valid & ring[h].nso & empty_mask(ring[h].mask)
+  end;
