@@ -104,16 +104,23 @@ module intake (
   assign y_max = head[63:48];
   assign box_empty = (x_max < x_min) || (y_max < y_min);
 
+  // Compare tile groups of 8 instead of subtracting, to keep the intake stage short
   function automatic logic [7:0] tile_mask(input logic [9:0] first, input logic [9:0] last);
-    logic [9:0] span;
-    logic [7:0] run;
-    span = last - first;
-    if (span >= 10'd7) begin
-      run = 8'hFF;
+    logic [7:0] from_first;
+    logic [7:0] to_last;
+    logic       same_group;
+    logic       next_group;
+    from_first = 8'hFF << first[2:0];
+    to_last = 8'hFF >> (3'd7 - last[2:0]);
+    same_group = (first[9:3] == last[9:3]);
+    next_group = ((first[9:3] + 7'd1) == last[9:3]);
+    if (same_group) begin
+      tile_mask = from_first & to_last;
+    end else if (next_group) begin
+      tile_mask = from_first | to_last;
     end else begin
-      run = 8'hFF >> (3'd7 - span[2:0]);
+      tile_mask = 8'hFF;
     end
-    tile_mask = (run << first[2:0]) | (run >> (4'd8 - {1'b0, first[2:0]}));
   endfunction
 
   assign col_mask_next = box_empty ? 8'h00 : tile_mask(x_min[15:6], x_max[15:6]);
