@@ -10,7 +10,7 @@ include $(wildcard flow/flow.mk tb/bench.mk model/model.mk)
 
 SIGNOFF_CONFIG := signoff/primdist.toml
 
-.PHONY: help ci check-function check-early signoff
+.PHONY: help ci check-function check-early signoff readme-picture
 
 help:
 	@echo "targets: bench model synth floorplan place picture equiv check-targets ci signoff"
@@ -32,3 +32,7 @@ check-early: place
 # Rebuild every level to GDS and sign off
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# Shrink the placed picture for the README (needs ImageMagick)
+readme-picture: $(PNR_REPORTS)/3_place.png
+	convert $< -resize 600x -colors 64 doc/images/placed.png

@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are read
+from the run's own reports. Setup is at SS with scan flops, clock gates, 5%
+OCV and 32 ps uncertainty, with parasitics estimated from placement. Hold is
+at SS before any hold repair. Overflow is the global router's count of gcell
+edges over the reduced capacity at a layer adjustment of 0.25. A dash means
+that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - ORQ_DEPTH
+     - Stage reached
+     - Cells
+     - Setup WNS / TNS (ps), func
+     - Setup WNS (ps), shift
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Core area (um2), utilization
+     - Record
+   * - 1
+     - ee25aeb
+     - 4
+     - synthesis
+     - 21,444
+     - +8.7 / 0 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trial synthesis
+   * - 2
+     - ee25aeb
+     - 8
+     - synthesis
+     - 25,898
+     - -7.9 / -18.3 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trial synthesis
+   * - 3
+     - ee25aeb
+     - 4
+     - global placement
+     - 24,058
+     - +60.0 / 0
+     - +492.5
+     - -5.4
+     - 725
+     - -
+     - 15,022, 46.97%
+     - trial placement
+   * - 4
+     - ee25aeb
+     - 8
+     - global placement
+     - 28,773
+     - -5.7 / -15.5
+     - +423.4
+     - -5.3
+     - 840
+     - -
+     - 16,830, 47.00%
+     - trial placement
+   * - 5
+     - 3daaa8b
+     - 8
+     - global placement
+     - 28,892
+     - +62.0 / 0
+     - +420.6
+     - -5.4
+     - 1,310
+     - -
+     - 16,867, 46.88%
+     - trial placement
