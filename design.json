@@ -18,24 +18,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.06667, "target_ns": 1.06667},
-    {"port": "axi_clk", "period_ns": 2.13333, "target_ns": 2.13333}
+    {
+      "port": "core_clk",
+      "period_ns": 1.06667,
+      "target_ns": 1.06667
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.13333,
+      "target_ns": 2.13333
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "primdist_tb",
-    "files": ["tb/primdist_model.sv", "tb/primdist_tb.sv"],
+    "files": [
+      "tb/primdist_model.sv",
+      "tb/primdist_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=all_ordered",
+      "+test=single_owner",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=collision",
+      "+test=registers",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2",
+      "+test=tag_wrap"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/primdist_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -389,7 +389,8 @@ is unretired and no release is on its way to the counter unit, so every
 counter holds its final value for that ordered work. ``TABLE_FULL`` is 1 when 256 ordered primitives are
 unretired. ``ALMOST_FULL`` bit N is 1 when FIFO N holds 120 items or more.
 ``TAG_ERROR`` bit N is set when the token reaches slice N with N's mask bit
-set and the head of queue N carries another tag.
+set and the head of queue N carries another tag. The bit is set at the edge
+after the one at which the token enters slice N's station register.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~

@@ -53,7 +53,8 @@ Units
        ``reset_sync``, ``sync_bit``
 
 ``ORQ_DEPTH``, the request queue depth of each slice, is the size parameter
-(planned 4, accepted 2 to 8). Every other size is fixed: 8 slices, FIFO depth
+(planned 4, accepted 2 to 8). It is set to 8, the value nearest the planned
+instance count after the trial synthesis. Every other size is fixed: 8 slices, FIFO depth
 128, table depth 256, 32 counters. Neither the broadcast rate nor the rotation
 depends on ``ORQ_DEPTH``.
 
