@@ -1,7 +1,7 @@
 // Primitive distributor
 
 module primdist #(
-  parameter int unsigned ORQ_DEPTH = 4
+  parameter int unsigned ORQ_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         axi_clk,
