@@ -3,7 +3,7 @@
 SYNTH ?= gatesyn
 EQCHECK ?= eqcheck
 SYNTH_THREADS ?= 4
-ORQ_DEPTH ?= 4
+ORQ_DEPTH ?= 8
 
 SYNTH_DIR ?= build/synth
 SCAN_DIR ?= build/scan
