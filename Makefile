@@ -24,7 +24,7 @@ $(PNR_DIR)/stamps/report.sum: $(PNR_DIR)/3_place.odb
 ci: check-function place equiv check-early check-targets
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
 
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff/ci-early -j $(THREADS)
