@@ -24,9 +24,10 @@ run. A second reading of the plan added the case marked S1.
      - Exactly one token, injected once after reset. The master reloads
        only the slot that returns in its own phase, and writes the other
        slots invalid.
-     - pipeline model with the faulty rule planted (counterexample); RTL
-       assertions: at most one valid ring slot, at most one release per
-       cycle, master input valid only in its phase
+     - pipeline and message models with the faulty rule planted
+       (counterexample found, correct rule passes); RTL assertions: at most
+       one valid ring slot, at most one release per cycle, master input
+       valid only in its phase (hold in every bench run)
    * - R2
      - Revision with run retirement: the token (k, mask {3}, next-sole-owner
        set) reaches station 3 with only k queued. Station 3 releases k
@@ -35,8 +36,9 @@ run. A second reading of the plan added the case marked S1.
      - deadlock
      - A station that releases the head alone clears the bit. The master
        advances by two only when the bit comes back set.
-     - both models with the faulty rule planted (counterexample); the
-       revision's testbench case with the owner stalled (not built yet)
+     - both models with the faulty rule planted (counterexample found);
+       the revision's testbench case with the owner stalled (not built
+       yet, the revision is not started)
    * - R3
      - ``pa_ready`` stayed high at the first edge of reset and a descriptor
        was lost. Request credits held by the engine before a reset matched
@@ -49,6 +51,7 @@ run. A second reading of the plan added the case marked S1.
      - testbench runs ``reset_core`` and ``reset_both``: each reset in
        mid-traffic at its minimum length with a transfer in the first cycle
        after; the bench's check that no port takes a transfer in reset
+       (pass)
    * - R4
      - With the core domain in reset, an AXI write to ``ENABLE`` completed
        OKAY and was lost. A transfer phase taken from a core flop inverted
@@ -60,6 +63,7 @@ run. A second reading of the plan added the case marked S1.
        SLVERR.
      - testbench runs ``reset_core``, ``reset_axi`` and ``reset_both``, with
        the core reset released on both parities of the ``axi_clk`` phase
+       (pass)
    * - R5
      - A register write and a release on counter 3 in one cycle gave
        0x1010, 0x1000 or 0x110.
@@ -68,6 +72,7 @@ run. A second reading of the plan added the case marked S1.
        it: counter 0x1010, offset 0x1000. Against releases in the pipes the
        order is free unless software waits for ``ORDERED_IDLE``.
      - testbench run ``collision``, checked against the reference model
+       (pass: counter 0x1010, offset 0x1000)
    * - R6
      - An all-ordered stream retires one primitive per 9-cycle rotation, so
        the table fills after about 288 cycles and the intake stalls.
@@ -75,9 +80,9 @@ run. A second reading of the plan added the case marked S1.
      - None in the design: the bound follows from one token with one
        sequence and a 256-entry table. The specification states it, and the
        sustained workload uses 1 ordered primitive in 10.
-     - testbench runs ``workload`` (``FIGURE broadcast_rate_pct``) and
+     - testbench runs ``workload`` (``FIGURE broadcast_rate_pct`` 100) and
        ``all_ordered`` (stall at the table limit, nothing lost or
-       reordered)
+       reordered; pass)
    * - R7
      - At a 50 um bump pitch the block's 2.7 W/mm2 (4 to 5 W/mm2 over the
        east band) drops 2.4% overall and 3 to 4% in the east, and the
@@ -96,8 +101,8 @@ run. A second reading of the plan added the case marked S1.
      - The die is sized from the area after the scan swap. ``wmask_in`` is
        tied high. Hold buffers are budgeted in the macro channels and the
        instance count.
-     - floorplan target script (starting utilization after the swap); runs
-       table (cells at synthesis and after layout)
+     - floorplan target script (45.8% after the swap at the trial
+       placement); runs table (cells at synthesis and after placement)
    * - R9
      - About 100 clock gates below a hand-built trunk are not balanced, which
        puts port registers outside the 30 ps window and eats the 8 ps hold
@@ -127,4 +132,4 @@ run. A second reading of the plan added the case marked S1.
        engine at 8 cycles, and each side waits 16 cycles after its own
        release before its first credit pulse.
      - testbench reset runs with the engines released up to 8 cycles before
-       and after the block
+       and after the block (pass)
