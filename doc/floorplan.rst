@@ -103,9 +103,13 @@ Table banks 0, 1    MY, R0       facing each other across a channel, top
 ==================  ===========  ==========================================
 
 Each macro's x is moved onto the M9 strap pitch (10.8 um), so that one VDD
-and one VSS strap cross it, and its y onto the row grid. A channel between
-two facing pin edges is then 2 x 10.8 - 8.36 = 13.24 um, of which 11.1 um
-has rows. That holds about five hold buffers for each of the 80 timed inputs
+and one VSS strap cross it, and its y to the nearest free place on a grid
+of 2.16 um, which is on the row grid and puts every M4 pin on a track. A
+macro that the table puts flush with the core therefore stands up to one
+grid step inside it. An R0 macro stands one site further west of its strap
+than an MY macro, so that no M5 track crosses its pins (see Routing). A
+channel between two facing pin edges is then 2 x 10.8 - 8.36 - 0.054 =
+13.19 um, of which about 11 um has rows. That holds about five hold buffers for each of the 80 timed inputs
 of both macros (wdata, waddr, raddr, wen, ren) with room to spare, because
 every macro input needs about 50 ps of hold at every corner. The wmask
 inputs are tied high and need none.
@@ -198,9 +202,9 @@ Placement
 
 Placement is timing-driven global placement with ``constraints/func.sdc``
 at the slow corner (SS), then the scan stitch, an incremental global
-placement with the chains, the split of shared tie cells, ``repair_design``
-and detailed placement. ``PNR_DETAILED_PLACE=0`` leaves detailed placement
-out for CI. The timing reports use estimated parasitics, one run for each
+placement with the chains, the split of shared tie cells, a buffer on each
+port, ``repair_design`` and detailed placement. ``PNR_DETAILED_PLACE=0``
+leaves detailed placement out for CI. The timing reports use estimated parasitics, one run for each
 mode:
 
 ================================  =============================================
@@ -218,13 +222,125 @@ The target at this stage is a placed WNS at SS of no worse than 5% of
 uncertainty. The global route runs with ``-allow_congestion`` and a layer
 adjustment of 0.25, so its overflow count is against the reduced capacity.
 
+Clock tree
+----------
+
+You build the clock trees with ``make cts``. The script is
+``flow/primdist/clock.tcl`` and its settings are under "Clock tree" in
+``setup.tcl``. The tree builder builds both trees from their ports at the
+south edge, follows ``core_clk`` through all 142 clock gates and balances
+the gated branches against the rest, with the skew bounded to 30 ps. The
+plan's placed trunk is not used: a trunk needs the tree builder to take
+the trunk's tap nets and every gated net as separate roots, and it then
+balances none of them against the others. On this netlist that spread the
+registers of ``core_clk`` over 210 ps, against 60 ps for the single tree,
+derates included.
+
+Clock wires are estimated with the resistance of M5 rather than the
+platform's clock value. The script then does the following.
+
+* It takes the macros' clock pins off ``core_clk`` before the tree is built
+  and hangs each macro on the register tree afterwards, through a buffer
+  near its clock pins. The buffer's input joins the net above the nearest
+  leaf buffer, or the net above that, and it takes the size whose arrival
+  is nearest the registers' mean.
+* It delays ``axi_clk`` at its port with buffers until its mean insertion
+  delay is within 5 ps of that of ``core_clk`` at SS, as far as the buffer
+  sizes allow. The route stage sizes these buffers again on the global
+  routes.
+* It reads ``constraints/func.sdc`` again with ``clock_tree_built`` set, so
+  that the port budgets count from the registers' mean arrival, and with
+  ``scan_enable_free`` set, so that hold repair covers the shift paths.
+* It repairs setup and then hold at SS and FF, with the hold buffers
+  (HB1 to HB4) freed for that step alone, and legalizes.
+
+All port registers are on ungated leaves of the netlist, and the tree
+keeps them there, because it copies no clock gate.
+
+==================  ============================  ============================
+Clock               Mean insertion delay at SS    Spread at SS, derates
+                    and FF after routing          included
+==================  ============================  ============================
+``core_clk``        220 ps, 132 ps                62 ps
+``axi_clk``         233 ps, 138 ps                32 ps
+==================  ============================  ============================
+
+The two means agree within about 6 ps on the placement estimate and 4 ps
+on the global routes. On the extracted route ``axi_clk`` comes about 13 ps
+later, because extraction shortens the long wires of the larger tree more
+than the estimates do. About 2,900 hold buffers go in at the tree and route
+stages, most of them in the macro channels.
+
+Routing
+-------
+
+You route the design with ``make route`` and finish it with ``make final``,
+which writes ``build/pnr/6_final.def``, ``6_final.v``, ``6_final.gds`` and
+the sign-off copy of the bump map. The scripts are ``route.tcl`` and
+``finish.tcl``, and the settings are under "Routing" and "Final layout" in
+``setup.tcl``.
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps half
+of M2 for the cells' pin access and 30% of M3 and M4, where the macro pins
+are, and cuts M5 to M7 by 20% and 10%, because M6 is the only horizontal
+layer over the macros and carries most of the traffic across the macro
+columns. After global routing the script balances ``axi_clk`` again,
+repairs setup and hold on the global routes, and then routes in detail
+with a time limit of 45 minutes. Antennas are checked after detailed
+routing; the kit has no antenna rules. Filler cells of all three threshold
+voltages fill the rows.
+
+The first detailed routes stopped with about 1,200 violations, all on M4
+at the macros' pin edges, for two reasons that the floorplan now avoids.
+
+* A macro's y on the row grid alone left its M4 pins between the M4
+  tracks, and the router found no access point on six of the ten macros.
+  The macro grid of 2.16 um cures this.
+* On an R0 macro an M5 track crossed every signal pin, and the router
+  reached the pins by vias from M5 that broke spacing to the macro's M4
+  supply stripes, which start 0.024 um beyond the pins. MY macros had
+  no such track. Moving R0 macros one site west cures this.
+
+With both changes the detailed route ends with no violation in under a
+minute.
+
+The final stage checks the placement and the supplies, writes the final
+database, DEF and netlist before extraction, and reports the clock trees
+on extracted wires. It estimates the static drop at TT with the bump map's
+feed points as sources, 3 mW per macro and M8 and M9 at the extraction
+rules' resistance, which the platform leaves out. On the present grid and
+bump map this estimate is 4.4% on VDD and 7.8% on VSS, well over the 2%
+target, with the worst points at the macros. The GDS is streamed by
+KLayout with the platform's layer map. The cells stay instances, and the
+register file, which has no layout, stays an empty cell. The DEF's pins
+stream to datatype 251 alone, and a second step copies them onto the drawn
+metal that the kit's deck reads.
+
+==================================  ==========================================
+Report                              Contents
+==================================  ==========================================
+``4_cts_clocks.txt``                mean insertion delay, latency and spread
+                                    of each clock at SS and FF
+``5_route_congestion.rpt``          gcell edges over the adjusted capacity
+``5_route_drc_check.rpt``           violations of the finished route
+``6_final_clocks.txt``              clock trees on extracted wires
+``6_final_power.txt``               static drop of VDD and VSS at TT
+``N_timing.txt``                    setup WNS and TNS at SS and hold at SS
+                                    and FF in both modes, for N = 4_cts,
+                                    5_route and 6_final
+``6_final.png``                     picture of the routed layout
+==================================  ==========================================
+
 Checks
 ------
 
 ``make check-layout`` runs ``flow/check/targets.tcl`` on the floorplan and
-on the placement, and fails on any miss. ``make check-layout-selftest``
-turns one macro to R180 and moves ``pa_ready`` onto a notch edge, and
-fails unless the check catches both.
+on the placement, and ``make check-final`` on the routed layout; each fails
+on any miss. ``make check-layout-selftest`` turns one macro to R180, moves
+another up one row and moves ``pa_ready`` onto a notch edge, and fails
+unless the check catches all three. ``make check-final-selftest`` cuts a
+scan chain and routes one signal net on M8, and fails unless the check
+catches both.
 
 ==================  =========================================================
 Check               Rule
@@ -240,10 +356,11 @@ macro_channels      a 5 um strip beside every pin edge inside the core and
                     free of macros
 macro_halos         halo of at least 20 sites and 2 rows, outer edges on the
                     grid, no rows inside
+macro_pin_tracks    every macro signal pin on a track of its layer
 macro_facing        placed logic on each macro's signal nets lies mostly on
                     its pin side
 supply_layers       rails on M1 and M2, straps on M8 and M9, nothing above M9
-signal_layers       signal pins and wires on M1 to M7
+signal_layers       signal pins and wires on M1 to M7, routed wires too
 scan_chains         16 chains from ``scan_in[i]`` to ``scan_out[i]``, each on
                     one clock, lengths within one flop per clock, no chain
                     starting or ending on a synchronizer, every scan flop on

@@ -28,13 +28,29 @@ proc box_overlaps {box x0 y0 x1 y1} {
         [microns [$box yMax]] > $y0 && [microns [$box yMin]] < $y1}
 }
 
+# Whether a routed wire has a point inside a box (microns)
+proc wire_enters {wire x0 y0 x1 y1} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[microns $x] > $x0 && [microns $x] < $x1 && [microns $y] > $y0 && [microns $y] < $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Read the layout
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
-if {$stage eq "place"} {
+set placed_stage [expr {$stage in {place final}}]
+if {$placed_stage} {
   read_corner_libraries $place(setup_corner)
 }
 read_def [require_file $def_file "layout"]
@@ -95,11 +111,8 @@ foreach net [[block] getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_box [$wire getBBox]
-    if {$wire_box ne "NULL" && [box_overlaps $wire_box $notch_x $notch_y $W $H]} {
-      incr notch_wires
-    }
+  if {$wire ne "NULL" && [wire_enters $wire $notch_x $notch_y $W $H]} {
+    incr notch_wires
   }
 }
 set notch_pins 0
@@ -238,7 +251,7 @@ foreach inst $macro_list {
   }
 
   # Placed logic on the macro's signal nets must lie on the pin side
-  if {$stage eq "place"} {
+  if {$placed_stage} {
     set pin_side 0
     set far_side 0
     foreach iterm [$inst getITerms] {
@@ -273,7 +286,54 @@ result macro_channels [expr {[llength $bad_channel] == 0}] \
   "a $macros(min_channel) um channel free of macros at every pin edge: $bad_channel"
 result macro_halos [expr {[llength $bad_halo] == 0}] \
   "halo at least $macros(halo_sites) sites and $macros(halo_rows) rows, outer edges on the grid, no rows inside: [lrange $bad_halo 0 3]"
-if {$stage eq "place"} {
+
+# Macro signal pins on the tracks of their layer
+set off_track {}
+set pin_count 0
+foreach inst $macro_list {
+  lassign [$inst getLocation] origin_x origin_y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set mirror_x [expr {[$inst getOrient] in {MY R180}}]
+  set mirror_y [expr {[$inst getOrient] in {MX R180}}]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach box [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]] {
+      set layer [$box getTechLayer]
+      set tracks [[block] findTrackGrid $layer]
+      if {$tracks eq "NULL"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {$origin_x + ($mirror_x ? $width - $x : $x)}]
+      set y [expr {$origin_y + ($mirror_y ? $height - $y : $y)}]
+      incr pin_count
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set centre $y
+        set patterns [lmap i [lsearch -all [lrepeat [$tracks getNumGridPatternsY] x] x] {$tracks getGridPatternY $i}]
+      } else {
+        set centre $x
+        set patterns [lmap i [lsearch -all [lrepeat [$tracks getNumGridPatternsX] x] x] {$tracks getGridPatternX $i}]
+      }
+      set on_track 0
+      foreach pattern $patterns {
+        lassign $pattern origin count step
+        if {($centre - $origin) % $step == 0 && $centre >= $origin && $centre < $origin + $count * $step} {
+          set on_track 1
+        }
+      }
+      if {!$on_track} {
+        lappend off_track "[plain_name [$inst getName]]/[$mterm getName]"
+      }
+    }
+  }
+}
+result macro_pin_tracks [expr {[llength $off_track] == 0 && $pin_count > 0}] \
+  "$pin_count macro signal pin shapes, [llength $off_track] off the tracks of their layer: [lrange $off_track 0 3]"
+if {$placed_stage} {
   result macro_facing [expr {[llength $bad_facing] == 0}] \
     "logic on the macros' signal nets lies on their pin side: [lrange $bad_facing 0 3]"
 }
@@ -324,13 +384,40 @@ foreach bterm [[block] getBTerms] {
     }
   }
 }
+
+# Routed signal wires
+if {$stage eq "final"} {
+  set decoder [odb::dbWireDecoder]
+  set routed 0
+  foreach net [[block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr routed
+    $decoder begin $wire
+    set above {}
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $signal_top} {
+        set above [$layer getName]
+      }
+    }
+    if {$above ne ""} {
+      lappend bad_signal "[$net getName] routed on $above"
+    }
+  }
+  if {$routed == 0} {
+    lappend bad_signal "no routed signal net"
+  }
+}
 result supply_layers [expr {[llength $bad_supply] == 0}] \
   "rails on M1 and M2, straps on $layers(supply): [lrange $bad_supply 0 3]"
 result signal_layers [expr {[llength $bad_signal] == 0}] \
   "signal pins and wires on $layers(signal): [lrange $bad_signal 0 3]"
 
 # Scan chains
-if {$stage eq "place"} {
+if {$placed_stage} {
   read_sdc [require_file $::env(PNR_FUNC_SDC) "functional constraints"]
   set domain [dict create]
   foreach clock [all_clocks] {
@@ -493,9 +580,9 @@ puts $stream "$stage targets on $def_file"
 foreach line $results {
   puts $stream $line
 }
-puts $stream "[expr {[llength $results] - $failures}] passed, $failures failed"
+puts $stream "[expr {[llength $results] - $failures}] of [llength $results] target checks passed"
 close $stream
-puts "[expr {[llength $results] - $failures}] passed, $failures failed"
+puts "[expr {[llength $results] - $failures}] of [llength $results] target checks passed"
 if {$failures > 0} {
   exit 1
 }

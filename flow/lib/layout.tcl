@@ -60,6 +60,24 @@ proc read_corner_libraries {corner} {
   }
 }
 
+# Read several corners, each with its own cell libraries and the macro's
+# typical view
+proc read_timing_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
 proc require_file {path what} {
   if {![file exists $path]} {
     error "$what is missing: $path"
@@ -100,6 +118,9 @@ proc instance_area {} {
   set area 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   return $area
@@ -115,6 +136,7 @@ proc report_utilization {file label} {
   set cells 0.0
   set macros 0.0
   set taps 0.0
+  set fill 0.0
   set count 0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
@@ -123,6 +145,8 @@ proc report_utilization {file label} {
       set macros [expr {$macros + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set taps [expr {$taps + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set fill [expr {$fill + $area}]
     } else {
       set cells [expr {$cells + $area}]
       incr count
@@ -136,6 +160,9 @@ proc report_utilization {file label} {
   puts $stream [format "cell_area_um2 %.1f" $cells]
   puts $stream [format "tap_area_um2 %.1f" $taps]
   puts $stream [format "macro_area_um2 %.1f" $macros]
+  if {$fill > 0} {
+    puts $stream [format "fill_area_um2 %.1f" $fill]
+  }
   puts $stream [format "cells %d" $count]
   puts $stream [format "utilization_pct %.2f" $utilization]
   close $stream
@@ -219,4 +246,86 @@ proc assign_followers {groups passes max_fanout} {
     set free $still_free
   }
   return $joined
+}
+
+# Insertion delay and skew of each clock at each corner
+# The summary (.txt) has the registers' mean insertion delay and the
+# extremes of report_clock_latency, macros included, with derates.
+proc report_clock_trees {stem title} {
+  set full [open $stem.rpt w]
+  set summary [open $stem.txt w]
+  puts $full $title
+  foreach corner $::timing_corners {
+    with_output_to_variable latency [list report_clock_latency -scenes $corner -digits 1]
+    with_output_to_variable setup_skew [list report_clock_skew -scenes $corner -digits 1]
+    with_output_to_variable hold_skew [list report_clock_skew -hold -scenes $corner -digits 1]
+    puts $full "\nLatency at $corner\n$latency"
+    puts $full "\nSkew at $corner, setup\n$setup_skew"
+    puts $full "\nSkew at $corner, hold\n$hold_skew"
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set mean [mean_clock_arrival $name $corner]
+      if {![regexp "Clock $name\nrise -> rise.*?\n *(\[-0-9.\]+) +(\[-0-9.\]+) latency\n *(\[-0-9.\]+) skew" \
+             $latency -> early late spread]} {
+        error "no latency of $name at $corner"
+      }
+      set line [format "clock %s corner %s mean_insertion_ps %.1f min_latency_ps %.1f max_latency_ps %.1f spread_ps %.1f" \
+        $name $corner $mean $early $late $spread]
+      puts $summary $line
+      stage_log "$title: $line"
+    }
+  }
+  close $full
+  close $summary
+}
+
+# Global route with a congestion report, summed into a line of its own
+# The report lists each gcell edge over its capacity after the layer
+# adjustments, so a count here can still route in detail.
+proc route_globally {report_stem label} {
+  set congestion_file $report_stem.rpt
+  file delete -force $congestion_file
+  global_route -allow_congestion -congestion_report_file $congestion_file
+  set edges 0
+  set overflow 0
+  if {[file exists $congestion_file]} {
+    set stream [open $congestion_file]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {congestion:(\d+)} $line -> excess]} {
+        incr edges
+        incr overflow $excess
+      }
+    }
+    close $stream
+  }
+  set stream [open $report_stem.txt w]
+  puts $stream "$label edges_over_capacity $edges overflow_tracks $overflow"
+  close $stream
+  stage_log "congestion: $edges gcell edges over the adjusted capacity by $overflow tracks"
+  return $overflow
+}
+
+# Mean insertion delay of a clock less that of its reference clock, with
+# the parasitics that the estimate command gives
+proc balance_gap {clock reference corner estimate} {
+  {*}$estimate
+  expr {[mean_clock_arrival $clock $corner] - [mean_clock_arrival $reference $corner]}
+}
+
+# Give a buffer on the clock's root the size that balances it best, and
+# return the gap that is left
+proc size_to_balance {inst clock reference corner estimate sizes} {
+  set best [$inst getMaster]
+  set best_gap [balance_gap $clock $reference $corner $estimate]
+  foreach name $sizes {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    set gap [balance_gap $clock $reference $corner $estimate]
+    if {abs($gap) < abs($best_gap)} {
+      set best [$inst getMaster]
+      set best_gap $gap
+    }
+  }
+  $inst swapMaster $best
+  {*}$estimate
+  return $best_gap
 }

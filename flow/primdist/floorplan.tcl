@@ -96,10 +96,10 @@ set pitch $grid(m9_pitch)
 set halo_x [expr {$macros(halo_sites) * $site_width}]
 set halo_y [expr {$macros(halo_rows) * $row_height}]
 set gap [expr {2 * $halo_y}]
-# A macro starts 12 sites left of a VDD strap, which centres that strap and
-# the VSS strap 5.4 um to its right over the macro's 8.36 um.
+# A macro starts 12 sites (MY) or 13 sites (R0) left of a VDD strap, which
+# centres that strap and the VSS strap 5.4 um to its right over the macro's
+# 8.36 um.
 set strap_origin [expr {$left + $grid(m9_offset)}]
-set strap_inset [expr {12 * $site_width}]
 
 set placed {}
 set index 0
@@ -113,14 +113,44 @@ foreach entry $macros(places) {
   set x [expr $x_expr]
   set y [expr $y_expr]
 
-  # Move the macro onto the strap pitch and the row grid
+  # Move the macro onto the strap pitch
+  set strap_inset [expr {[dict get $macros(strap_inset_sites) $orient] * $site_width}]
   set steps [expr {round(($x + $strap_inset - $strap_origin) / $grid(m9_pitch))}]
   set x [expr {$strap_origin + $steps * $grid(m9_pitch) - $strap_inset}]
-  set y [snap_near [expr {$y - $bottom}] $row_height]
-  set y [expr {$bottom + $y}]
-  if {$y + $mh > $top} {
-    set y [expr {$bottom + [snap_down [expr {$top - $mh - $bottom}] $row_height]}]
+
+  # Move it to the nearest free place on the macro grid
+  # A place must lie in the core and keep the gap to each macro placed
+  # before it in the same columns.
+  set below [snap_down $y $macros(y_grid)]
+  set candidates {}
+  for {set step 0} {$step < 20} {incr step} {
+    foreach candidate [list [expr {$below - $step * $macros(y_grid)}] [expr {$below + ($step + 1) * $macros(y_grid)}]] {
+      lappend candidates [list [expr {abs($candidate - $y)}] $candidate]
+    }
   }
+  set free ""
+  foreach entry [lsort -real -index 0 $candidates] {
+    set candidate [lindex $entry 1]
+    if {$candidate < $bottom - 1e-6 || $candidate + $mh > $top + 1e-6} {
+      continue
+    }
+    set clear 1
+    foreach other $placed {
+      set box [$other getBBox]
+      if {$x < [microns [$box xMax]] && $x + $mw > [microns [$box xMin]] &&
+          $candidate < [microns [$box yMax]] + $gap - 1e-6 && $candidate + $mh > [microns [$box yMin]] - $gap + 1e-6} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      set free $candidate
+      break
+    }
+  }
+  if {$free eq ""} {
+    error "no free place on the macro grid for $pattern near y $y"
+  }
+  set y $free
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   lappend placed $inst

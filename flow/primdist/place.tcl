@@ -42,6 +42,11 @@ stage_log "released regions: $region_names"
 repair_tie_fanout -separation 5 [join $tie_high /]
 repair_tie_fanout -separation 5 [join $tie_low /]
 
+# Buffer the ports
+# Sign-off wants a buffer between each switching port and its logic. The
+# scan enable, under case analysis here, already drives its buffer tree.
+buffer_ports
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -58,24 +63,4 @@ report_utilization $report_dir/3_place_utilization.txt place
 write_stage $out_dir 3_place
 
 # Estimate congestion by global routing
-# The report lists each gcell edge over its capacity after the layer
-# adjustment, so a count here can still route.
-set congestion_file $report_dir/3_place_congestion.rpt
-file delete -force $congestion_file
-global_route -allow_congestion -congestion_report_file $congestion_file
-set edges 0
-set overflow 0
-if {[file exists $congestion_file]} {
-  set stream [open $congestion_file]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {congestion:(\d+)} $line -> excess]} {
-      incr edges
-      incr overflow $excess
-    }
-  }
-  close $stream
-}
-set stream [open $report_dir/3_place_congestion.txt w]
-puts $stream "adjustment $place(route_adjustment) edges_over_capacity $edges overflow_tracks $overflow"
-close $stream
-stage_log "congestion: $edges gcell edges over the adjusted capacity by $overflow tracks"
+route_globally $report_dir/3_place_congestion "adjustment $place(route_adjustment)"

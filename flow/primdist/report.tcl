@@ -1,4 +1,4 @@
-# Placed timing for one mode
+# Stage timing for one mode
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/setup.tcl
@@ -7,14 +7,31 @@ set_thread_count $threads
 
 set report_dir $::env(PNR_REPORTS)
 set mode $::env(PNR_MODE)
-set prefix $report_dir/3_place_$mode
+set stage [expr {[info exists ::env(PNR_STAGE)] ? $::env(PNR_STAGE) : "3_place"}]
+set prefix $report_dir/${stage}_$mode
 
-# Read the placement and the mode's constraints
-read_corner_libraries $place(setup_corner)
-read_db [require_file $::env(PNR_DIR)/3_place.odb "placement database"]
+# Read the stage and the mode's constraints
+# Placement is timed at SS with ideal clocks. Later stages are timed at SS
+# and FF on the built tree, and routed stages on extracted wires.
+if {$stage eq "3_place"} {
+  set corners [list $place(setup_corner)]
+  read_corner_libraries $place(setup_corner)
+} else {
+  set corners $timing_corners
+  read_timing_corners $timing_corners
+  set ::clock_tree_built 1
+}
+read_db [require_file $::env(PNR_DIR)/$stage.odb "$stage database"]
 read_sdc [require_file $::env(PNR_SDC) "$mode constraints"]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "3_place"} {
+  estimate_parasitics -placement
+} elseif {$stage eq "4_cts"} {
+  set_wire_rc -clock -layer $cts(wire_layer)
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 
 # Report the worst paths and the slack
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
@@ -23,11 +40,23 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix\_limits.rpt
 check_setup -verbose > $prefix\_check_setup.rpt
 
-set wns [worst_slack -max]
-set tns [total_negative_slack -max]
-set hold [worst_slack -min]
 set summary [open $prefix\_summary.txt w]
-puts $summary [format "mode %s corner %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" \
-  $mode $place(setup_corner) $wns $tns $hold]
+if {$stage eq "3_place"} {
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  set hold [worst_slack -min]
+  puts $summary [format "mode %s corner %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" \
+    $mode $place(setup_corner) $wns $tns $hold]
+  stage_log [format "%s at %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $mode $place(setup_corner) $wns $tns $hold]
+} else {
+  set setup_corner $place(setup_corner)
+  set line [format "stage %s mode %s setup_corner %s setup_wns_ps %.1f setup_tns_ps %.1f" $stage $mode \
+    $setup_corner [worst_slack -max -scene $setup_corner] [total_negative_slack -max -scene $setup_corner]]
+  foreach corner $corners {
+    append line [format " hold_wns_%s_ps %.1f hold_tns_%s_ps %.1f" $corner [worst_slack -min -scene $corner] \
+      $corner [total_negative_slack -min -scene $corner]]
+  }
+  puts $summary $line
+  stage_log $line
+}
 close $summary
-stage_log [format "%s at %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $mode $place(setup_corner) $wns $tns $hold]

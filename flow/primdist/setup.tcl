@@ -19,14 +19,18 @@ set row_height 0.270
 set site_width 0.054
 
 # Liberty by corner
+# The kit gives the RVT SIMPLE FF view a second name by a link, so each file
+# is named with its release and read once.
+set lib_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+set timing_corners {SS FF}
+
 proc corner_libraries {corner} {
   set folder $::platform/lib/NLDM
   set files {}
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $folder/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    foreach {group release} $::lib_releases {
+      lappend files [require_file $folder/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release "$corner library"]
     }
-    lappend files {*}[glob $folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_2*.lib]
   }
   lappend files $::macro_lib
   return $files
@@ -60,18 +64,30 @@ set macros(halo_rows) 2
 set macros(orientations) {R0 MY}
 set macros(min_channel) 5.0
 
+# An R0 macro starts one site further from its VDD strap than an MY macro.
+# Its signal pins, 0.024 um wide at its west edge, then lie between two M5
+# tracks: a via from M5 onto such a pin breaks spacing to the macro's M4
+# supply stripes, which start 0.024 um beyond the pins.
+set macros(strap_inset_sites) {R0 13 MY 12}
+
+# The macro grid is 2.16 um from the die's origin, the least step that is on
+# the row grid and puts every M4 signal pin on an M4 track (0.048 um pitch,
+# offset 0.012). A pin off the tracks has no access point for the router.
+set macros(y_grid) 2.160
+
 # Each row: instance pattern, orientation, lower-left x and y. The
 # expressions see W and H, the core edges (left, right, bottom, top), the
 # macro size (mw, mh), the M9 strap pitch, the vertical gap between stacked
-# macros and the places of the macros above them (mx(0) and my(0) for row 0,
-# and so on). x is moved onto the strap pitch and y onto the row grid, so a macro
-# that stands two pitches from another leaves a channel of
-# 2 pitch - mw (13.24 um) and one pitch leaves 2.44 um back to back.
+# macros and the places of the macros in the rows before them (mx(0) and
+# my(0) for row 0, and so on). x is moved onto the strap pitch, so a macro that stands two
+# pitches from another leaves a channel of 2 pitch - mw (13.24 um) and one
+# pitch leaves 2.44 um back to back. y is moved to the nearest free place on
+# the macro grid.
 set macros(places) {
   {{^g_slice\[0\]\.}   R0 {0.25 * $W - $mw}      {$top - $mh}}
   {{^g_slice\[1\]\.}   R0 {$mx(0)}                {$my(0) - $mh - $gap}}
-  {{^g_slice\[2\]\.}   R0 {$mx(0) - 2 * $pitch}   {$bottom + $mh + $gap}}
-  {{^g_slice\[3\]\.}   R0 {$mx(2)}                {$bottom}}
+  {{^g_slice\[3\]\.}   R0 {$mx(0) - 2 * $pitch}   {$bottom}}
+  {{^g_slice\[2\]\.}   R0 {$mx(2)}                {$my(2) + $mh + $gap}}
   {{^g_slice\[4\]\.}   MY {0.63 * $W}            {0.15 * $H}}
   {{^g_slice\[5\]\.}   R0 {$mx(4) + 2 * $pitch}   {$my(4)}}
   {{^g_slice\[6\]\.}   MY {$mx(4) + 3 * $pitch}   {$my(4)}}
@@ -152,6 +168,61 @@ set place(utilization_max) 52.0
 set place(setup_corner) SS
 set place(detailed) [expr {[info exists ::env(PNR_DETAILED_PLACE)] ? $::env(PNR_DETAILED_PLACE) : 1}]
 set place(route_adjustment) 0.25
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is well below the
+# platform's clock value. The skew bound holds the tree builder to a balanced
+# tree instead of spending skew on timing.
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(wire_layer) M5
+set cts(max_skew) 30
+set cts(gate_pattern) {^ICG}
+set cts(macro_clock_pins) {rclk wclk}
+set cts(macro_buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# The axi_clk tree is delayed at its root until its mean insertion delay is
+# within balance_tolerance of core_clk's. The last buffer takes one of the
+# balance sizes.
+set cts(balance_buffer) BUFx4_ASAP7_75t_L
+set cts(balance_sizes) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(balance_tolerance) 5.0
+set cts(balance_corner) SS
+
+# Repair after the clock tree
+# Hold is repaired at SS and FF. The hold buffers (HB*) that the platform
+# bars are freed here, because every macro input needs about 50 ps.
+set repair(setup_margin) 10
+set repair(hold_margin) 10
+set repair(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set repair(max_buffer_percent) 40
+
+# Routing
+# M2 keeps room for the cells' pin access and M4 for the macros' pins, and
+# M6, the only horizontal layer over the macros, is cut least.
+set route(adjustments) {M2 0.50 M3 0.30 M4 0.30 M5 0.20 M6 0.10 M7 0.10}
+set route(setup_margin) 5
+set route(hold_margin) 5
+set route(end_iteration) 64
+set route(time_limit) 2700
+
+# Fill the rows with fillers of each threshold voltage, which the placer
+# matches to the implants of the cells beside them
+set route(fillers) {}
+foreach vt $vt_flavours {
+  lappend route(fillers) FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Final layout
+# The platform gives M8 and M9 no resistance; the drop analysis takes the
+# extraction rules' values. The drop is estimated at TT, the corner that
+# sign-off judges it at, with the bump map's feed points as sources and the
+# specified 3 mW per macro.
+set final(strap_resistance) {M8 8.4e-3 M9 8.9e-3}
+set final(drop_corner) TT
+set final(supply_volts) 0.70
+set final(macro_power) 0.003
 
 # Scan
 set scan(chains) 16
