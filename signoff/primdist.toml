@@ -24,6 +24,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Inputs that the interface defines as ignored
+[[allow]]
+what = "unread_input"
+names = ["pa_desc[112]", "pa_desc[113]", "pa_desc[114]", "pa_desc[115]", "pa_desc[116]", "pa_desc[117]", "pa_desc[118]", "pa_desc[119]", "pa_desc[120]", "pa_desc[121]", "pa_desc[122]", "pa_desc[123]", "pa_desc[124]", "pa_desc[125]", "pa_desc[126]", "pa_desc[127]", "s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "descriptor bits 127:112 are reserved, AXI4-Lite protection types are ignored, and address bits 1:0 fall inside a 32-bit register"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
