@@ -25,7 +25,7 @@ place: $(PNR_DIR)/3_place.odb $(PNR_REPORTS)/3_place_timing.txt
 picture: $(PNR_REPORTS)/3_place.png $(PNR_REPORTS)/6_final.png
 cts: $(PNR_DIR)/4_cts.odb $(PNR_REPORTS)/4_cts_timing.txt
 route: cts $(PNR_DIR)/5_route.odb $(PNR_REPORTS)/5_route_timing.txt
-final: route $(PNR_DIR)/6_final.odb $(PNR_REPORTS)/6_final_timing.txt gds power-map
+final: route $(PNR_DIR)/6_final.odb $(PNR_REPORTS)/6_final_timing.txt gds
 gds: $(PNR_DIR)/6_final.gds
 check-layout: $(PNR_REPORTS)/3_place_targets.txt
 check-targets: check-layout check-layout-selftest
@@ -66,7 +66,7 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/stamps/final.sum
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 
-# Sign-off's copy of the bump map, which sign-off compares with the built one
+# Refresh the committed bump map by hand; sign-off compares it with the built one
 power-map: signoff/$(DESIGN).power.toml
 
 signoff/$(DESIGN).power.toml: $(PNR_DIR)/$(DESIGN).bumps.toml
