@@ -65,6 +65,11 @@ def main():
     print(f"scan test: copying {args.netlist} with every cell on its RVT model")
     text = open(args.netlist).read()
     text = re.sub(r"\b(\w+_ASAP7_75t)_(?:L|SL)\b", r"\1_R", text)
+
+    # Drop fill, tap and decap cells, which have no logic and no model
+    text, dropped = re.subn(r"^\s*(?:FILLER|TAPCELL|DECAP)\w*\s+[^;]*;\s*$", "", text, flags=re.M)
+    if dropped:
+        print(f"scan test: left out {dropped} fill, tap and decap cells")
     if args.cut is not None:
         victim = chains[args.cut][len(chains[args.cut]) // 2]
         print(f"scan test: cutting chain {args.cut} at {victim}")
