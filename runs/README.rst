@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Figures are read
 from the run's own reports. Setup is at SS with scan flops, clock gates, 5%
 OCV and 32 ps uncertainty, with parasitics estimated from placement. Hold is
-at SS before any hold repair. Overflow is the global router's count of gcell
+at SS before any hold repair up to run 5, and at SS and FF after repair from
+run 6 on. Overflow is the global router's count of gcell
 edges over the reduced capacity at a layer adjustment of 0.25. A dash means
 that the stage was not reached.
 
@@ -83,3 +84,27 @@ that the stage was not reached.
      - -
      - 16,867, 46.88%
      - trial placement
+   * - 6
+     - 523f4a8
+     - 8
+     - clock tree
+     - 32,834
+     - +35.6 / 0
+     - +427.4
+     - +29.9 SS, +6.6 FF
+     - -
+     - -
+     - 16,867, 49.30%
+     - first routed layout
+   * - 7
+     - 523f4a8
+     - 8
+     - routed, GDS, whole sign-off run (FAIL: structure, ir, record)
+     - 33,789
+     - +80.9 / 0 (sign-off, extracted)
+     - +444.2
+     - +29.6 SS, +6.9 FF
+     - 208 (global), 0 router violations
+     - 0
+     - 19,254, 43.5% (sign-off)
+     - first routed layout
