@@ -159,6 +159,7 @@ M9         straps 1.6 um wide, 10.8 um apart per net, VDD and VSS 5.4 um
            apart
 Stacks     from each M2 rail and each macro M4 supply pin up to every M9
            strap of its net that crosses it, one row of at most four cuts
+           (pdngen places a single V5 cut)
 =========  ============================================================
 
 The M8 straps are narrow on purpose. A stack from a rail to M9 passes the
@@ -177,25 +178,70 @@ Bumps
 The static IR target is 2% of the supply per rail, with 3 mW per macro. The
 IR check is fed on M9 from an assumed bump map, which the floorplan stage
 writes to ``build/pnr/primdist.bumps.toml`` as ``[power]`` sources for the
-sign-off configuration, and as a plain table of net, layer, x and y to
-``build/pnr/primdist.bumps.txt``.
+sign-off configuration, as a plain table of net, layer, x and y to
+``build/pnr/primdist.bumps.txt``, and as a list of pads to
+``2_floorplan_bumps.txt``. You copy the sources into the sign-off
+configuration with ``make power-map`` after a floorplan change, because
+sign-off checks that the committed copy equals the built one.
+
+The bumps stand in rows that alternate VDD and VSS. In a row, each pad sits
+midway between two M9 straps of its net, over a strap of the other net, so
+it covers both straps of its net, and the pads of one row feed every strap
+of their net.
 
 ===============  ======================================================
 Item             Value
 ===============  ======================================================
-Pitch per rail   36 um, the VSS lattice shifted by half a pitch in x
-                 and y
-East band        25 um per rail for x above 0.6 W and below the notch,
-                 where the slices and macros draw about 4 W/mm2
-Pad              16 um square, fed at every M9 strap of its net under it
-Keep-out         no bump within a quarter pad of the core edge or the
-                 notch
+Pad              12 um square, at least 2 um from any other pad
+Pitch per rail   21.6 um in x (two strap pitches) and 32.4 um in y; the
+                 rows are 16.2 um apart
+East band        21.6 um in x and 28.08 um in y per rail (rows 14.04 um
+                 apart) from 0.6 W and below the notch, where slices 4 to
+                 7 and their macros draw about 4 W/mm2
+Edge pads        a strap that no pad of its row reaches, at the east edge
+                 or beside the notch, gets a pad of its own inside the core
+Keep-out         no bump centre within a quarter pad of the core edge or
+                 the notch
+Feed points      seven on every strap of the net under a pad, spread over
+                 the pad's length
 ===============  ======================================================
 
-A single feed point for each pad reads about twice the drop of the real
-pad on the thin M9, so each pad feeds every strap of its net that it
-covers. You include the file in the sign-off configuration next to the
-limits file.
+On the present floorplan this gives 27 VDD and 24 VSS bumps, of which 8 and
+6 lie over the east band, with 357 and 336 feed points. VDD has three pads
+more because its straps include one at the east edge and one beside the
+notch that no row pad reaches.
+
+Sign-off turns each feed point into a square of the strap's width. A single
+point on each strap reads about twice the drop of the real pad on the thin
+M9, so the points cover the strap under the whole pad.
+
+The first bump map had 16 um pads, 36 um per rail (25 um over the east band),
+the VSS lattice shifted by half a pitch, and one feed point on each strap at
+the pad's centre. The shift cost VSS its row along the north edge, so VSS had
+18 feed points against 32 for VDD. The M9 straps over four macros on VDD and
+six on VSS had no feed point over the macro. Those straps get no M8 straps,
+which stop at the macros, so such a macro drew its 3 mW along one 1.6 um M9
+strap from the macro's ends. The worst points were at such macros: the FIFO
+macro of slice 3 on VDD (46.1 mV) and that of slice 0 on VSS (69.4 mV).
+
+====================================  ========  ========
+Static drop at TT                     VDD       VSS
+====================================  ========  ========
+Flow estimate, first bump map         4.36%     7.84%
+Sign-off, first bump map              6.58%     9.92%
+Flow estimate, present bump map       2.14%     1.61%
+Sign-off, present bump map            1.60%     1.11%
+====================================  ========  ========
+
+With the present map every macro is within 9 mV (1.3%) in the flow
+estimate and within 5.3 mV (0.75%) in sign-off. The worst points are now
+cells on the rails in the macro channels, mainly the buffers that drive the
+macros' clock pins, at about 27 uW each; in sign-off, 11.2 mV on VDD at
+(140.6, 47.3) and 7.8 mV on VSS at (88.0, 97.2). A channel's rail reaches
+one stack of its net, so it is fed from one side along up to 9 um of
+0.018 um M1 and M2. M8 straps on every third rail of a
+net instead of every fifth changed the worst drop by less than 0.1 mV, so
+the M8 straps are unchanged.
 
 Placement
 ---------
@@ -309,9 +355,9 @@ database, DEF and netlist before extraction, and reports the clock trees
 on extracted wires. It estimates the static drop at TT with the bump map's
 feed points as sources, 3 mW per macro and M8 and M9 at the extraction
 rules' resistance, which the platform leaves out. On the present grid and
-bump map this estimate is 4.4% on VDD and 7.8% on VSS, well over the 2%
-target, with the worst points at the macros. The GDS is streamed by
-KLayout with the platform's layer map. The cells stay instances, and the
+bump map this estimate is 2.14% on VDD and 1.61% on VSS, and sign-off reads
+1.60% and 1.11% (see Bumps). The GDS is streamed by KLayout with the
+platform's layer map. The cells stay instances, and the
 register file, which has no layout, stays an empty cell. The DEF's pins
 stream to datatype 251 alone, and a second step copies them onto the drawn
 metal that the kit's deck reads.

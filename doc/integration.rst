@@ -55,8 +55,29 @@ Power
 
 The supply is fed on M9 from the chip's bump map above the block. Static IR
 drop is signed off at 2% per rail with 3 mW per SRAM macro, with the bumps of
-each rail at most 40 um apart and closer over the east band. The positions
-used by sign-off are given in the floorplan page.
+each rail at most 40 um apart and closer over the east band.
+
+The drop is signed off with the following assumed bump map, at 1.60% on
+VDD and 1.11% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pad
+     - 12 um square on M9, at least 2 um from any other pad
+   * - Rows
+     - VDD and VSS alternate, 16.2 um apart; 14.04 um apart over the east
+       band (x from 0.6 W, below the notch)
+   * - Pitch per rail
+     - 21.6 um in x and 32.4 um in y; 21.6 um in x and 28.08 um in y over
+       the east band
+   * - Place in a row
+     - midway between two M9 straps of the pad's net, over a strap of the
+       other net
+
+The positions used by sign-off are given in the floorplan page.
 
 Scan
 ----

@@ -147,11 +147,15 @@ set grid(stack_cut_pitch) {0.098 0.098}
 set grid(cut_pitch_m8_m9) {0.114 0.114}
 
 # Floorplan: supply bumps on M9
-# Each rail has a bump every bump_pitch um, the two rails interleaved,
-# and every east_pitch um over the east band.
-set bumps(pitch) 36.0
-set bumps(east_pitch) 25.0
-set bumps(pad) 16.0
+# Bump rows alternate VDD and VSS. In a row, each pad sits midway between
+# two M9 straps of its net, so the row feeds every strap of that net. Rows
+# are row_pitch apart, and east_row_pitch apart over the east band (from
+# east_x W, below the notch). Pads keep gap um to each other.
+set bumps(pad) 12.0
+set bumps(gap) 2.0
+set bumps(row_pitch) 16.2
+set bumps(east_row_pitch) 14.04
+set bumps(east_x) 0.60
 set bumps(layer) M9
 
 # Routing layers
