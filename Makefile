@@ -37,6 +37,6 @@ signoff-scripts: synth-check check-targets check-final check-final-selftest xche
 	$(MAKE) scan-sim scan-sim-cut FLOW_NETLIST=$(PNR_DIR)/6_final.v
 	cat $(PNR_REPORTS)/6_final_clocks.txt
 
-# Shrink the placed picture for the README (needs ImageMagick)
-readme-picture: $(PNR_REPORTS)/3_place.png
-	convert $< -resize 600x -colors 64 doc/images/placed.png
+# Shrink the final layout picture for the README (needs ImageMagick)
+readme-picture: $(PNR_REPORTS)/6_final.png
+	convert $< -resize 600x -colors 64 doc/images/layout.png
