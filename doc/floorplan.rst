@@ -45,8 +45,9 @@ Core at 46%                               about 22,240
 ========================================  ==============
 
 The L's die is 0.88 W H = 1.76 H^2, so H is about 112 um and W about 224
-um. The first synthesized netlist is smaller than the plan, with 3,965 um2
-of cells after the swap, and gives a die of 187.92 um by 94.50 um at 45.78%.
+um. The synthesized netlist is smaller than the plan. At ``ORQ_DEPTH`` = 8 it
+has 4,802 um2 of cells after the swap, and gives a die of 199.152 um by
+99.900 um, with the notch from x = 139.428 um and y = 59.940 um, at 45.74%.
 The floorplan report ``build/pnr/reports/2_floorplan_utilization.txt``
 gives the figure after the swap and the taps, and the target check holds it
 to 46% within 0.5 points.

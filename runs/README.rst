@@ -108,3 +108,15 @@ that the stage was not reached.
      - 0
      - 19,254, 43.5% (sign-off)
      - first routed layout
+   * - 8
+     - 09a7bff
+     - 8
+     - whole sign-off run, SIGNOFF PASS
+     - 33,789
+     - +80.9 / 0 (sign-off, extracted)
+     - +444.2
+     - +29.6 SS, +6.9 FF
+     - 208 (global), 0 router violations
+     - 0
+     - 19,254, 43.5% (sign-off)
+     - whole sign-off run after the bump map change
