@@ -46,3 +46,13 @@ at every corner) and are estimates where they touch the macros. DRC ran on
 40 of the 200 windows of the die, as the command samples them. The flow's
 own drop estimate reads 2.14% on VDD at the same worst cell, where sign-off
 reads 1.60%, and the cause of the difference was not found.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a fresh clone of commit e1137f5, with an empty
+build folder and no lock folder beside it. It rebuilt synthesis, the
+floorplan, placement, the trees, routing and GDS, and sign-off gave SIGNOFF
+PASS again (lock not applicable there, record passed with all 22 figures
+within 2% of ``runs/signoff.csv``). The project's own checks that follow
+it passed (make exit status 0).
