@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 instances; this is the ceiling, twice that
-cells = 100000
+# Planned size, corrected after trial synthesis at the largest ORQ_DEPTH to
+# about 26,000 synthesized cells; this is the ceiling, twice that
+cells = 52000
 
 [limits]
 ir_drop_pct = 2.0
@@ -93,3 +94,9 @@ max = 8
 [[goal]]
 figure = "bench_broadcast_rate_pct"
 min = 100
+
+# Outline fixed at RTL freeze: 199.152 um by 99.900 um bounding box of the L,
+# from 46% starting utilization of its core
+[[goal]]
+figure = "die_area_um2"
+max = 19896
