@@ -1,0 +1,88 @@
+{
+  "top": "primdist",
+  "files": [
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/sram_1r1w.sv",
+    "build/eco/src/rtl/spine.sv",
+    "build/eco/src/rtl/intake.sv",
+    "build/eco/src/rtl/work_fifo.sv",
+    "build/eco/src/rtl/request_queue.sv",
+    "build/eco/src/rtl/hop_station.sv",
+    "build/eco/src/rtl/slice.sv",
+    "build/eco/src/rtl/order_table.sv",
+    "build/eco/src/rtl/ring_master.sv",
+    "build/eco/src/rtl/counter_unit.sv",
+    "build/eco/src/rtl/regs.sv",
+    "build/eco/src/rtl/primdist.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.06667,
+      "target_ns": 1.06667
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.13333,
+      "target_ns": 2.13333
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "primdist_tb",
+    "files": [
+      "build/eco/src/tb/primdist_model.sv",
+      "build/eco/src/tb/primdist_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=all_ordered",
+      "+test=single_owner",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=collision",
+      "+test=registers",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2",
+      "+test=tag_wrap"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/src/tb/primdist_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
