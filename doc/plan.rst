@@ -8,8 +8,9 @@ a work item into the work FIFO of every engine that owns part of the box.
 Ordered primitives are also entered in an order table. A token circulates
 through one hop station per engine and releases the engines' ordered requests
 to the counter unit in API order. The block is one flat level in ASAP7 at
-937.5 MHz, with about 50,000 instances and ten ``fakeregfile_128x64`` macros
-(128 words of 64 bits, one read and one write port).
+937.5 MHz, with about 26,000 synthesized cells (about 34,000 placed
+instances) and ten ``fakeregfile_128x64`` macros (128 words of 64 bits, one
+read and one write port).
 
 What the ports and registers show is specified in the interface page
 (Primitive distributor interface). This page gives the structure behind it,
@@ -53,8 +54,15 @@ Units
        ``reset_sync``, ``sync_bit``
 
 ``ORQ_DEPTH``, the request queue depth of each slice, is the size parameter
-(planned 4, accepted 2 to 8). It is set to 8, the value nearest the planned
-instance count after the trial synthesis. Every other size is fixed: 8 slices, FIFO depth
+(planned 4, accepted 2 to 8). It is set to 8, the largest accepted value.
+The first estimate of about 50,000 instances did not hold: trial synthesis
+gave 21,444 cells at depth 4 and 25,898 at depth 8, because the FIFOs and the
+order table are in the macros and the rest is mostly registers at about 2.8
+cells each (record Trial synthesis and the size parameter). The planned size
+is therefore about 26,000 synthesized cells and about 34,000 placed
+instances with scan flops, clock tree, hold buffers and taps, at
+``ORQ_DEPTH`` = 8. Nothing is padded or left out to reach a count. Every
+other size is fixed: 8 slices, FIFO depth
 128, table depth 256, 32 counters. Neither the broadcast rate nor the rotation
 depends on ``ORQ_DEPTH``.
 
@@ -331,8 +339,8 @@ Budgets
    * - FIFO space
      - almost-full at 120, five items in flight, no item dropped
    * - instances
-     - about 50,000 at the first synthesis, plus about 4,000 hold buffers at
-       macro inputs and scan after layout
+     - about 26,000 synthesized cells and about 34,000 placed instances at
+       ``ORQ_DEPTH`` = 8 (the first estimate was about 50,000)
    * - placed timing at SS with scan flops, clock gates, OCV and uncertainty
      - within 5% of 1066.67 ps at the trial netlist, met at sign-off
    * - SLVT
@@ -345,13 +353,23 @@ Budgets
 Clock and power structure
 -------------------------
 
-``core_clk`` enters at the south edge and is driven by a placed trunk to the
-centre, then to the west band, the east band and the north centre, below which
-the tree builder balances the leaves. Every gated net is listed to the tree
-builder, and port registers sit on ungated leaves so that they stay within the
-30 ps window around the mean arrival. The macros' clock pins are hung on the
-register tree after it is built. Clock gates are instantiated through
-``clock_gate`` for the descriptor pipes, FIFO data registers, queues and
+``core_clk`` enters at the south edge. The plan was a placed trunk to the
+centre and the bands, with the tree builder below it. Built that way, the
+tree builder took the trunk's tap nets and every gated net as separate roots
+and balanced none of them against the others, which spread the registers
+over 210 ps (record First routed layout). The tree as built is therefore
+the tree builder's own, from the port, with its skew bounded to 30 ps and
+every gated net of the 142 clock gates listed to it, so that the gated
+branches are balanced against the free ones. At sign-off (run 8) the
+registers of ``core_clk`` see a mean insertion delay of 219.8 ps at SS with
+61.7 ps of spread, derates included, and the port registers lie within
+10.6 ps of the mean. Port registers sit on ungated leaves. The macros'
+clock pins are taken off ``core_clk`` before the tree is built and hung on
+the register tree afterwards, through a buffer near each macro. ``axi_clk``
+is delayed at its port toward the mean insertion delay of ``core_clk`` at SS,
+as far as the buffer sizes allow (232.7 ps against 219.8 ps as routed). Clock gates are
+instantiated through ``clock_gate`` for the descriptor pipes, FIFO data
+registers, queues and
 counters, with their test enable on ``scan_en``.
 
 The power grid has M1/M2 rails, sparse via stacks and an M8/M9 mesh, fed at
