@@ -1,0 +1,165 @@
+# Hand-off views of each revision
+
+include flow/flow.mk
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_BASE    ?= $(PNR_DIR)/6_final
+HANDOFF_ECO     ?= build/eco/pnr/7_eco
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES   := func shift
+HANDOFF_SDC     := constraints/views/func.sdc
+
+HANDOFF_LAYPNR   := laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_OPENROAD := $(OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_STA      ?= sta -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_CHECK    := flow/handoff/check.tcl $(LAYOUT_SCRIPTS)
+HANDOFF_MODE_SDC := $(wildcard constraints/*.sdc)
+
+.PHONY: handoff handoff-base handoff-eco handoff-selftest
+
+handoff: handoff-base handoff-eco
+handoff-base: $(HANDOFF_DIR)/base/$(DESIGN).sha256
+handoff-eco: $(HANDOFF_DIR)/eco/$(DESIGN).sha256
+
+# Send a step to its log, and show the log's end when it fails
+handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+handoff_show = @grep -h "^\[layout\]\|^PASS\|^FAIL" $(1) || true
+
+# Views and checks of one revision
+# $(1) folder of the views, $(2) the final layout's path without suffix
+define handoff_revision
+$(1)/$(DESIGN).gds: $(2).gds
+	@mkdir -p $(1)
+	cp $(2).gds $$@
+
+$(1)/$(DESIGN).v: $(2).v
+	@mkdir -p $(1)
+	cp $(2).v $$@
+
+$(1)/$(DESIGN).lef: $(2).odb flow/handoff/abstract.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(1)/logs
+	HANDOFF_DB=$(2).odb HANDOFF_LEF=$$@ \
+	  $(HANDOFF_LAYPNR) flow/handoff/abstract.tcl $(call handoff_log,$(1)/logs/abstract.log)
+	$(call handoff_show,$(1)/logs/abstract.log)
+
+$(1)/$(DESIGN).pins.txt: $(2).def flow/handoff/pin_order.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(1)/logs
+	HANDOFF_DEF=$(2).def HANDOFF_PINS=$$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff/pin_order.tcl $(call handoff_log,$(1)/logs/pin_order.log)
+	$(call handoff_show,$(1)/logs/pin_order.log)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).spef) &: $(2).def \
+	  flow/handoff/parasitics.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(1)/logs
+	HANDOFF_DEF=$(2).def HANDOFF_OUT=$(1) \
+	  $(HANDOFF_OPENROAD) flow/handoff/parasitics.tcl $(call handoff_log,$(1)/logs/parasitics.log)
+	$(call handoff_show,$(1)/logs/parasitics.log)
+
+$(1)/$(DESIGN)_%.lib: $(2).odb $(1)/$(DESIGN)_%.spef flow/handoff/timing_model.tcl \
+	  $(HANDOFF_SDC) $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
+	@mkdir -p $(1)/logs
+	HANDOFF_CORNER=$$* HANDOFF_DB=$(2).odb HANDOFF_SPEF=$(1)/$(DESIGN)_$$*.spef \
+	  HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$$@ HANDOFF_SUMMARY=$(1)/logs/timing_model_$$*.txt \
+	  $(HANDOFF_LAYPNR) flow/handoff/timing_model.tcl $(call handoff_log,$(1)/logs/timing_model_$$*.log)
+	$(call handoff_show,$(1)/logs/timing_model_$$*.log)
+
+$(1)/$(DESIGN)_%.sdc: $(2).odb $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).spef) \
+	  flow/handoff/constraints.tcl constraints/%.sdc $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
+	@mkdir -p $(1)/logs
+	HANDOFF_MODE=$$* HANDOFF_DB=$(2).odb HANDOFF_SDC=constraints/$$*.sdc HANDOFF_OUT_SDC=$$@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(1)/$(DESIGN)_$(corner).spef) \
+	  $(HANDOFF_LAYPNR) flow/handoff/constraints.tcl $(call handoff_log,$(1)/logs/constraints_$$*.log)
+	$(call handoff_show,$(1)/logs/constraints_$$*.log)
+
+$(1)/checks/abstract.txt: $(1)/$(DESIGN).lef $(1)/$(DESIGN).pins.txt flow/handoff/check_abstract.tcl \
+	  $(HANDOFF_CHECK)
+	@mkdir -p $(1)/logs $(1)/checks
+	HANDOFF_LEF=$(1)/$(DESIGN).lef HANDOFF_PINS=$(1)/$(DESIGN).pins.txt HANDOFF_REPORT=$$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff/check_abstract.tcl $(call handoff_log,$(1)/logs/check_abstract.log)
+	$(call handoff_show,$(1)/logs/check_abstract.log)
+
+$(1)/checks/models.txt: $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).lib) \
+	  flow/handoff/check_models.tcl $(HANDOFF_CHECK)
+	@mkdir -p $(1)/logs $(1)/checks
+	HANDOFF_LIB_SS=$(1)/$(DESIGN)_SS.lib HANDOFF_LIB_FF=$(1)/$(DESIGN)_FF.lib HANDOFF_REPORT=$$@ \
+	  $(HANDOFF_STA) flow/handoff/check_models.tcl $(call handoff_log,$(1)/logs/check_models.log)
+	$(call handoff_show,$(1)/logs/check_models.log)
+
+$(1)/checks/parasitics_%.txt: $(1)/$(DESIGN)_%.spef $(1)/$(DESIGN).v flow/handoff/check_parasitics.tcl \
+	  $(HANDOFF_CHECK)
+	@mkdir -p $(1)/logs $(1)/checks
+	HANDOFF_CORNER=$$* HANDOFF_SPEF=$(1)/$(DESIGN)_$$*.spef HANDOFF_NETLIST=$(1)/$(DESIGN).v \
+	  HANDOFF_REPORT=$$@ $(HANDOFF_STA) flow/handoff/check_parasitics.tcl \
+	  $(call handoff_log,$(1)/logs/check_parasitics_$$*.log)
+	$(call handoff_show,$(1)/logs/check_parasitics_$$*.log)
+
+$(1)/checks/constraints_%.txt: $(1)/$(DESIGN)_%.sdc $(1)/$(DESIGN).v flow/handoff/check_constraints.tcl \
+	  $(HANDOFF_CHECK)
+	@mkdir -p $(1)/logs $(1)/checks
+	HANDOFF_MODE=$$* HANDOFF_SDC=$(1)/$(DESIGN)_$$*.sdc HANDOFF_NETLIST=$(1)/$(DESIGN).v \
+	  HANDOFF_REPORT=$$@ $(HANDOFF_STA) flow/handoff/check_constraints.tcl \
+	  $(call handoff_log,$(1)/logs/check_constraints_$$*.log)
+	$(call handoff_show,$(1)/logs/check_constraints_$$*.log)
+
+# Sum every view once all checks have passed
+$(1)/$(DESIGN).sha256: $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(1)/$(DESIGN).lef $(1)/$(DESIGN).pins.txt \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),$(1)/$(DESIGN)_$(mode).sdc) \
+	  $(1)/checks/abstract.txt $(1)/checks/models.txt \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(1)/checks/parasitics_$(corner).txt) \
+	  $(foreach mode,$(HANDOFF_MODES),$(1)/checks/constraints_$(mode).txt)
+	cd $(1) && sha256sum $$(notdir $$(filter-out $(1)/checks/%,$$^)) > $$(notdir $$@).new
+	mv -f $$@.new $$@
+	@cat $$@
+endef
+
+# Take each final layout as it stands. Its absolute path matches none of the
+# layout rules, so the hand-off never remakes a layout that was signed off.
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/base,$(abspath $(HANDOFF_BASE))))
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/eco,$(abspath $(HANDOFF_ECO))))
+
+# Each check must fail on a spoiled copy of a base view: the corners' models
+# swapped, a pin taken off the abstract, a net taken out of the SPEF and a
+# port renamed in the SDC.
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/base
+HANDOFF_SPOILED := $(HANDOFF_DIR)/base/selftest
+
+handoff-selftest: handoff-base
+	@mkdir -p $(HANDOFF_SPOILED)
+	@if HANDOFF_LIB_SS=$(HANDOFF_VIEWS)/$(DESIGN)_FF.lib HANDOFF_LIB_FF=$(HANDOFF_VIEWS)/$(DESIGN)_SS.lib \
+	    HANDOFF_REPORT=$(HANDOFF_SPOILED)/swapped_models.txt $(HANDOFF_STA) flow/handoff/check_models.tcl \
+	    > $(HANDOFF_SPOILED)/swapped_models.log 2>&1; then \
+	  echo "model check passed the swapped corners"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_SPOILED)/swapped_models.txt.failed
+	@grep -q "^FAIL clock_to_output" $(HANDOFF_SPOILED)/swapped_models.txt.failed \
+	  || { echo "swapped clock-to-output not caught"; exit 1; }
+	@grep -q "^FAIL setup" $(HANDOFF_SPOILED)/swapped_models.txt.failed \
+	  || { echo "swapped setup not caught"; exit 1; }
+	awk '/^  PIN pa_valid$$/ {skip = 1} !skip {print} /^  END pa_valid$$/ {skip = 0}' \
+	  $(HANDOFF_VIEWS)/$(DESIGN).lef > $(HANDOFF_SPOILED)/no_pin.lef
+	@if HANDOFF_LEF=$(HANDOFF_SPOILED)/no_pin.lef HANDOFF_PINS=$(HANDOFF_VIEWS)/$(DESIGN).pins.txt \
+	    HANDOFF_REPORT=$(HANDOFF_SPOILED)/no_pin.txt $(HANDOFF_OPENROAD) flow/handoff/check_abstract.tcl \
+	    > $(HANDOFF_SPOILED)/no_pin.log 2>&1; then \
+	  echo "abstract check passed a missing pin"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_SPOILED)/no_pin.txt.failed
+	@grep -q "^FAIL pins" $(HANDOFF_SPOILED)/no_pin.txt.failed || { echo "missing pin not caught"; exit 1; }
+	awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
+	  $(HANDOFF_VIEWS)/$(DESIGN)_SS.spef > $(HANDOFF_SPOILED)/no_net.spef
+	@if HANDOFF_CORNER=SS HANDOFF_SPEF=$(HANDOFF_SPOILED)/no_net.spef HANDOFF_NETLIST=$(HANDOFF_VIEWS)/$(DESIGN).v \
+	    HANDOFF_REPORT=$(HANDOFF_SPOILED)/no_net.txt $(HANDOFF_STA) flow/handoff/check_parasitics.tcl \
+	    > $(HANDOFF_SPOILED)/no_net.log 2>&1; then \
+	  echo "parasitics check passed a missing net"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_SPOILED)/no_net.txt.failed
+	@grep -q "^FAIL annotated" $(HANDOFF_SPOILED)/no_net.txt.failed || { echo "missing net not caught"; exit 1; }
+	sed 's/get_ports {pa_valid}/get_ports {pa_valid_x}/' $(HANDOFF_VIEWS)/$(DESIGN)_func.sdc \
+	  > $(HANDOFF_SPOILED)/renamed_port.sdc
+	@! cmp -s $(HANDOFF_VIEWS)/$(DESIGN)_func.sdc $(HANDOFF_SPOILED)/renamed_port.sdc
+	@if HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_SPOILED)/renamed_port.sdc HANDOFF_NETLIST=$(HANDOFF_VIEWS)/$(DESIGN).v \
+	    HANDOFF_REPORT=$(HANDOFF_SPOILED)/renamed_port.txt $(HANDOFF_STA) flow/handoff/check_constraints.tcl \
+	    > $(HANDOFF_SPOILED)/renamed_port.log 2>&1; then \
+	  echo "constraint check passed a renamed port"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_SPOILED)/renamed_port.txt.failed
+	@grep -q "^FAIL sdc_reads" $(HANDOFF_SPOILED)/renamed_port.txt.failed \
+	  || { echo "renamed port not caught"; exit 1; }
+	@echo "every hand-off check failed on its spoiled view, as it must"
