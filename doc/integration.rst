@@ -28,27 +28,241 @@ the floorplan page.
      - AXI4-Lite, ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``,
        scan
 
-Clocks and resets
------------------
+Views
+-----
+
+Each revision is handed off as the views below. ``make handoff-base`` builds
+the views of the base revision from its signed-off layout
+(``build/pnr/6_final``) into ``build/handoff/base/``, and ``make handoff-eco``
+those of the run-retirement revision from its ECO layout
+(``build/eco/pnr/7_eco``) into ``build/handoff/eco/``. ``make handoff`` builds
+both. The hand-off reads each layout as it stands and never remakes it, so
+the views are always those of the layout that was signed off. They are built,
+not committed. A revision takes about a minute with ``make -j4``, and each
+step runs on four threads.
+
+In the table, REV stands for ``base`` or ``eco``, and each file is its own
+make target. The release run fills the checksums from
+``build/handoff/REV/primdist.sha256``, which is written only after every check
+below has passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (make target)
+     - Made from
+     - Corner or mode
+     - sha256, base
+     - sha256, eco
+   * - ``build/handoff/REV/primdist.gds``
+     - a copy of the final GDSII stream
+     - all
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist.v``
+     - a copy of the final netlist
+     - all
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist.lef``
+     - the abstract of the final database (``flow/handoff/abstract.tcl``),
+       with each port as a pin on its own layer, VDD and VSS as their M9
+       straps, and M1 to M8 blocked over the L
+     - all
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist.pins.txt``
+     - the pin order read from the final DEF (``flow/handoff/pin_order.tcl``):
+       edge, place along the edge, pin, layer and centre in um, in the order
+       of the floorplan's pin table
+     - all
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist_SS.spef``
+     - the extraction of the final DEF (``flow/handoff/parasitics.tcl``)
+     - SS (maximum RC)
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist_FF.spef``
+     - the same extraction
+     - FF (minimum RC)
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist_SS.lib``
+     - the timing model of the final database (``flow/handoff/timing_model.tcl``)
+       with the SS libraries, the register file's view, the SS SPEF and
+       ``constraints/views/func.sdc``
+     - SS, func
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist_FF.lib``
+     - the same at FF, in a session of its own
+     - FF, func
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist_func.sdc``
+     - ``constraints/func.sdc`` read on the final database at SS and FF with
+       the SPEF, and written out (``flow/handoff/constraints.tcl``)
+     - func
+     - filled at release
+     - filled at release
+   * - ``build/handoff/REV/primdist_shift.sdc``
+     - ``constraints/shift.sdc``, written the same way
+     - shift
+     - filled at release
+     - filled at release
+
+The SPEF is the extraction that sign-off makes (OpenROAD's extractor with the
+platform's rules and via resistances), repeated on the revision's own DEF, so
+the views of a revision need nothing but its layout. On the base revision the
+file equals sign-off's parasitics line for line. Its date is left blank, so
+that a view rebuilt from the same layout keeps its checksum. The kit has one
+rule set, so the SS and FF files are equal. The place-and-route tool's own
+extraction is not used, because it reads 57.9 pF of net capacitance on the
+base revision where sign-off reads 53.3 pF.
+
+The timing models are of the functional mode. ``constraints/views/func.sdc``
+reads that mode without the boundary driving cells, because a driving cell on
+a clock port goes into every arc of a written model, and the chip adds its
+own driver. Each corner is written with only its own libraries loaded. With
+both corners in one session, the fast model can take the slow clock-to-output
+times, which hides hold misses at the top. The register file has only a
+typical view, which both corners read. Scan shift has no model, so you time
+it flat with the netlist, the SPEF and the shift SDC.
+
+The SDC files need no helper script. Each port budget stands in them as a
+delay against one register of its clock, the register nearest the mean clock
+arrival at both corners. The writer names the slow library in every
+``set_driving_cell``, and that name is taken out, so that the files read at
+either corner.
+
+Each view is read back before the checksums are written, and a check that
+cannot read its view fails. ``make handoff-selftest`` spoils a copy of each
+base view (the two models swapped between the corners, the pin ``pa_valid``
+taken off the abstract, one net taken out of the SPEF, a port renamed in the
+SDC) and passes only if every check fails on its spoiled copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+     - Base revision
+   * - LEF
+     - read in a fresh session with the technology LEF; every port a pin on
+       the layer and at the place that the DEF gives; VDD and VSS on M9; M1
+       to M7 blocked over the L and open over the notch
+     - 1,471 signal pins; VDD 19 and VSS 18 straps; 17,508.7 um2
+       blocked on each layer
+   * - Liberty
+     - both files read by OpenSTA; same pins and arcs; every clock-to-output
+       table smaller at FF than at SS at each index point that both cover;
+       the largest setup requirement smaller at FF on every arc where it is
+       positive at SS
+     - 1,507 pins and 9,202 tables; 3,412 clock-to-output tables and 1,132
+       setup arcs, all smaller at FF
+   * - SPEF
+     - read onto the netlist by OpenSTA without a message; every driver of a
+       net with a load annotated
+     - 35,074 nets; the 107 drivers without parasitics have no load (the
+       ignored inputs, unread register file outputs and one adder output)
+   * - SDC
+     - read onto the netlist by OpenSTA without a message, so no name is
+       unmatched; both clocks defined
+     - func and shift pass
+
+What the chip must provide
+--------------------------
+
+Supply
+~~~~~~
+
+The block takes its supply on M9 from the chip's bump map above it. The
+abstract leaves M9 open between the VDD and VSS straps for the bumps. The
+bump map that the drop was signed off with, and its limits, are given under
+Power below.
+
+Clocks
+~~~~~~
 
 ``core_clk`` (937.5 MHz) and ``axi_clk`` (468.75 MHz) must come from one
 generator, edge-aligned, with every second ``core_clk`` edge on an
-``axi_clk`` edge. The block times paths between them as synchronous. The
-resets may be asserted at any time. Hold each low for its minimum time
+``axi_clk`` edge. The block times paths between them as synchronous, with
+both clock ports switching together, so any skew between the two ports comes
+out of the slack of those paths.
+
+The port budgets count from the mean clock arrival at the block's registers,
+which lies one insertion delay after the clock port. Clock the chip's
+registers that exchange data with the block at that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Final layout report (ps)
+     - Sign-off (ps)
+     - Views (ps)
+   * - ``core_clk``
+     - SS
+     - 219.8
+     - 219.1
+     - 203.5
+   * - ``axi_clk``
+     - SS
+     - 232.7
+     - 232.1
+     - 226.0
+   * - ``core_clk``
+     - FF
+     - 131.9
+     - 131.8
+     - 124.6
+   * - ``axi_clk``
+     - FF
+     - 137.7
+     - 137.4
+     - 134.7
+
+The final layout report (``build/pnr/reports/6_final_clocks.txt``) and
+sign-off (``clock_arrival_*`` in ``report.json``, whose ``clock_latency_ns``
+is the largest of them, 232.1 ps) both count the ``BUFx2_ASAP7_75t_R`` that
+the block's constraints put in front of each clock port. The views leave it
+out, and their models carry the tree from the port as a table over the
+port's slew, so you add the delay of your own clock driver to the views'
+figure. The figures are those of the base revision.
+
+Resets
+~~~~~~
+
+The resets may be asserted at any time. Hold each low for its minimum time
 (``core_rst_n`` 4 ``core_clk`` cycles, ``axi_rst_n`` 2 ``axi_clk`` cycles).
 
-The engines' link state must be reset with ``core_rst_n``. An engine may
-leave reset up to 8 ``core_clk`` cycles before or after the block, and it
-must wait 16 cycles after its own release before it sends its first work
-credit.
+The engines' link state must be reset with ``core_rst_n``. The chip must
+release the reset of the block and of every engine within 8 ``core_clk``
+cycles of each other, and an engine must wait 16 cycles after its own
+release before it sends its first work credit.
 
 Port budgets
-------------
+~~~~~~~~~~~~
 
 Input and output delays are 530 ps on the engine work, request and offset
 links, 430 ps on the primitive input and 750 ps on AXI4-Lite (against
 ``axi_clk``), counted from the mean clock arrival at the block's port
 registers. Every data port is registered at the block boundary.
+
+Hold margin
+~~~~~~~~~~~
+
+Sign-off reads 6.9 ps of hold slack inside the block at FF (29.6 ps at SS),
+in both modes. The Liberty views hide these paths. In flat timing at a top
+level, hold inside a block has read 4 to 6 ps worse than in the block alone,
+which would leave 0.9 ps. The chip must therefore time the block's clocks
+with the block's own 8 ps of hold uncertainty and 5% derates, add no other
+hold penalty at the block's clock ports, and time hold at FF flat, with the
+block's netlist, SPEF and SDC, before it signs off. When you time the paths
+between the chip and the block against the views, keep at least 6 ps of hold
+slack on them, so that the flat run still passes.
 
 Power
 -----
