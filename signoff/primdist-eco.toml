@@ -4,10 +4,14 @@ design = "eco/design.json"
 # Edge-aligned clocks from one generator
 related_clocks = [["core_clk", "axi_clk"]]
 
+# Folder of the ECO layout; -D eco_layout=FOLDER judges another build of it
+[vars]
+eco_layout = "build/eco/pnr"
+
 [files]
 synth = "build/eco/synth/primdist.v"
-def = "build/eco/pnr/7_eco.def"
-gds = "build/eco/pnr/7_eco.gds"
+def = "$eco_layout/7_eco.def"
+gds = "$eco_layout/7_eco.gds"
 
 # Kit macro with a model of its own pins, and a typical view without the
 # clock-pin energy that the specified 3 mW per macro already covers
@@ -50,3 +54,23 @@ built = "build/pnr/primdist.bumps.toml"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The ECO is laid out on the signed-off base, whose ports, pins, outline,
+# clock tree and supply straps stay as they are
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+except = ["*token_out_next_sole$_DFF_P_", "u_master.deferred_pop$_DFF_P_"]
+reason = "the ring's next-sole-owner bit and the deferred pop are new flops, each on the clock leaf of the register beside it"
+
+# At most 2% of the base's 33,789 cells may be moved or resized
+[[goal]]
+figure = "eco_changed_pct"
+value = "(cells_moved + cells_resized) * 100.0 / 33789"
+max = 2.0
+
+# Two ordered primitives of one owner retire in one rotation
+[[goal]]
+figure = "bench_cycles_per_retired"
+max = 6.0
