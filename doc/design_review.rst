@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below was shown
 with a failing case, and the plan was fixed before the RTL was written. The
 last column names the test or run that covers the case and whether it has
-run. A second reading of the plan added the case marked S1.
+run. A second reading of the plan added the case marked S1, and a reading of
+the run-retirement revision's plan added the cases marked E.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +38,8 @@ run. A second reading of the plan added the case marked S1.
      - A station that releases the head alone clears the bit. The master
        advances by two only when the bit comes back set.
      - both models with the faulty rule planted (counterexample found);
-       the revision's testbench case with the owner stalled (not built
-       yet, the revision is not started)
+       the revision's testbench run ``eco_hold_second``, with the owner
+       stalled (not run yet)
    * - R3
      - ``pa_ready`` stayed high at the first edge of reset and a descriptor
        was lost. Request credits held by the engine before a reset matched
@@ -133,3 +134,42 @@ run. A second reading of the plan added the case marked S1.
        release before its first credit pulse.
      - testbench reset runs with the engines released up to 8 cycles before
        and after the block (pass)
+   * - E1
+     - Revision with run retirement: engine 3 owns k and k+1 alone and
+       queues a request with a tag that the token never carries second
+       behind k. Station 3 releases it as k+1 without a tag check, its
+       counter is updated and its offset returned, and the master retires
+       k and k+1. Engine 3's own request for k+1 then heads queue 3.
+     - wrong result
+     - The outcome is specified: the second release has no tag check, and
+       ``TAG_ERROR`` bit 3 is set when the next token with bit 3 reaches
+       station 3 and finds the tag of k+1. With no such token nothing is
+       reported. The interface lists it where requests meet.
+     - the revision's testbench run ``eco_stray_second`` (not run yet);
+       both models with a stray request queued behind a pair (pass), and
+       with a station that pairs any two queued requests planted
+       (counterexample found)
+   * - E2
+     - The ``single_owner`` run draws each primitive's one owner at random,
+       so consecutive ordered primitives rarely share their owner, pairs
+       are rare, and the run cannot show the revision's cut.
+     - target
+     - The cut is measured on the single-owner ordered stream: one engine
+       owns every ordered primitive, every box lies inside that engine's
+       tiles, and all engines are enabled. It must give at most 6.0 cycles
+       per retired primitive (9.0 in the base, about 4.5 expected).
+     - testbench run ``single_owner`` with one owner, printing ``FIGURE
+       cycles_per_retired`` in both revisions (not run yet)
+   * - E3
+     - The revision as first sketched came to about 200 cells and 17 flops
+       against about 100 gates and a few flops: a 24-bit load of the
+       second window entry, a window shift by two, the bit computed for both
+       candidate pairs, about 8 cells in each station, and a pair flag in
+       each station beside the 9 ring bits. The advance-by-two select also
+       fanned out to about 72 loads behind the hop from station 7.
+     - target
+     - About 130 cells and 10 flops: the 9 ``next_sole`` ring bits and the
+       deferred pop. The second release is derived from the release pipe
+       and the station's own ring bit, with no flag per station.
+     - the ECO script's report of the cells and flops it adds, and the ECO
+       run record (not run yet)

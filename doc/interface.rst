@@ -321,6 +321,70 @@ per cycle into all eight FIFOs holds for streams in which at most 1 primitive
 in 9 is ordered and the engines return credits and send their requests at full
 rate.
 
+Run-retirement revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the run-retirement revision a token visit can release two requests of one
+engine. When ordered primitives k and k+1 are both owned by engine N alone,
+and k+1 has reached the ring master's prefetch window when k is loaded, the
+token carries a pair mark with k. If the head of queue N carries k's tag and a
+second request is queued behind it when the token reaches slice N, slice N
+releases the head at edge t and the second request at edge t+1, without
+comparing the second request's tag. The master then retires k and k+1
+together. If only k is queued, slice N releases k alone and the master retires
+k alone, and k+1 is released on a later visit as in the base.
+
+At the ports a pair looks like two releases of engine N on consecutive edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or register
+     - First release (k, edge t)
+     - Second release (k+1, edge t+1)
+   * - counter update
+     - edge t+3
+     - edge t+4
+   * - ``eN_of_valid``, ``eN_of_data``
+     - cycle t+5
+     - cycle t+6
+   * - ``eN_rq_credit``
+     - cycle t+1, or later behind waiting credits
+     - cycle t+2, or later behind waiting credits
+
+The two offsets come back on the same ``eN_of`` port in tag order, k first,
+and every engine still receives its offsets in the order of its requests.
+Requests are still released in API order and at most one per cycle, and a
+rotation still takes exactly 9 cycles. One request credit is returned for
+every released entry, so a pair returns two. The master retires k and k+1 at
+one edge when the token comes back, so ``RETIRED`` and the unretired count
+move by 2 at the next edge.
+
+A core reset between the two releases of a pair clears the second release with
+the rest of the ordered state: the second request is not released and no
+offset or credit is returned for it, as for every queued request. Disabling
+engine N between the two releases does not stop the second release, because
+the stations do not see the enables and the pair was fixed when k was loaded.
+
+The revision's gain is measured on the single-owner ordered stream. In that
+stream every box lies inside the tiles of one engine, so that engine owns
+every ordered primitive, all engines are enabled, and the engines return
+credits and send their requests at full rate. The revision then retires two
+ordered primitives per rotation. The figure ``cycles_per_retired`` is
+measured on this stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``cycles_per_retired``
+   * - base
+     - 9.0
+   * - run-retirement, expected
+     - about 4.5
+   * - run-retirement, required
+     - at most 6.0
+
 Registers
 ---------
 
@@ -430,6 +494,15 @@ Where requests meet
   is set and nothing is released. Ordered retirement stops, the order table
   fills and the intake stalls until a core reset.
 - The ``ERROR`` clear and a new tag error in one cycle: the new error wins.
+- In the run-retirement revision, a request whose tag the token never carries,
+  queued second behind request k of a pair: it is released in place of k+1,
+  without a tag check. Its counter is updated, its offset is returned on
+  ``eN_of``, and k and k+1 retire. Engine N's own request for k+1 then heads
+  queue N, and the next token that reaches slice N with N's mask bit set
+  carries another tag, so ``TAG_ERROR`` bit N is set and nothing is released.
+  Ordered retirement then stops as for any request whose tag the token never
+  carries. If no later token carries N's mask bit, nothing is reported. This is
+  the revision's one difference from the base in this list.
 
 Resets
 ------

@@ -5,9 +5,11 @@ Two Murphi models check the ordering token protocol of ``primdist``
 before the ring RTL is written. They are checked with rumur. Both
 models contain the intake, the table writer, the order table, the master
 with its prefetch window, the ring and the request queues, and both can
-be built with the run-retirement ECO on or off. Each model also has two
-switches that plant the faults R1 and R2 described below. A run with a
-fault planted must report a violation.
+be built with the run-retirement ECO on or off. Each model also has
+switches that plant the faults R1, R2 and E1 described below, and a
+switch ``STRAY`` that lets one engine queue a request with a tag that no
+token carries (case E1 of the design review). A run with a fault planted
+must report a violation.
 
 Running the models
 ------------------
@@ -27,9 +29,11 @@ reported, or when a run cannot be judged (translation or compile error,
 time-out, no state count in the log). A planted fault counts as caught
 only if the violation is one that the fault can cause (for R1, two
 entries on the ring, an entry in a slot that is not the token, or two
-releases in one cycle). You can check the target itself with
-``make model MODEL_PLANT=false``, which leaves the faults out of the R1
-and R2 runs and must fail.
+releases in one cycle). The lists are ``MODEL_R1_MATCH``,
+``MODEL_R2_MATCH`` and ``MODEL_E1_MATCH`` in the make file. You can check
+the target itself with ``make model MODEL_PLANT=false``, which leaves the
+faults out of the R1, R2 and E1 runs and must fail. ``MODEL_DIR`` moves the
+output folder.
 
 Message model
 -------------
@@ -43,7 +47,10 @@ read request, the table answer and the master taking the data, the
 master retiring an empty-mask entry, and each engine sending its next
 request when it holds a free queue entry. The ring advances as one rule,
 because its registers share the clock, and the master tells the token
-from the idle slots with its phase counter only.
+from the idle slots with its phase counter only. A station releases a
+pair in one step. With ``STRAY`` set, one engine that holds only request
+k, where k and k+1 are its own alone, can once queue a stray request
+behind it.
 
 A message that its receiver does not expect is an assertion. The table
 asserts on a write to a word that holds an unretired entry and on a read
@@ -67,10 +74,18 @@ Register            Model
 hit pipe            2 stages from intake acceptance to the table write
 order table         one word per ordinal, bank ``k[0]``, word ``k[7:1]``
 prefetch window     4 entries, a read outstanding counts as one
-ring                one slot per station and one for the master
+ring                one slot per station and one for the master, with
+                    the next-sole-owner bit
 request queues      depth 2 (``ORQ_DEPTH`` = 2), one per owning engine
-pair release        one flag per station for the second release (ECO)
+release pipe        one valid flag per station (ECO), which with the bit
+                    in the station's own ring register gives the second
+                    release, as in the RTL
+tag error           one flag per station (``STRAY`` runs)
 =================== =======================================================
+
+With ``STRAY`` set, an engine can once queue a stray request, as in the
+message model. The stray is a separate rule between two clock rules, so
+it enters the queue as if it had been sent in the cycle before.
 
 The ring was cut down to 3 stations and the master (a rotation of 4
 cycles) with 3 ordered primitives. With all 8 stations and the master,
@@ -92,7 +107,9 @@ progresses (no acceptance, release or retirement). This count must stay
 below ``QUIET_LIMIT`` (4 rotations plus the hit pipe and 4 cycles, 22 in
 the cut-down ring). Because acceptances, releases and retirements are
 finite, every state can then reach the state in which every primitive
-has retired.
+has retired. A tag error stops ordered retirement by design, so both
+models stop this check once a tag error is set: the liveness property
+then holds, and the no-progress count is cleared.
 
 Checks
 ------
@@ -113,33 +130,50 @@ deadlock               liveness (message model), no-progress count
                        (pipeline model)
 ECO reached            a cover of a token returning empty with the
                        next-sole-owner bit set
+stray outcome          a stray is released only as the second of a pair,
+                       in place of k+1, when k and k+1 are the engine's
+                       alone, and the release order and ownership checks
+                       count it as k+1
+tag error              a tag error only with the stray or the request it
+                       answered at the head, and that request never meets
+                       a token with its bit without a tag error
+stray reached          covers of the stray released as k+1 and of a tag
+                       error after it
 ====================== ===================================================
 
 Results
 -------
 
-The figures were measured by ``make model`` on 4 threads, which takes
-about 6 minutes in all. The state counts of the fault runs change from
-run to run, because the threads reach the first violation in a different
-order.
+The figures were measured by ``make model`` on 4 threads, which took
+11 minutes in all on a shared machine with a load average of 10 to 14.
+The times grow with the load. In one run under a load average above 20,
+the pipeline base run reached the 300 s time-out, so run the target when
+the machine is not loaded. The state
+counts of the fault runs change from run to run, because the threads
+reach the first violation in a different order.
 
-============ ========= ============ ========= ================================
+============ ========= ============ ========= ====================================
 Model        Run       States       Time      Verdict
-============ ========= ============ ========= ================================
+============ ========= ============ ========= ====================================
 messages     base      100,701      1 s       no violation
-messages     ECO       100,785      1 s       no violation, cover hit
-messages     R1        777          0 s       two entries on the ring
-messages     R2        17,612       0 s       retire with an owner not released
-pipeline     base      1,200,951    141 s     no violation
-pipeline     ECO       1,205,691    143 s     no violation, cover hit 653 times
-pipeline     R1        12,059       0 s       two entries on the ring
-pipeline     R2        335,981      26 s      retire with an owner not released
-============ ========= ============ ========= ================================
+messages     ECO       100,785      1 s       no violation, cover hit 12 times
+messages     R1        2,512        0 s       two entries on the ring
+messages     R2        13,205       0 s       retire with an owner not released
+messages     E1        114,193      2 s       no violation, stray covers hit 4,084
+                                              and 384 times
+messages     E1 fault  4,111        0 s       release ahead of an older entry
+pipeline     base      1,200,951    166 s     no violation
+pipeline     ECO       1,331,105    194 s     no violation, cover hit 653 times
+pipeline     R1        58,539       3 s       two entries on the ring
+pipeline     R2        223,792      19 s      second release from an empty queue
+pipeline     E1        1,364,314    202 s     no violation, stray covers hit 6,661
+                                              and 432 times
+pipeline     E1 fault  215,528      16 s      release ahead of an older entry
+============ ========= ============ ========= ====================================
 
-With the ownership check at retirement removed, R2 in the pipeline model
-is reported by the no-progress count instead (456,100 states, 40 s). The
-request for k+1 then stays at the queue head and its tag never returns on
-the ring.
+Repeated runs of the fault configurations also reported, in the message
+model, a retirement with an empty window for E1, and in the pipeline
+model a no-progress count for E1. Each is in the list for its fault.
 
 Rules for the RTL
 -----------------
@@ -164,15 +198,22 @@ these rules, and the RTL must too.
   the busy flag and window head at the start of the cycle, so an
   empty-mask entry is never retired in the cycle a load happens.
 * With the ECO, the master retires two entries in one cycle when the
-  token returns empty with the bit set, and loads the third window entry
-  in that cycle. The retirement count to the intake is therefore 0 to 2
-  per cycle.
+  token returns empty with the bit set, and loads the entry behind them
+  in that cycle. In the models that entry is the window head once both
+  have left. The RTL, which has already popped k, loads window entry 1
+  and pops it one cycle later. The retirement count to the intake is
+  therefore 0 to 2 per cycle.
 * The next-sole-owner bit is set only when k+1 is already in the window
   at the load of k. An entry k+1 that arrives later gives no pair.
+* A station that matches keeps the bit only when its second queue entry
+  is valid in that cycle, and a station that does not match passes it
+  on. The bit is 0 in every invalid slot.
 * A station that releases a pair pops the head in the cycle of the first
-  release and the second entry in the next cycle. The second entry is
-  not compared with a tag, because the engine requests in tag order, so
-  it always carries k+1. The model checks this.
+  release and the second entry in the next cycle. The pipeline model
+  takes the second release from the station's release pipe flag and the
+  bit in its own ring register, as the RTL does. The second entry is not
+  compared with a tag. With requests in tag order it carries k+1, and a
+  stray request in that place is released in place of k+1 (case E1).
 * A station compares the head tag with the token tag for equality only.
   A head older than the token cannot occur in the correct design.
 * The master reads ordinal r only when the write count at the start of
@@ -199,6 +240,12 @@ What the models leave out
   unit.
 * Disabling an engine with owned ordered primitives outstanding is not
   modelled.
+* The stray of case E1 is queued once per run, by one engine, and only
+  behind request k of a pair that the engine owns alone, so a stray at
+  other places in a queue is left to the base's tag-error case. Because
+  the counter unit is not modelled, the models check that the stray is
+  released in k+1's place in the release order, not its counter value or
+  offset. ``TAG_ERROR`` is a flag that is never cleared.
 
 Faults and directed tests
 -------------------------
@@ -211,7 +258,19 @@ same fault with one primitive and one owner.
 R2 is the ECO station that releases the head alone but leaves the
 next-sole-owner bit set. The token returns empty with the bit set, the
 master retires k and k+1, and the request for k+1 stays at the queue
-head with a tag that the token never carries again.
+head with a tag that the token never carries again. In the pipeline
+model the second release follows from the release pipe and the bit, so
+the faulty station first releases from an empty queue in the next cycle.
+
+E1 is a station that pairs any two queued requests, setting the bit
+itself whenever it releases its head with a second entry behind it. In
+the pipeline model's counterexample, entries 0 and 2 are owned by engine
+0 and entry 1 by engine 1. Engine 0 queues requests 0 and 2, and the
+station releases 2 in the cycle after 0, ahead of entry 1. The correct
+configuration with the stray shows the specified outcome: the stray
+leaves in place of k+1, k and k+1 retire, and the next token with the
+engine's bit finds the engine's own request for k+1 and sets a tag
+error.
 
 Each counterexample is a directed test for the testbench. Cycle 0 is the
 first cycle after reset, the masks name the engines, and the testbench
@@ -232,8 +291,15 @@ R2 a      on    entries 0 and 1 owned by engine  engine 0 sends request 0 at onc
 R2 b      on    entries 0 and 1 owned by engine  engine 7 sends both requests before the
                 7 only                           load, so the pair is released and the
                                                  second release meets the master reload
+E1 a      on    entries 0, 1 and 2 owned by      engine 0 sends request 0, then a stray, then
+                engine 0 only                    requests 1 and 2 as its queue frees; the
+                                                 stray is released as 1, and the token of
+                                                 entry 2 finds request 1 and sets the tag
+                                                 error
 ========= ===== ================================ ===========================================
 
-R1 b and R2 b are not counterexamples. R1 b is the two-owner form of R1,
-and R2 b covers the pair release at the station next to the master,
-which the pipeline model checks in the cut-down ring.
+R1 b, R2 b and E1 a are not counterexamples. R1 b is the two-owner form
+of R1, and R2 b covers the pair release at the station next to the
+master, which the pipeline model checks in the cut-down ring. E1 a is the
+stray case that the covers reach. Entry 2 never retires in it, and the
+tag error is the expected end.

@@ -381,8 +381,108 @@ exactly the specified 3 mW.
 Run-retirement revision
 -----------------------
 
-A later revision lets a token holder that alone owns the next ordered
-primitive, with that request already queued, retire both in one visit. The
-base is built so that this stays small: the prefetch window already holds k+1,
-each queue exposes its second entry, and the hop registers have room beside
-them.
+The run-retirement revision lets a token holder that alone owns the next
+ordered primitive, with that request already queued, retire both in one
+visit. The base is built so that this stays small: the prefetch window already
+holds k+1, each queue exposes its second entry, and the hop registers have room
+beside them. The revision is a patch on the frozen base sources and changes
+only the hop stations, the ring master and the ring wiring between them. No
+port of the block changes.
+
+Token
+~~~~~
+
+The token gains one bit, ``next_sole``, so each of the nine ring registers has
+one more flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Contents
+   * - ``valid``
+     - 1
+     - the slot holds the token
+   * - ``tag``
+     - 16
+     - sequence tag of entry k
+   * - ``mask``
+     - 8
+     - owners of k whose requests are not yet released
+   * - ``next_sole``
+     - 1
+     - the one owner of k also owns k+1 alone, and k+1 was in the window when
+       k was loaded
+
+``next_sole`` is 0 in every invalid slot. The stations AND it with the
+incoming valid bit, and the master writes it only with a load or with the
+token it passes on.
+
+Master
+~~~~~~
+
+When the master loads entry k from window entry 0, it sets ``next_sole`` when
+k's mask is one-hot, window entry 1 is present and its mask equals k's. An
+entry k+1 that reaches the window after the load gives no pair.
+
+In a cycle with phase 8, a token that comes back with an empty mask and
+``next_sole`` set is a pair back. The master then retires k and k+1 in that
+cycle, so the count sent to the intake is 2. Entry k+1 is the window head and
+is owned, so the base logic pops it at that edge. The next token is loaded from
+window entry 1 instead of entry 0, through a 24-bit multiplexer on the tag and
+mask inputs of the master's ring register, and its ``next_sole`` is computed on
+window entries 1 and 2 (entry 2 present). Because the window shifts by one
+entry per edge, the loaded entry is popped one edge later by a deferred pop,
+one flop with a synchronous reset that is ORed into the window's pop. If
+window entry 1 is absent or has an empty mask, nothing is loaded: the token
+leaves invalid, busy is cleared, and empty-mask entries are then retired as in
+the base.
+
+In the rules of section Ordering, rule 1 passes ``next_sole`` with the token,
+and rule 2 applies when the returning token has ``next_sole`` clear. In every
+other phase the master still writes an invalid slot.
+
+Station
+~~~~~~~
+
+A station that releases its head keeps ``next_sole`` in its outgoing register
+only when its queue's second entry is valid in that cycle, so the outgoing bit
+is the incoming valid AND the incoming ``next_sole`` AND (no match OR second
+entry valid). A station that does not match passes the bit unchanged. The
+flop has no reset of its own, because it loads 0 at the first edge after the
+valid flops are reset.
+
+A station that has kept the bit releases its second entry one cycle later,
+when that entry has become the queue head. The second release is the
+station's release pipe valid AND ``next_sole`` in its own outgoing register,
+so no pair flag is kept per station. It goes through the same release pipe,
+pops the queue and returns a request credit like the first. It has no tag
+check, and the mask bit is cleared by the first release only.
+
+A pair at station N is released at edges t and t+1. In cycle t, between the
+two, the token reaches station N+1 with an empty mask, so no other station
+releases at edge t+1 and the counter unit still sees at most one release per
+cycle. The
+rotation stays exactly 9 cycles, because every ring register still loads the
+previous one at every edge.
+
+On a stream in which one engine owns every ordered primitive and keeps its
+requests queued ahead of the token, every visit retires a pair, so retirement
+rises from one to two ordered primitives per rotation. The measured figure is
+given in the interface page (Primitive distributor interface, section
+Run-retirement revision).
+
+A core reset clears the ring, the release pipes and the deferred pop, so a
+second release that is still due is dropped with the rest of the ordered
+state. Disabling an engine does not reach the stations, because a mask holds
+only engines that were enabled when its entry was written.
+
+Size
+~~~~
+
+The revision adds 10 flops, the 9 ``next_sole`` ring bits and the deferred
+pop, and about 130 cells. Each station adds about 5 cells for its bit and its
+second release. The master adds the rest: two one-hot tests with mask
+comparisons, the 24-bit multiplexer, and the pair-back, busy and retirement
+count logic. No flop is kept per station for a pair.

@@ -4,6 +4,8 @@ const
   ECO: false;
   FAULT_R1: false;
   FAULT_R2: false;
+  STRAY: false;
+  FAULT_E1: false;
 
   STATIONS: 3;
   PRIMS: 3;
@@ -11,6 +13,7 @@ const
   WINDOW: 4;
   ORQ_DEPTH: 2;
   SLOTS: STATIONS + 1;
+  STRAY_TAG: PRIMS;
 
 type
   station_t: 0..STATIONS-1;
@@ -44,7 +47,7 @@ type
 
   request_queue_t: record
     count: 0..ORQ_DEPTH;
-    tags: array [0..ORQ_DEPTH-1] of prim_t;
+    tags: array [0..ORQ_DEPTH-1] of count_t;
   end;
 
   read_state_t: enum { READ_IDLE, READ_SENT, READ_DATA };
@@ -58,6 +61,7 @@ var
   -- engines and request queues
   pending: array [station_t] of tag_fifo_t;
   queue: array [station_t] of request_queue_t;
+  tag_error: array [station_t] of boolean;
 
   -- order table
   table: array [word_t] of word_state_t;
@@ -78,6 +82,8 @@ var
   -- checker
   owners: array [prim_t] of mask_t;
   released: array [prim_t] of mask_t;
+  stray_engine: 0..STATIONS;
+  stray_answered: count_t;
 
 -- Mask helpers
 
@@ -214,6 +220,7 @@ begin
   for i: station_t do
     pending[i].count := 0;
     queue[i].count := 0;
+    tag_error[i] := false;
   end;
   for w: word_t do
     table[w].live := false;
@@ -230,6 +237,8 @@ begin
   read_state := READ_IDLE;
   window_count := 0;
   retired := 0;
+  stray_engine := STATIONS;
+  stray_answered := PRIMS;
 end;
 
 -- Intake
@@ -299,24 +308,43 @@ end;
 -- Ring
 
 procedure station_step(i: station_t; var s: slot_t);
+var
+  owed_head: boolean;
+  pair: boolean;
 begin
   if s.valid then
     if s.mask[i] & queue[i].count > 0 then
-      assert queue[i].tags[0] >= s.tag "request at the queue head for a retired entry";
+      owed_head := i = stray_engine & queue[i].tags[0] = stray_answered;
       if queue[i].tags[0] = s.tag then
-        if ECO & s.nso & only_bit(s.mask, i) & queue[i].count >= 2 then
-          release(i, queue[i].tags[0]);
-          release(i, queue[i].tags[1]);
+        assert !owed_head "the request answered by the stray meets the token without a tag error";
+        pair := ECO & (s.nso | FAULT_E1) & queue[i].count >= 2;
+        release(i, queue[i].tags[0]);
+        if pair then
+          if queue[i].tags[1] = STRAY_TAG then
+            -- The stray goes out in place of the next entry, as specified
+            assert s.tag + 1 < issued "stray released outside a pair";
+            assert only_bit(owners[s.tag], i) & only_bit(owners[s.tag + 1], i) "stray released outside a pair";
+            release(i, s.tag + 1);
+            stray_answered := s.tag + 1;
+          else
+            release(i, queue[i].tags[1]);
+          end;
           pop_request(i);
           pop_request(i);
+          if FAULT_E1 then
+            -- Plant fault E1, a station that pairs any two queued requests.
+            s.nso := true;
+          end;
         else
-          release(i, queue[i].tags[0]);
           pop_request(i);
           if ECO & !FAULT_R2 then
             s.nso := false;
           end;
         end;
         s.mask[i] := false;
+      else
+        assert queue[i].tags[0] = STRAY_TAG | owed_head "tag error without a stray request at the head";
+        tag_error[i] := true;
       end;
     end;
   end;
@@ -377,6 +405,21 @@ begin
   master_step(next[STATIONS]);
   phase := (phase + 1) % SLOTS;
   ring := next;
+end;
+
+-- The engine queues a request with a tag that no token carries, second
+-- behind the first request of a single-owner pair.
+ruleset i: station_t do
+  rule "engine queues a stray request"
+    STRAY & stray_engine = STATIONS & queue[i].count = 1 & pending[i].count > 0 &
+    queue[i].tags[0] + 1 = pending[i].tags[0] &
+    only_bit(owners[queue[i].tags[0]], i) & only_bit(owners[pending[i].tags[0]], i)
+  ==>
+  begin
+    queue[i].tags[1] := STRAY_TAG;
+    queue[i].count := 2;
+    stray_engine := i;
+  end;
 end;
 
 -- Master
@@ -441,14 +484,21 @@ invariant "at most one slot holds an entry"
 invariant "every queued request belongs to an entry in flight"
   forall i: station_t do
     forall n: 0..ORQ_DEPTH-1 do
-      n >= queue[i].count | queue[i].tags[n] >= retired
+      n >= queue[i].count | queue[i].tags[n] >= retired |
+      (i = stray_engine & queue[i].tags[n] = stray_answered)
     end
   end;
 
 liveness "every primitive retires"
-  retired = PRIMS;
+  retired = PRIMS | exists i: station_t do tag_error[i] end;
 
 cover "token returns empty after a paired release"
   !ECO | exists h: hop_t do
     ring[h].valid & ring[h].nso & empty_mask(ring[h].mask)
   end;
+
+cover "stray released in place of the next entry"
+  !STRAY | stray_answered < PRIMS;
+
+cover "tag error after the stray was released"
+  !STRAY | (stray_answered < PRIMS & exists i: station_t do tag_error[i] end);

@@ -4,6 +4,8 @@ const
   ECO: false;
   FAULT_R1: false;
   FAULT_R2: false;
+  STRAY: false;
+  FAULT_E1: false;
 
   PRIMS: 3;
   ENGINES: 3;
@@ -16,6 +18,7 @@ const
   WINDOW: 4;
   ORQ_DEPTH: 2;
   QUIET_LIMIT: 4 * POSITIONS + HIT_LATENCY + 4;
+  STRAY_TAG: PRIMS;
 
 type
   engine_t: 0..ENGINES-1;
@@ -43,7 +46,7 @@ type
 
   request_queue_t: record
     count: 0..ORQ_DEPTH;
-    tags: array [0..ORQ_DEPTH-1] of prim_t;
+    tags: array [0..ORQ_DEPTH-1] of count_t;
   end;
 
 var
@@ -56,7 +59,8 @@ var
   -- engines and request queues
   cursor: array [engine_t] of count_t;
   queue: array [engine_t] of request_queue_t;
-  second: array [engine_t] of boolean;
+  released_last: array [engine_t] of boolean;
+  tag_error: array [engine_t] of boolean;
 
   -- ring registers, stations then the master
   ring: array [position_t] of slot_t;
@@ -75,6 +79,8 @@ var
   released: array [prim_t] of mask_t;
   releases_this_cycle: 0..2;
   quiet: 0..QUIET_LIMIT;
+  stray_engine: 0..ENGINES;
+  stray_answered: count_t;
 
 -- Station placement
 
@@ -193,29 +199,69 @@ end;
 
 -- Station and master logic
 
-procedure station_step(e: engine_t; var s: slot_t);
+procedure station_step(j: position_t; e: engine_t; var s: slot_t);
+var
+  second_valid: boolean;
+  owed_head: boolean;
+  match: boolean;
+  second_release: boolean;
+  first: prim_t;
 begin
-  if second[e] then
-    -- Send the second request of a pair. The token has moved on, so no
-    -- slot can match at this station in the same cycle.
-    assert !s.valid | !s.mask[e] "token at a station that is sending the second of a pair";
-    release(e, queue[e].tags[0]);
-    pop_request(e);
-    second[e] := false;
-  elsif s.valid then
+  second_valid := queue[e].count = 2;
+  owed_head := queue[e].count > 0 & e = stray_engine & queue[e].tags[0] = stray_answered;
+
+  -- Test the token against the head
+  match := false;
+  if s.valid then
     if s.mask[e] & queue[e].count > 0 then
       if queue[e].tags[0] = s.tag then
-        release(e, queue[e].tags[0]);
-        if ECO & s.nso & only_bit(s.mask, e) & queue[e].count = 2 then
-          second[e] := true;
-        elsif ECO & !FAULT_R2 then
-          s.nso := false;
-        end;
-        pop_request(e);
-        s.mask[e] := false;
+        match := true;
+      else
+        assert queue[e].tags[0] = STRAY_TAG | owed_head "tag error without a stray request at the head";
+        tag_error[e] := true;
       end;
     end;
   end;
+  if s.valid & owed_head then
+    assert !s.mask[e] | tag_error[e] "the request answered by the stray meets the token without a tag error";
+  end;
+
+  -- Release the second entry of a pair one cycle after the head. The
+  -- station's own outgoing register still holds the token that left it.
+  second_release := ECO & released_last[e];
+  if second_release then
+    second_release := ring[j].valid & ring[j].nso;
+  end;
+  if second_release then
+    assert queue[e].count > 0 "second release from an empty queue";
+    if queue[e].tags[0] = STRAY_TAG then
+      -- The stray goes out in place of the next entry, as specified
+      first := ring[j].tag;
+      assert first + 1 < issued "stray released outside a pair";
+      assert only_bit(owners[first], e) & only_bit(owners[first + 1], e) "stray released outside a pair";
+      release(e, first + 1);
+      stray_answered := first + 1;
+    else
+      release(e, queue[e].tags[0]);
+    end;
+    pop_request(e);
+  end;
+
+  -- Release the head and pass the pair bit on
+  if match then
+    release(e, s.tag);
+    pop_request(e);
+    s.mask[e] := false;
+  end;
+  if s.valid then
+    if FAULT_E1 & match & second_valid then
+      -- Plant fault E1, a station that pairs any two queued requests.
+      s.nso := true;
+    elsif match & !second_valid & !FAULT_R2 then
+      s.nso := false;
+    end;
+  end;
+  released_last[e] := ECO & (match | second_release);
 end;
 
 procedure master_step(var s: slot_t);
@@ -274,7 +320,8 @@ begin
   for e: engine_t do
     cursor[e] := 0;
     queue[e].count := 0;
-    second[e] := false;
+    released_last[e] := false;
+    tag_error[e] := false;
   end;
   for j: position_t do
     clear_slot(ring[j]);
@@ -289,6 +336,8 @@ begin
   retired := 0;
   releases_this_cycle := 0;
   quiet := 0;
+  stray_engine := ENGINES;
+  stray_answered := PRIMS;
 end;
 
 -- One clock cycle
@@ -327,6 +376,10 @@ ruleset offer: 0..8; send0: boolean; send1: boolean; send2: boolean do
             end;
           end;
         end;
+        -- The engine still sends the request that the stray answered
+        if e = stray_engine & cursor[e] = stray_answered then
+          request[e] := stray_answered;
+        end;
       end;
     end;
 
@@ -351,7 +404,7 @@ ruleset offer: 0..8; send0: boolean; send1: boolean; send2: boolean do
     end;
     for j := 0 to MASTER - 1 do
       if owning_station(j) then
-        station_step(station_engine(j), next[j]);
+        station_step(j, station_engine(j), next[j]);
       end;
     end;
     if empty_retire then
@@ -411,7 +464,8 @@ ruleset offer: 0..8; send0: boolean; send1: boolean; send2: boolean do
     -- Count cycles without progress in which nothing stalled
     if retired = PRIMS | issued > issued_before | retired > retired_before |
        releases_this_cycle > 0 | !(send0 & send1 & send2) |
-       (offer = 0 & issued_before < PRIMS) then
+       (offer = 0 & issued_before < PRIMS) |
+       exists e: engine_t do tag_error[e] end then
       quiet := 0;
     else
       assert quiet < QUIET_LIMIT "no progress without stalls";
@@ -420,6 +474,23 @@ ruleset offer: 0..8; send0: boolean; send1: boolean; send2: boolean do
 
     -- Clear the release count, which is a check within one cycle
     releases_this_cycle := 0;
+  end;
+end;
+
+-- Engine fault
+
+-- The engine queues a request with a tag that no token carries, second
+-- behind the first request of a single-owner pair.
+ruleset e: engine_t do
+  rule "engine queues a stray request"
+    STRAY & stray_engine = ENGINES & queue[e].count = 1 & cursor[e] < issued &
+    queue[e].tags[0] + 1 = cursor[e] &
+    only_bit(owners[queue[e].tags[0]], e) & only_bit(owners[cursor[e]], e)
+  ==>
+  begin
+    queue[e].tags[1] := STRAY_TAG;
+    queue[e].count := 2;
+    stray_engine := e;
   end;
 end;
 
@@ -443,7 +514,8 @@ invariant "at most one slot holds an entry"
 invariant "every queued request belongs to an entry in flight"
   forall e: engine_t do
     forall n: 0..ORQ_DEPTH-1 do
-      n >= queue[e].count | queue[e].tags[n] >= retired
+      n >= queue[e].count | queue[e].tags[n] >= retired |
+      (e = stray_engine & queue[e].tags[n] = stray_answered)
     end
   end;
 
@@ -451,3 +523,9 @@ cover "token returns empty after a paired release"
   !ECO | exists j: position_t do
     ring[j].valid & ring[j].nso & empty_mask(ring[j].mask)
   end;
+
+cover "stray released in place of the next entry"
+  !STRAY | stray_answered < PRIMS;
+
+cover "tag error after the stray was released"
+  !STRAY | (stray_answered < PRIMS & exists e: engine_t do tag_error[e] end);
