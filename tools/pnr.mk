@@ -17,7 +17,7 @@ ROUTE_INPUTS := flow/primdist/route.tcl $(LAYOUT_SCRIPTS) $(PNR_DIR)/4_cts.odb $
 FINAL_INPUTS := flow/primdist/finish.tcl $(LAYOUT_SCRIPTS) $(PNR_DIR)/5_route.odb $(PNR_SDC_FILES) \
 	$(PNR_DIR)/primdist.bumps.txt
 
-.PHONY: floorplan place picture check-layout check-layout-selftest check-targets FORCE
+.PHONY: floorplan place picture clock-picture congestion-picture check-layout check-layout-selftest check-targets FORCE
 .PHONY: cts route final gds power-map check-final check-final-selftest
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
@@ -117,13 +117,36 @@ $(PNR_REPORTS)/3_place_timing.txt: $(PNR_DIR)/stamps/report.sum
 	cat $(PNR_REPORTS)/3_place_func_summary.txt $(PNR_REPORTS)/3_place_shift_summary.txt \
 	  $(PNR_REPORTS)/3_place_utilization.txt $(PNR_REPORTS)/3_place_congestion.txt > $@
 
-$(PNR_REPORTS)/3_place.png: $(PNR_DIR)/3_place.odb flow/primdist/picture.tcl
-	QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_DIR)/3_place.def PNR_IMAGE=$@ \
+# Pictures, drawn by ImageMagick's convert from the layout
+# The placement pictures colour the cells by the floorplan's region guides,
+# which placement removes, so they read the floorplan's DEF as well.
+PICTURE_SCRIPTS := flow/primdist/drawing.tcl $(LAYOUT_SCRIPTS)
+
+$(PNR_REPORTS)/3_place.png: $(PNR_DIR)/3_place.odb $(PNR_DIR)/2_floorplan.odb flow/primdist/picture.tcl $(PICTURE_SCRIPTS)
+	PNR_DEF=$(PNR_DIR)/3_place.def PNR_REGIONS_DEF=$(PNR_DIR)/2_floorplan.def PNR_IMAGE=$@ \
 	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/primdist/picture.tcl
 
-$(PNR_REPORTS)/6_final.png: $(PNR_DIR)/6_final.def flow/primdist/picture.tcl
-	QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_DIR)/6_final.def PNR_IMAGE=$@ PNR_ROUTED=1 \
+$(PNR_REPORTS)/6_final.png: $(PNR_DIR)/6_final.def $(PNR_DIR)/2_floorplan.odb flow/primdist/picture.tcl $(PICTURE_SCRIPTS)
+	PNR_DEF=$(PNR_DIR)/6_final.def PNR_REGIONS_DEF=$(PNR_DIR)/2_floorplan.def PNR_IMAGE=$@ \
 	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/primdist/picture.tcl
+
+# Clock tree of the final layout and congestion of the route stage's global
+# route, both committed under doc/images
+clock-picture: doc/images/clock_tree.png
+congestion-picture: doc/images/congestion.png
+
+$(PNR_REPORTS)/6_final_clock_tree.png: $(PNR_DIR)/6_final.def flow/primdist/clock_picture.tcl $(PICTURE_SCRIPTS)
+	PNR_DEF=$(PNR_DIR)/6_final.def PNR_IMAGE=$@ \
+	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/primdist/clock_picture.tcl
+
+$(PNR_REPORTS)/5_route_congestion.png: $(PNR_DIR)/4_cts.odb flow/primdist/congestion_picture.tcl $(PICTURE_SCRIPTS)
+	PNR_IMAGE=$@ $(PNR_TOOL) -log $(PNR_REPORTS)/5_route_congestion_picture.log flow/primdist/congestion_picture.tcl
+
+doc/images/clock_tree.png: $(PNR_REPORTS)/6_final_clock_tree.png
+	cp $< $@
+
+doc/images/congestion.png: $(PNR_REPORTS)/5_route_congestion.png
+	cp $< $@
 
 $(PNR_REPORTS)/3_place_targets.txt: $(PNR_DIR)/3_place.odb flow/check/targets.tcl $(LAYOUT_SCRIPTS)
 	PNR_CHECK_STAGE=floorplan PNR_DEF=$(PNR_DIR)/2_floorplan.def PNR_CHECK_REPORT=$(PNR_REPORTS)/2_floorplan_targets.txt \
