@@ -93,8 +93,10 @@ the run-retirement revision's plan added the cases marked E.
      - Bumps at most 40 um apart per rail and closer over the east band,
        wide M8/M9 straps, and a run-time copy of the macro view without its
        clock-pin energy.
-     - sign-off ``ir`` check at the sustained workload (not run yet: needs
-       the routed layout)
+     - sign-off ``ir`` check at the sustained workload, run 8 (whole
+       sign-off run after the bump map change): 1.60% (11.2 mV) on VDD and
+       1.11% (7.77 mV) on VSS, both at macro clock buffers in the macro
+       channels (pass)
    * - R8
      - The die sized before the scan swap lands at 49.4% instead of 46%,
        and about five hold buffers per macro input were not budgeted.
@@ -111,8 +113,11 @@ the run-retirement revision's plan added the cases marked E.
      - risk
      - Every gated net is listed to the tree builder, port registers sit on
        ungated leaves, and the spread is checked after the tree.
-     - sign-off ``clocks`` check and the port-register skew report (not run
-       yet: needs the clock tree)
+     - sign-off ``clocks`` check, run 8: port registers of ``core_clk``
+       within 10.6 ps of their mean at SS and 8.2 ps at FF, 0 of 1,472
+       outside the limit, ``axi_clk`` within 0.6 ps (pass). Tree report
+       ``6_final_clocks.txt``: all ``core_clk`` sinks spread over 61.7 ps
+       at SS and 39.0 ps at FF. Worst hold 6.9 ps at FF (pass)
    * - R10
      - A core tree of about 280 ps against an AXI tree of about 90 ps costs
        about 200 ps of setup on core-to-AXI paths and about -70 ps of hold at
@@ -120,8 +125,12 @@ the run-retirement revision's plan added the cases marked E.
      - risk
      - The ``axi_clk`` tree is balanced to the mean insertion delay of
        ``core_clk``, and the skew between them is reported at both corners.
-     - sign-off slack on the crossing paths in ``func`` at SS and FF, and the
-       inter-clock skew report (not run yet: needs the clock tree)
+     - run 8 and a timing session on its parasitics: mean insertion
+       219.1 ps (``core_clk``) and 232.1 ps (``axi_clk``) at SS, 131.8 ps
+       and 137.4 ps at FF, so ``axi_clk`` is 13.0 ps late at SS and 5.6 ps
+       at FF. Worst core-to-AXI slack: setup +130.8 ps (SS) and +191.7 ps
+       (FF), hold +59.2 ps (SS) and +21.5 ps (FF). Worst AXI-to-core slack:
+       setup +111.3 ps and +586.1 ps, hold +85.3 ps and +31.5 ps (pass)
    * - S1
      - Both sides grant credits as pulses as soon as their own reset ends.
        If engine 5's link leaves reset eight cycles after the block, the

@@ -267,31 +267,106 @@ slack on them, so that the flat run still passes.
 Power
 -----
 
-The supply is fed on M9 from the chip's bump map above the block. Static IR
-drop is signed off at 2% per rail with 3 mW per SRAM macro, with the bumps of
-each rail at most 40 um apart and closer over the east band.
-
-The drop is signed off with the following assumed bump map, at 1.60% on
-VDD and 1.11% on VSS.
+The supply is fed on M9 from the chip's bump map above the block. The block
+is signed off for static IR drop at 2% per rail, with 3 mW per SRAM macro on
+top of the macro view's leakage, at the sustained workload and TT. The chip
+must place a VDD and a VSS pad at each position below, or feed both rails
+at least as densely, because the M9 straps between the pads are the only
+path to the block's grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Requirement
    * - Pad
      - 12 um square on M9, at least 2 um from any other pad
    * - Rows
-     - VDD and VSS alternate, 16.2 um apart; 14.04 um apart over the east
-       band (x from 0.6 W, below the notch)
+     - VDD and VSS alternate, 16.2 um apart, and 14.04 um apart over the
+       east band (x from 119.5 um, below the notch)
    * - Pitch per rail
-     - 21.6 um in x and 32.4 um in y; 21.6 um in x and 28.08 um in y over
-       the east band
+     - 21.6 um in x and 32.4 um in y, and 28.08 um in y over the east band
    * - Place in a row
      - midway between two M9 straps of the pad's net, over a strap of the
        other net
+   * - Edge pads
+     - a VDD pad on the east edge of each east-band VDD row and one beside
+       the notch, where no row pad reaches a strap
 
-The positions used by sign-off are given in the floorplan page.
+The pad centres are given from the die's lower-left corner (die 199.152 um
+by 99.900 um). There are 27 VDD and 24 VSS pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Row y (um)
+     - Pad x (um)
+   * - VDD
+     - 9.45, 41.85
+     - 8.1, 29.7, 51.3, 72.9, 94.5, 116.1
+   * - VDD
+     - 74.25
+     - 8.1, 29.7, 51.3, 72.9, 94.5, 116.1, 132.3
+   * - VSS
+     - 25.65, 58.05, 90.45
+     - 13.5, 35.1, 56.7, 78.3, 99.9, 121.5
+   * - VDD, east band
+     - 8.91, 36.99
+     - 137.7, 159.3, 180.9, 195.072
+   * - VSS, east band
+     - 22.95, 51.03
+     - 143.1, 164.7, 186.3
+
+With this map the block reaches the drops below in sign-off run 8 (the
+whole sign-off run after the bump map change, at 41.4 mW). Each pad is
+modelled as seven feed points along every strap of its net under it, which
+covers the strap under the whole pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Place
+   * - VDD
+     - 1.60% (11.2 mV)
+     - clock buffer of the slice 5 FIFO macro, (140.6, 47.3) um
+   * - VSS
+     - 1.11% (7.77 mV)
+     - clock buffer of order table bank 0, (88.0, 97.2) um
+
+The worst points are cells on the M1 and M2 rails in the macro channels,
+fed from one side. By region of the floorplan the worst drop is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - VDD (mV)
+     - VSS (mV)
+   * - slices 0 to 3 (west band)
+     - 10.4
+     - 6.1
+   * - slices 4 and 7 (east band, no macros)
+     - 3.8
+     - 3.1
+   * - slices 5 and 6 (east band, four macros)
+     - 11.2
+     - 6.7
+   * - north (intake, spines, master, table)
+     - 10.2
+     - 7.8
+   * - centre (counter unit)
+     - 3.2
+     - 1.9
+   * - south (registers)
+     - 1.7
+     - 2.9
+   * - outside the regions (macro channels and spines)
+     - 10.4
+     - 3.9
 
 Scan
 ----

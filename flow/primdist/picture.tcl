@@ -1,7 +1,10 @@
-# Layout picture
+# Placement picture
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/setup.tcl
+source $script_dir/../lib/layout.tcl
+source $script_dir/../lib/pins.tcl
+source $script_dir/drawing.tcl
 
 # Read the layout as DEF
 read_lef $tech_lef
@@ -11,19 +14,123 @@ foreach lef $cell_lefs {
 read_lef $macro_lef
 read_def $::env(PNR_DEF)
 
-# Draw cells, macros and pins, and the signal wires of a routed layout
-# The M8 and M9 straps and the vias are left out, since they would hide
-# the wires below them.
-set shown {}
-if {[info exists ::env(PNR_ROUTED)] && $::env(PNR_ROUTED)} {
-  set shown {M2 M3 M4 M5 M6 M7}
+set die [[block] getDieArea]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+drawing_start $width $height 600 {26 30 26 56}
+set outline [outline_polygons $width $height]
+
+# Draw the die and the notch
+drawing_polygon [dict get $outline die] white #404040 1
+set notch_x [dict get $outline notch_x]
+set notch_y [dict get $outline notch_y]
+drawing_text [expr {($notch_x + $width) / 2}] [expr {$height - 4.0}] "command processor tile" #808080 9 center
+
+# Cut a section out of the floorplan's DEF
+proc def_section {text name} {
+  set start [string first "\n$name " $text]
+  set end [string first "\nEND $name" $text]
+  if {$start < 0 || $end < $start} {
+    error "no $name in $::env(PNR_REGIONS_DEF)"
+  }
+  return [string range $text $start $end]
 }
-set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
-  if {$layer ni $shown} {
-    lappend options -display_option [list Layers/$layer false]
+
+# Colour each placed cell by the region guide it was placed in
+# The guides and their members are read from the floorplan's DEF, because
+# they are removed before repair. Cells added later (tree, hold and repair
+# buffers) and the logic between units stay grey.
+set floorplan_def [read_text $::env(PNR_REGIONS_DEF)]
+set region_text [def_section $floorplan_def REGIONS]
+set group_text [def_section $floorplan_def GROUPS]
+set region_colours {
+  slice0 #4c9be8 slice1 #4c9be8 slice2 #4c9be8 slice3 #4c9be8
+  slice4 #2bb3a0 slice5 #2bb3a0 slice6 #2bb3a0 slice7 #2bb3a0
+  north #e8a33c centre #d65f5f south #9c6ad6
+}
+foreach group [split [string map [list "\n    - " \x01] $group_text] \x01] {
+  if {![regexp {^\s*(\S+)\s+(.*)\+ REGION (\S+)} $group -> name members region]} {
+    continue
+  }
+  foreach member $members {
+    set colour_of([plain_name $member]) [dict get $region_colours $region]
   }
 }
-lappend options -display_option {Misc/Instances/Names false}
-save_image -width 900 {*}$options $::env(PNR_IMAGE)
-puts "\[layout\] wrote $::env(PNR_IMAGE)"
+set boxes {}
+foreach inst [[block] getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type eq "BLOCK" || $type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+    continue
+  }
+  set name [plain_name [$inst getName]]
+  set colour [expr {[info exists colour_of($name)] ? $colour_of($name) : "#b8b8b8"}]
+  set box [$inst getBBox]
+  lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $colour]
+}
+drawing_boxes [concat {*}[lsort -index 4 $boxes]]
+
+# Draw the macros and name them after their users
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [plain_name [$inst getName]]
+  set box [$inst getBBox]
+  set x0 [microns [$box xMin]]
+  set y0 [microns [$box yMin]]
+  set x1 [microns [$box xMax]]
+  set y1 [microns [$box yMax]]
+  drawing_rectangle $x0 $y0 $x1 $y1 #5a6270 #2a2f38 1
+  if {[regexp {g_slice\[(\d)\]} $name -> slice]} {
+    set label "F$slice"
+  } elseif {[regexp {u_bank(\d)} $name -> bank]} {
+    set label "T$bank"
+  }
+  drawing_text [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $label white 9 center
+}
+
+# Outline the region guides
+set dbu [[block] getDbUnitsPerMicron]
+foreach {line name x0 y0 x1 y1} [regexp -all -inline -- {- (\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $region_text] {
+  set x0 [expr {double($x0) / $dbu}]
+  set y0 [expr {double($y0) / $dbu}]
+  set x1 [expr {double($x1) / $dbu}]
+  set y1 [expr {double($y1) / $dbu}]
+  drawing_dashed_rectangle $x0 $y0 $x1 $y1 #202020
+  drawing_text [expr {$x0 + 1.0}] [expr {$y1 - 2.5}] $name #202020 9 west
+}
+
+# Mark each row of the pin table along its edge
+set pin_colours {west #4c9be8 east #2bb3a0 north #e8a33c south #9c6ad6}
+foreach row [read_pin_table $pins(table)] {
+  lassign $row edge start end names
+  set low 1e9
+  set high -1e9
+  foreach name $names {
+    set bterm [[block] findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set along [expr {$edge in {west east} ? [microns [$box yMin]] : [microns [$box xMin]]}]
+    set low [expr {min($low, $along)}]
+    set high [expr {max($high, $along)}]
+  }
+  set first [regsub {\[\d+\]$} [lindex $names 0] ""]
+  set level 0
+  if {[regexp {^e(\d)_} $first -> engine]} {
+    set label "e$engine"
+  } else {
+    set labels {
+      pa_valid {pa 0} scan_in {"scan in" 0} s_axi_awvalid {"AXI write" 0} core_clk {core_clk 1}
+      axi_clk {axi_clk 2} core_rst_n {"resets, scan_en" 3} s_axi_arvalid {"AXI read" 0} scan_out {"scan out" 1}
+    }
+    lassign [dict get $labels $first] label level
+  }
+  drawing_edge_bar $edge $low $high [dict get $pin_colours $edge] $label $level
+}
+
+# Name the colours inside the notch
+drawing_legend [expr {$notch_x + 4.0}] [expr {$height - 10.0}] {
+  #4c9be8 "slices 0 to 3" #2bb3a0 "slices 4 to 7" #e8a33c "intake, spines, master, table"
+  #d65f5f "counter unit" #9c6ad6 "registers" #b8b8b8 "added later or between units"
+}
+drawing_finish $::env(PNR_IMAGE)
+puts "\[picture\] wrote $::env(PNR_IMAGE)"
