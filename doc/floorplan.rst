@@ -375,7 +375,7 @@ Report                              Contents
 ``N_timing.txt``                    setup WNS and TNS at SS and hold at SS
                                     and FF in both modes, for N = 4_cts,
                                     5_route and 6_final
-``6_final.png``                     picture of the routed layout
+``6_final.png``                     placement with macros, regions and pins
 ==================================  ==========================================
 
 Checks
