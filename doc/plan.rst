@@ -455,8 +455,11 @@ valid flops are reset.
 
 A station that has kept the bit releases its second entry one cycle later,
 when that entry has become the queue head. The second release is the
-station's release pipe valid AND ``next_sole`` in its own outgoing register,
-so no pair flag is kept per station. It goes through the same release pipe,
+station's release pipe valid AND ``next_sole`` in its own outgoing register
+AND the queue's head valid, so no pair flag is kept per station. The head is
+always valid in that cycle. The term is kept because the base's queue logic
+takes every pop with a valid head, and the gate change is proved equal to
+this RTL in every state, reachable or not. It goes through the same release pipe,
 pops the queue and returns a request credit like the first. It has no tag
 check, and the mask bit is cleared by the first release only.
 

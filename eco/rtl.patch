@@ -31,7 +31,7 @@ diff -ru a/rtl/hop_station.sv b/rtl/hop_station.sv
  
 -  assign release_head = match;
 +  // Release the second entry of a pair one cycle after the head
-+  assign second_release = released_last && token_out_next_sole;
++  assign second_release = released_last && token_out_next_sole && head_valid;
 +
 +  assign release_head = match || second_release;
    assign tag_error    = owned && !tag_equal;

@@ -61,7 +61,7 @@ workload = "test=workload"
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["*token_out_next_sole$_DFF_P_", "u_master.deferred_pop$_DFF_P_"]
+except = ["*token_out_next_sole$*", "u_master.deferred_pop$*"]
 reason = "the ring's next-sole-owner bit and the deferred pop are new flops, each on the clock leaf of the register beside it"
 
 # At most 2% of the base's 33,789 cells may be moved or resized

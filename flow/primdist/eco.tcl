@@ -85,14 +85,14 @@ step_done patch
 
 # Find each new cell's anchor
 # The patch names the base instance that each new cell belongs beside in
-# the dict eco_patch_beside. A cell without one goes beside the placed
+# the dict eco_patch::beside. A cell without one goes beside the placed
 # cells that share its nets.
 proc anchor_of {inst} {
   set name [plain_name [$inst getName]]
-  if {![info exists ::eco_patch_beside] || ![dict exists $::eco_patch_beside $name]} {
+  if {![info exists ::eco_patch::beside] || ![dict exists $::eco_patch::beside $name]} {
     return ""
   }
-  set anchor_name [dict get $::eco_patch_beside $name]
+  set anchor_name [dict get $::eco_patch::beside $name]
   set anchor [[block] findInst $anchor_name]
   if {$anchor eq "NULL"} {
     error "anchor $anchor_name of $name is not in the layout"
