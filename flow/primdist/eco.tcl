@@ -309,9 +309,10 @@ foreach flop $new_flops {
 # A new flop follows its anchor, or else
 # the nearest base flop of its clock whose chain is still among the
 # shortest of that clock, so that the chains stay within the base's spread.
-# The pin on that flop's output that leads on to the chain's next flop, or
-# to its scan_out, moves to the new flop's output, so that any hold buffers
-# of that link stay in it.
+# The new flop takes the link's end: it reads the net that reached the next
+# flop's scan input (or the scan_out driver), and that pin moves to the new
+# flop's output. Moving the link's start instead would also move a repeater
+# that the base shares between the scan link and functional loads.
 proc link_pin {from_net to_iterm} {
   set iterm $to_iterm
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -428,12 +429,12 @@ foreach flop $new_flops {
   set clock [eco::clock_port [[$flop findITerm CLK] getNet]]
   lassign [scan_neighbour $flop $clock] neighbour chain position
   set members [dict get $chains $chain]
-  set neighbour_out [[$neighbour findITerm QN] getNet]
   if {$position + 1 < [llength $members]} {
-    set pin [link_pin $neighbour_out [[lindex $members [expr {$position + 1}]] findITerm SI]]
+    set pin [[lindex $members [expr {$position + 1}]] findITerm SI]
   } else {
-    set pin [link_pin $neighbour_out [chain_end_pin $chain]]
+    set pin [chain_end_pin $chain]
   }
+  set link_end [$pin getNet]
   set flop_out [[$flop findITerm QN] getNet]
   if {$flop_out eq "NULL"} {
     set flop_out [odb::dbNet_create [block] "[plain_name [$flop getName]]_scan"]
@@ -445,7 +446,7 @@ foreach flop $new_flops {
   if {[$si getNet] ne "NULL"} {
     $si disconnect
   }
-  $si connect $neighbour_out
+  $si connect $link_end
   dict set chains $chain [linsert $members [expr {$position + 1}] $flop]
   stage_log "scan: [plain_name [$flop getName]] in chain $chain at [expr {$position + 1}],\
     behind [plain_name [$neighbour getName]]"
