@@ -9,11 +9,14 @@ include $(wildcard tools/*.mk)
 include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk)
 
 SIGNOFF_CONFIG := signoff/primdist.toml
+ECO_CONFIG := signoff/primdist-eco.toml
 
-.PHONY: help ci check-function check-early signoff signoff-scripts readme-picture
+.PHONY: help ci check-function check-function-eco check-early signoff signoff-base signoff-eco
+.PHONY: signoff-scripts signoff-scripts-eco readme-picture
 
 help:
-	@echo "targets: bench model synth floorplan place picture equiv check-targets ci signoff"
+	@echo "targets: bench bench-eco model synth floorplan place picture equiv check-targets ci"
+	@echo "         eco-src eco-synth eco-patch eco-layout eco-check handoff signoff"
 
 # Chain the stages on their databases
 $(PNR_DIR)/stamps/floorplan.sum: $(PNR_NETLIST)
@@ -21,21 +24,41 @@ $(PNR_DIR)/stamps/place.sum: $(PNR_DIR)/2_floorplan.odb
 $(PNR_DIR)/stamps/report.sum: $(PNR_DIR)/3_place.odb
 
 # Run what CI runs
-ci: check-function place equiv check-early check-targets
+ci: check-function check-function-eco place equiv check-early check-targets
 
 check-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
 
+# The run-retirement revision's function checks, on the patched copy
+check-function-eco: views eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-eco -j $(THREADS)
+
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff/ci-early -j $(THREADS)
 
-# Rebuild every level to GDS, sign off, then run the project's own checks
-signoff: final views
+# Rebuild both revisions to GDS, sign each off, then run the project's own checks
+# on both. One sign-off run at a time, since each takes most of the memory.
+signoff: final views eco-synth eco-layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); base=$$?; \
+	signoff run $(ECO_CONFIG) -j $(THREADS); eco=$$?; \
+	$(MAKE) signoff-scripts signoff-scripts-eco || exit 1; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+
+signoff-base: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts && exit $$status
+
+signoff-eco: final views eco-synth eco-layout
+	signoff run $(ECO_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-eco && exit $$status
 
 signoff-scripts: synth-check check-targets check-final check-final-selftest xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-cut FLOW_NETLIST=$(PNR_DIR)/6_final.v
 	cat $(PNR_REPORTS)/6_final_clocks.txt
+
+# The revision: ECO reports and their spoiled copies, scan shift through every
+# chain, the final netlist against the patched RTL, and the four-state check
+signoff-scripts-eco: eco-src eco-layout eco-check eco-check-selftest eco-scan-sim
+	$(MAKE) eco-equiv-logic ECO_NETLIST=$(ECO_PNR_DIR)/7_eco.v ECO_EQUIV_DIR=build/eco/equiv-final
+	$(MAKE) xcheck xcheck-fault RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=build/eco/xcheck
 
 # Shrink the final layout picture for the README (needs ImageMagick)
 readme-picture: $(PNR_REPORTS)/6_final.png
