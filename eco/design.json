@@ -58,11 +58,11 @@
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=collision",
       "+test=registers",
-      "+test=mix +seed=1",
-      "+test=mix +seed=2",
-      "+test=tag_wrap"
+      "+test=mix +seeds=1,2",
+      "+test=tag_wrap",
+      "+test=eco_hold_second",
+      "+test=eco_stray_second"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,15 +1,21 @@
 # Testbench build and runs
 
+BENCH_DESIGN := design.json
 BENCH_DIR := build/bench
+BENCH_ECO_DIR := build/bench-eco
 BENCH_BIN := $(BENCH_DIR)/obj/Vprimdist_tb
-BENCH_TB := tb/primdist_model.sv tb/primdist_tb.sv
 BENCH_PERIOD := +period_ns=1.06667
 BENCH_JOBS := 3
 
-# Design files from design.json, else every RTL file
-BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Design and bench files from the design description, else the base sources
+bench_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))$(1)))' 2>/dev/null)
+BENCH_RTL := $(call bench_list,["files"])
 ifeq ($(strip $(BENCH_RTL)),)
 BENCH_RTL := $(wildcard rtl/*.sv)
+endif
+BENCH_TB := $(call bench_list,["bench"]["files"])
+ifeq ($(strip $(BENCH_TB)),)
+BENCH_TB := tb/primdist_model.sv tb/primdist_tb.sv
 endif
 BENCH_MODELS := $(wildcard models/*.v)
 
@@ -19,9 +25,16 @@ BENCH_ICG := $(if $(shell grep -l "module ICGx1_ASAP7_75t_R" $(BENCH_MODELS) /de
 BENCH_VFLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                 --top-module primdist_tb
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-eco FORCE
 
 bench-build: $(BENCH_BIN)
+
+# Rebuild when the list of sources changes, not only when a source does
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_ICG) $(BENCH_TB)
+
+$(BENCH_DIR)/sources.txt: FORCE
+	@mkdir -p $(BENCH_DIR)
+	@echo "$(BENCH_SOURCES)" | cmp -s - $@ || echo "$(BENCH_SOURCES)" > $@
 
 $(BENCH_DIR)/clock_gate_cell.v:
 	@mkdir -p $(BENCH_DIR)
@@ -32,10 +45,10 @@ $(BENCH_DIR)/clock_gate_cell.v:
 	  '  assign GCLK = CLK & enabled;' \
 	  'endmodule' > $@
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_ICG) tb/bench.mk
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_DIR)/sources.txt tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with Verilator"
-	verilator $(BENCH_VFLAGS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_ICG) $(BENCH_TB) \
+	verilator $(BENCH_VFLAGS) $(BENCH_SOURCES) \
 	  -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
 # Run one plusargs entry; the run passes when its own last line is BENCH PASS
@@ -56,7 +69,7 @@ endef
 bench: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@if [ -n "$(BENCH_RUNS)" ]; then cp $(BENCH_RUNS) $(BENCH_DIR)/runs.txt; else \
-	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(BENCH_DIR)/runs.txt; fi
 	@passed=0; failed=0; \
 	while IFS= read -r args; do \
@@ -73,3 +86,7 @@ bench-one: $(BENCH_BIN)
 	@args="+test=$(TEST) $(ARGS)"; args=$$(echo $$args); \
 	result=$$($(bench_run)); echo "$$result"; \
 	case "$$result" in pass*) echo "1 passed, 0 failed";; *) echo "0 passed, 1 failed"; false;; esac
+
+# Run the revision's bench on the patched copies
+bench-eco: eco-src
+	$(MAKE) bench BENCH_DESIGN=$(ECO_DESIGN) BENCH_DIR=$(BENCH_ECO_DIR)

@@ -28,6 +28,7 @@ module primdist_tb;
   localparam int BOX_MIXED = 0;
   localparam int BOX_SINGLE_TILE = 1;
   localparam int BOX_LARGE = 2;
+  localparam int BOX_ONE_ENGINE = 3;
 
   localparam int ORDER_NONE = 0;
   localparam int ORDER_ONE_IN_TEN = 1;
@@ -219,6 +220,8 @@ module primdist_tb;
   int           order_mode;
   int           order_percent;
   int           box_mode;
+  int           box_engine;
+  logic [127:0] directed [$];
   bit           pa_pending;
   logic [127:0] pa_next;
   int           group_position;
@@ -448,6 +451,7 @@ module primdist_tb;
     logic [15:0] x0, y0, x1, y1;
     int width, height, kind;
 
+    if (box_mode == BOX_ONE_ENGINE) return engine_descriptor(box_engine, is_ordered);
     kind = below(100);
 
     // Keep the box inside one tile
@@ -499,9 +503,48 @@ module primdist_tb;
       if (height < 0) y1 = y0 - 16'd1 - 16'(below(int'(y0)));
     end
 
+    return pack_descriptor(x0, y0, x1, y1, is_ordered);
+  endfunction
+
+  function automatic logic [127:0] pack_descriptor(logic [15:0] x0, logic [15:0] y0,
+                                                   logic [15:0] x1, logic [15:0] y1,
+                                                   bit is_ordered);
     if (chance(5)) draw_id = draw_id + 15'd1;
     batch_pointer = batch_pointer + 32'(16 + below(64));
     return {16'(random32()), is_ordered, draw_id, batch_pointer, y1, x1, y0, x0};
+  endfunction
+
+  // Find a tile of the engine, from a random row and column on
+  function automatic bit engine_tile(int engine, output int column, output int row);
+    int row_start = below(64);
+    int column_start = below(8);
+    for (int i = 0; i < 64; i++) begin
+      row = (row_start + i) % 64;
+      for (int j = 0; j < 8; j++) begin
+        automatic int c = (column_start + j) % 8;
+        if (shadow_owner[row % 8][3 * c +: 3] == 3'(engine)) begin
+          column = 8 * below(8) + c;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [127:0] engine_descriptor(int engine, bit is_ordered);
+    int column, row;
+    logic [15:0] x0, y0;
+    if (!engine_tile(engine, column, row)) fail($sformatf("engine %0d owns no tile", engine));
+    x0 = 16'(64 * column + below(32));
+    y0 = 16'(64 * row + below(32));
+    return pack_descriptor(x0, y0, x0 + 16'(below(32)), y0 + 16'(below(32)), is_ordered);
+  endfunction
+
+  // Put the far corner before the near one, so that no engine hits the box
+  function automatic logic [127:0] empty_descriptor(bit is_ordered);
+    logic [15:0] x0 = 16'(64 + below(4000));
+    logic [15:0] y0 = 16'(below(4000));
+    return pack_descriptor(x0, y0, x0 - 16'(1 + below(64)), y0 + 16'(below(64)), is_ordered);
   endfunction
 
   function automatic logic [7:0] owners_of(logic [127:0] desc);
@@ -553,6 +596,7 @@ module primdist_tb;
     ordered.delete();
     api_next = 0;
     counter_writes.delete();
+    directed.delete();
     shadow_enable = 8'hFF;
     for (int r = 0; r < 8; r++) shadow_owner[r] = default_owner_row(r);
     for (int i = 0; i < 32; i++) shadow_counter[i] = '0;
@@ -652,7 +696,10 @@ module primdist_tb;
 
   // Drive this cycle's inputs
   function automatic void drive_inputs();
-    if (!pa_pending && source_on && chance(source_percent)) begin
+    if (!pa_pending && directed.size() != 0) begin
+      pa_next = directed.pop_front();
+      pa_pending = 1'b1;
+    end else if (!pa_pending && source_on && chance(source_percent)) begin
       pa_next = make_descriptor(next_is_ordered());
       pa_pending = 1'b1;
     end
@@ -855,6 +902,16 @@ module primdist_tb;
     end
   endfunction
 
+  // Find the edge at which slice 0 took the token on the rotation that released
+  // ordinal j at slice n, and on the final rotation of ordinal j
+  function automatic longint visit_at(int j, int n, longint released);
+    return released - n;
+  endfunction
+
+  function automatic longint visit_edge(int j);
+    return visit_at(j, ordered[j].last_engine, ordered[j].last_release);
+  endfunction
+
   // Measure one token rotation
   //
   // Let j-1 and j be consecutive ordinals that engine n both owns. The final
@@ -870,11 +927,11 @@ module primdist_tb;
     longint load_edge;
     longint gap;
     if (j == 0 || !ordered[j - 1].owners[n] || !measuring) return;
-    load_edge = ordered[j - 1].last_release - 1 - ordered[j - 1].last_engine;
-    if (ordered[j - 1].released[n] - n != load_edge + 1) return;
+    load_edge = visit_edge(j - 1) - 1;
+    if (visit_at(j - 1, n, ordered[j - 1].released[n]) != load_edge + 1) return;
     if (ordered[j].first_seen == NEVER || ordered[j].first_seen - 6 > load_edge) return;
     if (ordered[j].taken[n] > load_edge + 8 + n) return;
-    gap = released - ordered[j - 1].released[n];
+    gap = visit_at(j, n, released) - visit_at(j - 1, n, ordered[j - 1].released[n]);
     rotation_samples++;
     if (gap > rotation_max) rotation_max = int'(gap);
     if (gap != 9)
@@ -902,7 +959,7 @@ module primdist_tb;
     if (released < request.taken + 2)
       fail($sformatf("e%0d offset %0d cycles after its request was taken", n,
                      cycle - request.taken));
-    if (((released - core_release + 7) % 9 + 9) % 9 != n)
+    if (((visit_at(j, n, released) - core_release + 7) % 9 + 9) % 9 != 0)
       fail($sformatf("e%0d released at edge %0d, outside slice %0d's token phase", n,
                      released, n));
     if (j != api_next)
@@ -1133,7 +1190,7 @@ module primdist_tb;
   endfunction
 
   function automatic bit settled();
-    if (pa_pending || api_next != ordered.size()) return 1'b0;
+    if (pa_pending || directed.size() != 0 || api_next != ordered.size()) return 1'b0;
     for (int n = 0; n < ENGINES; n++) begin
       if (expected[n].size() != 0 || to_send[n].size() != 0) return 1'b0;
       foreach (in_flight[n][i]) if (!in_flight[n][i].bad) return 1'b0;
@@ -1329,30 +1386,82 @@ module primdist_tb;
     drain("all_ordered");
   endtask
 
-  // Give each ordered primitive one owner
-  task automatic test_single_owner();
-    int first, last;
+  // Time the retirements of single-owner ordinals
+  task automatic measure_retirement(string figure, logic [7:0] owners);
+    int first, last, count;
     longint span;
 
-    engines_full_rate();
-    traffic(ORDER_ALL, BOX_SINGLE_TILE, 100);
     run_cycles(800);
     first = api_next;
     open_window();
     run_cycles(2000);
     close_window();
     last = api_next - 1;
-    if (last - first < 100) fail("too few ordered primitives retired in the window");
+    count = last - first;
+    if (count < 100) fail("too few ordered primitives retired in the window");
     for (int j = first; j <= last; j++)
-      if ($countones(ordered[j].owners) != 1)
+      if (owners != 0 ? ordered[j].owners != owners : $countones(ordered[j].owners) != 1)
         fail($sformatf("ordinal %0d has owners %b", j, ordered[j].owners));
-    span = (ordered[last].last_release - ordered[last].last_engine) -
-           (ordered[first].last_release - ordered[first].last_engine);
-    $display("FIGURE cycles_per_retired %0d.%0d", span / (last - first),
-             (span * 10 / (last - first)) % 10);
-    if (span != 9 * (last - first))
-      fail($sformatf("%0d cycles for %0d retirements, expected 9 each", span, last - first));
-    drain("single_owner");
+    span = visit_edge(last) - visit_edge(first);
+    $display("FIGURE %s %0d.%0d", figure, span / count, (span * 10 / count) % 10);
+    if (span != 9 * count)
+      fail($sformatf("%s: %0d cycles for %0d retirements, expected 9 each", figure, span, count));
+  endtask
+
+  // Retire nine empty-mask entries between two token slots
+  //
+  // The token holds ordinal h until engine holder answers it. Behind h the
+  // window fills with nine ordinals that no engine hits and then two that only
+  // engine owner hits. When h comes back empty at the slot after load edge L,
+  // the master retires h and the first empty entry at L+9 and one empty entry
+  // at each of the next eight edges, so the owner's first ordinal is the head
+  // at the slot of L+18 and its release follows at L+19+owner.
+  task automatic empty_run_before_pair(int holder, int owner);
+    int held;
+    longint load_edge;
+
+    note($sformatf("nine empty-mask ordinals behind one held by engine %0d, then two of engine %0d",
+                   holder, owner));
+    engines_full_rate();
+    hold_requests[holder] = 1'b1;
+    held = ordered.size();
+    directed.push_back(engine_descriptor(holder, 1'b1));
+    repeat (9) directed.push_back(empty_descriptor(1'b1));
+    repeat (2) directed.push_back(engine_descriptor(owner, 1'b1));
+    while (directed.size() != 0 || pa_pending) tick();
+    run_cycles(60);
+    if (api_next != held) fail("held ordinal retired before its request was sent");
+    hold_requests[holder] = 1'b0;
+    drain("empty-mask run");
+
+    load_edge = visit_edge(held) - 1;
+    for (int j = held + 1; j <= held + 9; j++)
+      if (ordered[j].owners != 0) fail($sformatf("ordinal %0d has owners %b", j, ordered[j].owners));
+    check_release(held + 10, owner, load_edge + 19 + owner);
+    check_release(held + 11, owner, load_edge + 28 + owner);
+  endtask
+
+  function automatic void check_release(int j, int n, longint wanted);
+    if (ordered[j].released[n] != wanted)
+      fail($sformatf("ordinal %0d released by engine %0d at edge %0d, expected %0d", j, n,
+                     ordered[j].released[n], wanted));
+  endfunction
+
+  // Give each ordered primitive one owner
+  task automatic test_single_owner();
+    engines_full_rate();
+    box_engine = 5;
+    note($sformatf("every ordered primitive owned by engine %0d alone", box_engine));
+    traffic(ORDER_ALL, BOX_ONE_ENGINE, 100);
+    measure_retirement("cycles_per_retired", 8'(1 << box_engine));
+    drain("single_owner one engine");
+
+    note("each ordered primitive owned by one engine drawn at random");
+    traffic(ORDER_ALL, BOX_SINGLE_TILE, 100);
+    measure_retirement("cycles_per_retired_random_owner", 8'h00);
+    drain("single_owner random owner");
+
+    empty_run_before_pair(2, 6);
   endtask
 
   // Time AXI transfers to one edge
@@ -1629,6 +1738,66 @@ module primdist_tb;
     drain("registers after the tag error");
   endtask
 
+  // Test each tile against each engine
+  //
+  // Map m gives tile column c of tile row r to engine (c + 3r + m) mod 8, so
+  // over the eight maps each slice owns each of the 64 tiles once. A box inside
+  // one tile hits its owner alone.
+  task automatic tile_sweep();
+    note("each tile against each engine, over eight ownership maps");
+    engines_full_rate();
+    for (int m = 0; m < 8; m++) begin
+      for (int r = 0; r < 8; r++)
+        write_register(ADDR_OWNER_ROW + 12'(4 * r), {8'h00, default_owner_row(r + 3 * m)});
+      for (int r = 0; r < 8; r++)
+        for (int c = 0; c < 8; c++) begin
+          automatic logic [15:0] x0 = 16'(64 * (c + 8 * below(8)) + below(32));
+          automatic logic [15:0] y0 = 16'(64 * (r + 8 * below(8)) + below(32));
+          directed.push_back(pack_descriptor(x0, y0, x0 + 16'(below(32)), y0 + 16'(below(32)),
+                                             chance(20)));
+        end
+      drain($sformatf("ownership map %0d", m));
+    end
+    for (int r = 0; r < 8; r++)
+      write_register(ADDR_OWNER_ROW + 12'(4 * r), {8'h00, default_owner_row(r)});
+  endtask
+
+  // Wait until engine n holds requests to send
+  task automatic wait_for_requests(int n, int count);
+    int waited = 0;
+    while (to_send[n].size() < count) begin
+      tick();
+      if (++waited > 2000) begin
+        $display("BENCH FAIL: engine %0d never received its ordered items", n);
+        $finish;
+      end
+    end
+  endtask
+
+  // Update each counter by a release after writing it
+  //
+  // The release follows the counter's write with no other write between, so a
+  // write that kept acting on the last written counter would undo the update.
+  task automatic counter_sweep();
+    note("each counter written and then updated by a release");
+    engines_full_rate();
+    for (int i = 0; i < 32; i++) begin
+      automatic int engine = i % ENGINES;
+      write_register(ADDR_COUNTER + 12'(4 * i), random32());
+      hold_requests[engine] = 1'b1;
+      directed.push_back(engine_descriptor(engine, 1'b1));
+      wait_for_requests(engine, 1);
+      to_send[engine][0].counter = 5'(i);
+      to_send[engine][0].operation = 3'd1;
+      to_send[engine][0].amount = 24'(1 + below(4000));
+      hold_requests[engine] = 1'b0;
+      while (!settled()) tick();
+    end
+    run_cycles(8);
+    for (int i = 0; i < 32; i++)
+      expect_register(ADDR_COUNTER + 12'(4 * i), shadow_counter[i], "counter after its release");
+  endtask
+
   // Find the first AXI transfer edge
   function automatic longint first_axi_transfer();
     longint ready_from = core_release > axi_release + 2 ? core_release : axi_release + 2;
@@ -1798,8 +1967,47 @@ module primdist_tb;
     drain("tag_wrap");
   endtask
 
-  // Mix configurations and stalls
+  // Seed the stimulus
+  function automatic void seed_random(int value);
+    seed = value;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+  endfunction
+
+  // Reset the core domain between two parts of a run
+  task automatic reset_between(string next_part);
+    random_skews(1'b0);
+    core_reset(cycle + 1, 4);
+    note($sformatf("core reset before %s", next_part));
+    wait_released();
+  endtask
+
+  // Mix configurations, once for each seed of the list
   task automatic test_mix();
+    int seeds [$];
+    string list;
+
+    if ($value$plusargs("seeds=%s", list)) begin
+      int from = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list.getc(i) == ",") begin
+          seeds.push_back(list.substr(from, i - 1).atoi());
+          from = i + 1;
+        end
+    end else begin
+      seeds.push_back(seed);
+    end
+
+    // Keep the run's own stream for the first seed, so that the first pass
+    // repeats the run with that +seed alone.
+    foreach (seeds[i]) begin
+      if (i != 0) reset_between($sformatf("seed %0d", seeds[i]));
+      if (seeds[i] != seed || i != 0) seed_random(seeds[i]);
+      note($sformatf("mix with seed %0d", seed));
+      mix_segments();
+    end
+  endtask
+
+  task automatic mix_segments();
     int segments = 6;
     for (int s = 0; s < segments; s++) begin
       int length = 700 + below(700);
@@ -1966,7 +2174,7 @@ module primdist_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    seed_random(seed);
     note($sformatf("seed %0d, core_clk period %0.5f ns", seed, period_ns));
 
     initial_reset();
@@ -1976,7 +2184,13 @@ module primdist_tb;
       "all_ordered":  test_all_ordered();
       "single_owner": test_single_owner();
       "collision":    test_collision();
-      "registers":    test_registers();
+      "registers": begin
+        test_registers();
+        tile_sweep();
+        counter_sweep();
+        reset_between("the collision cases");
+        test_collision();
+      end
       "reset_core":   test_reset_core();
       "reset_axi":    test_reset_axi();
       "reset_both":   test_reset_both();
