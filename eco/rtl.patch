@@ -183,19 +183,21 @@ diff -ru a/rtl/ring_master.sv b/rtl/ring_master.sv
  
    output logic        read_enable,
    output logic [7:0]  read_ordinal,
-@@ -43,6 +45,11 @@
+@@ -43,6 +45,13 @@
    logic        retire_token;
    logic        retire_head;
    logic        load_head;
++  logic        head_single;
 +  logic        head_sole;
 +  logic        pair_back;
 +  logic        pair_owned;
++  logic        pair_single;
 +  logic        pair_sole;
 +  logic        deferred_pop;
    logic        pop;
    logic        push;
    logic [1:0]  retired_now;
-@@ -70,9 +77,18 @@
+@@ -70,9 +79,21 @@
    assign retire_token = reload && busy;
    assign load_head    = reload && head_owned;
    assign retire_head  = head_empty && (reload || !busy);
@@ -209,14 +211,17 @@ diff -ru a/rtl/ring_master.sv b/rtl/ring_master.sv
 +  assign retired_now = pair_back ? 2'd2 : {retire_token && retire_head, retire_token ^ retire_head};
 +
 +  // Mark a pair when the same single owner holds the next entry
-+  assign head_sole = $onehot(window_mask[0]) && (window_count > 3'd1) && (window_mask[0] == window_mask[1]);
-+  assign pair_sole = $onehot(window_mask[1]) && (window_count > 3'd2) && (window_mask[1] == window_mask[2]);
++  assign head_single = (window_mask[0] != 8'd0) && ((window_mask[0] & (window_mask[0] - 8'd1)) == 8'd0);
++  assign pair_single = (window_mask[1] != 8'd0) && ((window_mask[1] & (window_mask[1] - 8'd1)) == 8'd0);
++
++  assign head_sole = head_single && (window_count > 3'd1) && (window_mask[0] == window_mask[1]);
++  assign pair_sole = pair_single && (window_count > 3'd2) && (window_mask[1] == window_mask[2]);
 +
 +  assign pop  = load_head || retire_head || deferred_pop;
    assign push = read_pending;
  
    // Drive the ring register
-@@ -81,6 +97,8 @@
+@@ -81,6 +102,8 @@
        token_out_valid <= 1'b0;
      end else if (token_held) begin
        token_out_valid <= token_slot && token_in_valid;
@@ -225,7 +230,7 @@ diff -ru a/rtl/ring_master.sv b/rtl/ring_master.sv
      end else begin
        token_out_valid <= load_head;
      end
-@@ -88,11 +106,26 @@
+@@ -88,11 +111,26 @@
  
    always_ff @(posedge clk) begin
      if (token_held) begin
@@ -256,7 +261,7 @@ diff -ru a/rtl/ring_master.sv b/rtl/ring_master.sv
      end
    end
  
-@@ -101,7 +134,7 @@
+@@ -101,7 +139,7 @@
      if (rst) begin
        busy <= 1'b0;
      end else if (token_slot) begin

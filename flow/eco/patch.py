@@ -873,10 +873,12 @@ proc eco_patch::run {{}} {{
   }}
 
   # Create the cells, each noted beside the anchor it is placed next to
+  # The database holds the base's names with escaped brackets, so new names
+  # take the same form, or the DEF, netlist and parasitics name them apart.
   foreach {{instance master anchor}} {{
 {tcl_list(patch.instances, 2)}
   }} {{
-    set inst [odb::dbInst_create $block [$db findMaster $master] $instance]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [string map {{[ {{\[}} ] {{\]}}}} $instance]]
     dict set beside $instance $anchor
     foreach supply {{VDD VSS}} {{
       set net [$block findNet $supply]
