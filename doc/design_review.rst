@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below was shown
 with a failing case, and the plan was fixed before the RTL was written. The
 last column names the test or run that covers the case and whether it has
-run. A second reading of the plan added the case marked S1, and a reading of
+run. A second reading of the plan added the case marked S1, a review of the
+first routed and signed-off base added the cases marked F, and a reading of
 the run-retirement revision's plan added the cases marked E.
 
 .. list-table::
@@ -39,7 +40,7 @@ the run-retirement revision's plan added the cases marked E.
        advances by two only when the bit comes back set.
      - both models with the faulty rule planted (counterexample found);
        the revision's testbench run ``eco_hold_second``, with the owner
-       stalled (not run yet)
+       stalled (pass)
    * - R3
      - ``pa_ready`` stayed high at the first edge of reset and a descriptor
        was lost. Request credits held by the engine before a reset matched
@@ -72,8 +73,9 @@ the run-retirement revision's plan added the cases marked E.
      - One update port. The write is applied first and the release acts on
        it: counter 0x1010, offset 0x1000. Against releases in the pipes the
        order is free unless software waits for ``ORDERED_IDLE``.
-     - testbench run ``collision``, checked against the reference model
-       (pass: counter 0x1010, offset 0x1000)
+     - the collision case at the end of testbench run ``registers``,
+       checked against the reference model (pass: counter 0x1010, offset
+       0x1000)
    * - R6
      - An all-ordered stream retires one primitive per 9-cycle rotation, so
        the table fills after about 288 cycles and the intake stalls.
@@ -143,6 +145,64 @@ the run-retirement revision's plan added the cases marked E.
        release before its first credit pulse.
      - testbench reset runs with the engines released up to 8 cycles before
        and after the block (pass)
+   * - F1
+     - The flow's own drop estimate read 2.14% on VDD where sign-off read
+       1.60% on the same layout, and the cause was not known.
+     - risk
+     - A comparison on the one database, one factor at a time. Both use
+       seven source points along each strap under a 12 um pad, which gives
+       the same drop as one 12 um source. The activity was the cause: the
+       flow's default draws 52.0 mW against 41.4 mW on the workload, and
+       with the workload's activity the flow reads 1.89%. The last 2 mV sit
+       on the M1/M2 rails beside the worst cells. No grid change is needed.
+     - record Closure findings on the signed-off base layout; sign-off
+       ``ir`` (1.60% VDD, 1.11% VSS, pass)
+   * - F2
+     - The rows R7, R9 and R10 still said "not run yet" after the routed
+       design was signed off.
+     - coverage
+     - The measured drop, port-register spread, insertion of both clocks
+       and crossing slacks are entered above.
+     - rows R7, R9 and R10
+   * - F3
+     - The run records showed no timing paths.
+     - coverage
+     - Excerpts of sign-off's worst setup paths (func, SS) and hold paths
+       (func and shift, FF) by group, with what limits each and what a 10%
+       faster clock would change (only ``pa_valid`` to the intake fails,
+       by about 16 ps).
+     - record Closure findings on the signed-off base layout
+   * - F4
+     - The testbench did not tell a prefetch window of 3 from one of 4.
+     - coverage
+     - No port trace of the base can, because the master reads only the
+       window's head and a window of 3 still holds entry k when it becomes
+       the head. In the revision a pair takes two entries in one visit and
+       the next load reads entries 1 and 2, so a window of 3 fails. The
+       window stays 4.
+     - ``single_owner`` directed case: a window of 2 fails it in the base
+       and a window of 3 in the revision (pass at 4)
+   * - F5
+     - A mutant that holds a clock-gate enable at 1 survived.
+     - coverage
+     - It changes clock activity only: the gated register already holds
+       the value that the open gate loads. Kept as a known survivor.
+     - record Function checks at the closure of the base and on the
+       revision
+   * - F6
+     - The README picture was a routing blur in which macros, regions and
+       pins could not be told apart.
+     - coverage
+     - The picture shows the placement with macros, region guides and pin
+       groups, and pictures of the clock tree and the congestion are made
+       beside it.
+     - ``make readme-picture``, ``clock-picture``, ``congestion-picture``
+   * - F7
+     - Sign-off's DRC ran on 40 of the die's 200 windows.
+     - coverage
+     - Four more draws of windows on the same layout.
+     - sign-off ``drc`` with seeds 2 to 5: 108 of the 176 windows outside
+       the notch covered together, no violation (pass)
    * - E1
      - Revision with run retirement: engine 3 owns k and k+1 alone and
        queues a request with a tag that the token never carries second

@@ -242,6 +242,14 @@ written count moves at the write edge and the read follows at a later edge, a
 word is never read in the cycle it is written, and the macro's
 read-during-write behaviour is never used.
 
+In the base only the window's head is read, and three entries would give the
+same port traces, because entry k is present by the time it becomes the head.
+The fourth entry is there for the run-retirement revision. There a pair takes
+two entries out of the window in one visit, and the load that follows reads
+entries 1 and 2, so with three entries the entry behind a new pair can still
+be missing at the load, and that pair is then retired one entry at a time. A revision
+with three entries fails the directed case of the ``single_owner`` run.
+
 The intake gives an ordered primitive the next ordinal k (mod 256) and stalls
 an ordered head while 256 are unretired. The table writer receives ``{k,
 tag}`` from the intake through its own pipe and the eight hit bits from the

@@ -58,3 +58,7 @@ RTL four-state simulation is optimistic: an unknown condition in an
 which have no reset by design, stay unknown without reaching an output. The
 check therefore says nothing about those two flops. It does fail when the
 reset is taken off the work credit counters (``make xcheck-fault``).
+
+The bench was changed at the closure of the base: the record Function
+checks at the closure of the base and on the revision gives the runs and
+figures since then, and settles the window of 3 and the surviving mutant.
