@@ -32,7 +32,8 @@ $(ECO_REPORTS)/6_final_room.txt: flow/primdist/eco_room.tcl flow/primdist/eco_pr
 	$(ECO_ENV) $(ECO_TOOL) -log $(ECO_REPORTS)/6_final_room.log flow/primdist/eco_room.tcl
 	cat $@
 
-$(ECO_PNR_DIR)/stamps/eco.sum: FORCE
+# The patch is made first, so that a clean build has it to stamp
+$(ECO_PNR_DIR)/stamps/eco.sum: $(ECO_PATCH) FORCE
 	$(call content_stamp,$(ECO_PATCH) $(PNR_FUNC_SDC),$(ECO_INPUTS))
 
 $(ECO_PNR_DIR)/7_eco.odb: $(ECO_PNR_DIR)/stamps/eco.sum
