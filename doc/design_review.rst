@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. Each finding below was shown
-with a failing case, and the plan was fixed before the RTL was written. The
+The plan was reviewed against the requirements before design work. Each
+finding below was shown with a failing case, and the plan was fixed before
+the RTL was written. The
 last column names the test or run that covers the case and whether it has
 run. A second reading of the plan added the case marked S1, a review of the
 first routed and signed-off base added the cases marked F, and a reading of
@@ -214,8 +214,8 @@ the run-retirement revision's plan added the cases marked E.
        ``TAG_ERROR`` bit 3 is set when the next token with bit 3 reaches
        station 3 and finds the tag of k+1. With no such token nothing is
        reported. The interface lists it where requests meet.
-     - the revision's testbench run ``eco_stray_second`` (not run yet);
-       both models with a stray request queued behind a pair (pass), and
+     - the revision's testbench run ``eco_stray_second`` (pass, sign-off
+       run 12); both models with a stray request queued behind a pair (pass), and
        with a station that pairs any two queued requests planted
        (counterexample found)
    * - E2
@@ -228,7 +228,9 @@ the run-retirement revision's plan added the cases marked E.
        tiles, and all engines are enabled. It must give at most 6.0 cycles
        per retired primitive (9.0 in the base, about 4.5 expected).
      - testbench run ``single_owner`` with one owner, printing ``FIGURE
-       cycles_per_retired`` in both revisions (not run yet)
+       cycles_per_retired``: 9.0 in the base (sign-off run 11) and 4.5 in
+       the revision (sign-off run 12), with the random-owner figure 9.0 and
+       7.8 beside it (pass)
    * - E3
      - The revision as first sketched came to about 200 cells and 17 flops
        against about 100 gates and a few flops: a 24-bit load of the
@@ -240,5 +242,7 @@ the run-retirement revision's plan added the cases marked E.
      - About 130 cells and 10 flops: the 9 ``next_sole`` ring bits and the
        deferred pop. The second release is derived from the release pipe
        and the station's own ring bit, with no flag per station.
-     - the ECO script's report of the cells and flops it adds, and the ECO
-       run record (not run yet)
+     - the gate patch's report and ``make eco-check``: 104 gates and 10
+       flops in the patch, 171 cells in all with the repair buffers, 0 base
+       cells moved or resized (record The run-retirement ECO on the routed
+       base; pass)

@@ -120,3 +120,51 @@ that the stage was not reached.
      - 0
      - 19,254, 43.5% (sign-off)
      - whole sign-off run after the bump map change
+   * - 9
+     - 6bb69d2
+     - 8
+     - ECO layout of the revision; its equivalence run failed (7,003 points)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - -
+     - -
+     - The run-retirement ECO on the routed base
+   * - 10
+     - 9b8abdf
+     - 8
+     - ECO layout; sign-off groups only (FAIL: parasitics, power, ir, rtl)
+     - 33,960
+     - not kept
+     - not kept
+     - not kept
+     - 0 router violations
+     - -
+     - -
+     - The run-retirement ECO on the routed base
+   * - 11
+     - b2f046a
+     - 8
+     - base rebuilt in a fresh clone; whole sign-off run with --record, SIGNOFF PASS
+     - 33,789
+     - +80.9 / 0 (sign-off, extracted)
+     - +443.7 (flow, extracted)
+     - +29.6 SS, +6.9 FF
+     - 0 router violations
+     - 0
+     - 19,254, 43.5% (sign-off)
+     - Sign-off of both revisions
+   * - 12
+     - b2f046a
+     - 8
+     - revision's ECO layout rebuilt in the same clone; whole sign-off run with --record, SIGNOFF PASS
+     - 33,960
+     - +82.4 / 0 (sign-off, extracted)
+     - +444.4 (flow, extracted)
+     - +29.4 SS, +7.0 FF
+     - 0 router violations
+     - 0
+     - 19,254, 43.6%
+     - The run-retirement ECO on the routed base; Sign-off of both revisions

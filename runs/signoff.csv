@@ -1,6 +1,7 @@
 name,figure,value
 primdist,bench_broadcast_rate_pct,100
 primdist,bench_cycles_per_retired,9
+primdist,bench_cycles_per_retired_random_owner,9
 primdist,bench_retire_rate_pct,9.9
 primdist,bench_rotation_cycles,9
 primdist,bench_visible_cycles,7
@@ -19,3 +20,25 @@ primdist,setup_slack_ns,0.080888
 primdist,synth_cells,26126
 primdist,timed_endpoints,40260
 primdist,wire_length_um,332598
+primdist-eco,bench_broadcast_rate_pct,100
+primdist-eco,bench_cycles_per_retired,4.5
+primdist-eco,bench_cycles_per_retired_random_owner,7.8
+primdist-eco,bench_retire_rate_pct,9.9
+primdist-eco,bench_rotation_cycles,9
+primdist-eco,bench_visible_cycles,7
+primdist-eco,bench_window_from_ns,699
+primdist-eco,bench_window_to_ns,3365
+primdist-eco,cell_area_um2,5475.05
+primdist-eco,core_area_um2,19254
+primdist-eco,die_area_um2,19895.3
+primdist-eco,eco_changed_pct,0
+primdist-eco,excepted_endpoints,16
+primdist-eco,exceptions,4
+primdist-eco,hold_slack_ns,0.007023
+primdist-eco,max_delays_ns,0.5
+primdist-eco,period_ns,1.06666
+primdist-eco,power_mw,41.4733
+primdist-eco,setup_slack_ns,0.082426
+primdist-eco,synth_cells,26466
+primdist-eco,timed_endpoints,40300
+primdist-eco,wire_length_um,337716
