@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/primdist.toml
 ECO_CONFIG := signoff/primdist-eco.toml
 
 .PHONY: help ci check-function check-function-eco check-early signoff signoff-base signoff-eco
-.PHONY: signoff-scripts signoff-scripts-eco readme-picture
+.PHONY: signoff-scripts signoff-scripts-eco readme-picture eco-picture
 
 help:
 	@echo "targets: bench bench-eco model synth floorplan place picture equiv check-targets ci"
@@ -63,3 +63,14 @@ signoff-scripts-eco: eco-src eco-layout eco-check eco-check-selftest eco-scan-si
 # Shrink the final layout picture for the README (needs ImageMagick)
 readme-picture: $(PNR_REPORTS)/6_final.png
 	convert $< -resize 600x -colors 64 doc/images/layout.png
+
+# The run-retirement ECO drawn on its base: new cells by kind, and the group
+# each belongs to
+eco-picture: doc/images/eco.png
+
+$(ECO_REPORTS)/7_eco.png: $(ECO_PNR_DIR)/7_eco.def $(PNR_DIR)/6_final.def flow/primdist/eco_picture.tcl $(PICTURE_SCRIPTS)
+	PNR_DEF=$(ECO_PNR_DIR)/7_eco.def ECO_BASE_DEF=$(PNR_DIR)/6_final.def PNR_IMAGE=$@ \
+	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/primdist/eco_picture.tcl
+
+doc/images/eco.png: $(ECO_REPORTS)/7_eco.png
+	cp $< $@

@@ -123,6 +123,16 @@ The stage took about one minute on four threads.
      -
      - 49.74% (base 49.61%)
 
+.. image:: ../doc/images/eco.png
+   :alt: the ECO layout with the base cells grey, the patch gates red, the new flops dark red and the repair buffers orange, each group boxed and named
+
+The picture (``make eco-picture``) shows where the new cells went: each
+station's gates and flop beside its hop register, the master's gates along the north band, with the
+select of the next token's tag and mask in the west beside the token's
+output registers (x = 55 to 67 um, a few at 90 to 95 um) and the pair test,
+deferred pop and next-sole bit in the east (x = 114 to 121 um), and station
+6's flop 19.3 um from its gates.
+
 After the patch and before repair the revision read -182.3 ps of setup at
 SS over 376 endpoints, the worst at the clock-gate enable of station 4's
 queue entry 6 (the queue's pop, which the second release now drives), and
