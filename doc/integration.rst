@@ -42,9 +42,14 @@ not committed. A revision takes about a minute with ``make -j4``, and each
 step runs on four threads.
 
 In the table, REV stands for ``base`` or ``eco``, and each file is its own
-make target. The release run fills the checksums from
-``build/handoff/REV/primdist.sha256``, which is written only after every check
-below has passed.
+make target. The checksums are those of ``build/handoff/REV/primdist.sha256``
+from the release run (run 14 in ``runs/``: ``make handoff`` on the layouts
+that ``make signoff`` rebuilt from commit 2ab2879); the file is written only
+after every check below has passed. The views built on the earlier clean rebuild
+of commit b2f046a (the layouts of runs 11 and 12) have the same checksum
+for every file but the GDS. The
+GDS streams differ only in their BGNLIB and BGNSTR records, which carry the
+time the stream was written; every other record is equal.
 
 .. list-table::
    :header-rows: 1
@@ -57,60 +62,60 @@ below has passed.
    * - ``build/handoff/REV/primdist.gds``
      - a copy of the final GDSII stream
      - all
-     - filled at release
-     - filled at release
+     - ``a443fc8f8853abe4f8c2990a8fc8cd221ac84bf705a0b0138ca510118df604fb``
+     - ``3e8f1d2ca7802237ceda85b12ed2d70f54fbf2dd130cd4183085ab6a9c4446e4``
    * - ``build/handoff/REV/primdist.v``
      - a copy of the final netlist
      - all
-     - filled at release
-     - filled at release
+     - ``f63c642197299897dcd5208eca529b4d448df41a3ecea3a6824a2c93dda01639``
+     - ``47873c0965e3f5047bd13555248c49a5af1fe3f46e5330923f8569e9757af7b3``
    * - ``build/handoff/REV/primdist.lef``
      - the abstract of the final database (``flow/handoff/abstract.tcl``),
        with each port as a pin on its own layer, VDD and VSS as their M9
        straps, and M1 to M8 blocked over the L
      - all
-     - filled at release
-     - filled at release
+     - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
+     - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
    * - ``build/handoff/REV/primdist.pins.txt``
      - the pin order read from the final DEF (``flow/handoff/pin_order.tcl``):
        edge, place along the edge, pin, layer and centre in um, in the order
        of the floorplan's pin table
      - all
-     - filled at release
-     - filled at release
+     - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
+     - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
    * - ``build/handoff/REV/primdist_SS.spef``
      - the extraction of the final DEF (``flow/handoff/parasitics.tcl``)
      - SS (maximum RC)
-     - filled at release
-     - filled at release
+     - ``55d7569c7e0e328f7a3d6ec750b27be8ac84e20e4ab334229b8050c50c330a6a``
+     - ``2b6a53dbaf1d5fb63ed65f3422e4a82f2bb75572f368cf58775d265c693034ff``
    * - ``build/handoff/REV/primdist_FF.spef``
      - the same extraction
      - FF (minimum RC)
-     - filled at release
-     - filled at release
+     - ``55d7569c7e0e328f7a3d6ec750b27be8ac84e20e4ab334229b8050c50c330a6a``
+     - ``2b6a53dbaf1d5fb63ed65f3422e4a82f2bb75572f368cf58775d265c693034ff``
    * - ``build/handoff/REV/primdist_SS.lib``
      - the timing model of the final database (``flow/handoff/timing_model.tcl``)
        with the SS libraries, the register file's view, the SS SPEF and
        ``constraints/views/func.sdc``
      - SS, func
-     - filled at release
-     - filled at release
+     - ``4c342f7fe17d9a2e4894a201c9d498f056b0d4f6285d43e8a871d93cce845b62``
+     - ``f0b3c9eb9106666f225ebc099be4f592b84efbc36690488a26f918ebd3b3e271``
    * - ``build/handoff/REV/primdist_FF.lib``
      - the same at FF, in a session of its own
      - FF, func
-     - filled at release
-     - filled at release
+     - ``7cd8d9b0aea00f006f1000faaf88060ea6344f5b06149ef6fccb32ae69e9d718``
+     - ``44080476592c508486792f61eca9848ea59e31b6834f044018963c2c2cfa7cd1``
    * - ``build/handoff/REV/primdist_func.sdc``
      - ``constraints/func.sdc`` read on the final database at SS and FF with
        the SPEF, and written out (``flow/handoff/constraints.tcl``)
      - func
-     - filled at release
-     - filled at release
+     - ``60d2b32f3154ef3d29beef2b9dcf99843ab0968518a39b76e02854b11180a811``
+     - ``1c3294d007c340bea88da67c2e118cdefa0d6becd030633e4bbf999a79f8d7ab``
    * - ``build/handoff/REV/primdist_shift.sdc``
      - ``constraints/shift.sdc``, written the same way
      - shift
-     - filled at release
-     - filled at release
+     - ``3635b8c35d1690c268f0dda5ac328fd0af7790b8c64d9e92e3744cd2f3497c67``
+     - ``8cf299a34fbe98b207a7c7258a4cb7978db5b758c593147c5eb9a749db4a6946``
 
 The SPEF is the extraction that sign-off makes (OpenROAD's extractor with the
 platform's rules and via resistances), repeated on the revision's own DEF, so
@@ -230,7 +235,9 @@ is the largest of them, 232.1 ps) both count the ``BUFx2_ASAP7_75t_R`` that
 the block's constraints put in front of each clock port. The views leave it
 out, and their models carry the tree from the port as a table over the
 port's slew, so you add the delay of your own clock driver to the views'
-figure. The figures are those of the base revision.
+figure. The figures are those of the base revision. The run-retirement
+revision keeps the base's tree: its ten new flops hang on existing leaves,
+and sign-off's ``frozen`` check found no other change to the tree.
 
 Resets
 ~~~~~~
@@ -255,7 +262,8 @@ Hold margin
 ~~~~~~~~~~~
 
 Sign-off reads 6.9 ps of hold slack inside the block at FF (29.6 ps at SS),
-in both modes. The Liberty views hide these paths. In flat timing at a top
+in both modes, on the base revision, and 7.0 ps (29.4 ps at SS) on the
+run-retirement revision (runs 11 and 12). The Liberty views hide these paths. In flat timing at a top
 level, hold inside a block has read 4 to 6 ps worse than in the block alone,
 which would leave 0.9 ps. The chip must therefore time the block's clocks
 with the block's own 8 ps of hold uncertainty and 5% derates, add no other

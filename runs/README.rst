@@ -168,3 +168,27 @@ that the stage was not reached.
      - 0
      - 19,254, 43.6%
      - The run-retirement ECO on the routed base; Sign-off of both revisions
+   * - 13
+     - 2ab2879
+     - 8
+     - make signoff in a fresh clone: both revisions rebuilt, SIGNOFF PASS for each, own checks pass
+     - 33,789 / 33,960
+     - +80.9 / 0 and +82.4 / 0 (sign-off, extracted)
+     - +443.7 and +444.4 (flow, extracted)
+     - +29.6 SS, +6.9 FF and +29.4 SS, +7.0 FF
+     - 0 router violations
+     - 0
+     - 19,254, 43.5% and 43.6%
+     - Release 1.0: clean rebuild, release runs and hand-off views
+   * - 14
+     - 2ab2879 (layouts of run 13)
+     - 8
+     - signoff run --release on each revision, and make handoff
+     - 33,789 / 33,960
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
+     - 0
+     - as run 13
+     - Release 1.0: clean rebuild, release runs and hand-off views
