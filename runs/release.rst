@@ -76,3 +76,11 @@ SDC files read with both clocks). Their checksums are in the integration
 notes, section Views. The views built on the rebuild of commit b2f046a have
 the same checksums, except the two GDS streams, which differ only in the
 records that carry the time of writing.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit c77ad18, with an empty build folder,
+passed all six steps in 7.9 minutes (function checks of both revisions,
+placement, equivalence of the placed netlist, ``--early`` on the placed DEF
+and the target checks): ``6 passed, 0 failed``.
