@@ -385,6 +385,78 @@ measured on this stream:
    * - run-retirement, required
      - at most 6.0
 
+Turning run retirement off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run-retirement revision reads revision 2 in ``ID`` and has a ``CONTROL``
+register at 0x018. Its bit ``RUN_RETIRE_OFF`` is 0 after a core reset, so run
+retirement is on without a register write and a driver written for the base
+keeps it on. Writing 1 makes the revision fall back to the base's ordering,
+and writing 0 turns run retirement on again. You can write the bit at any
+time, in mid-stream.
+
+The master ANDs ``!RUN_RETIRE_OFF`` into the pair mark of every token that it
+sends, both the tokens that it loads and the tokens that it passes on with
+owners still to release. A passed token with its mark still set carries the
+mask bit of its one owner, so nothing of its pair has been released, and the
+owner then releases k alone after the base's tag check. A token whose pair was
+already released comes back with its mark set and is retired by two as before.
+
+Take a write of ``CONTROL`` that executes in the ``axi_clk`` cycle that starts
+at edge A (see AXI4-Lite timing). The bit takes its new value at edge A+1, and
+the write's response is on ``s_axi_bvalid`` from edge A+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Write of 1
+     - Write of 0
+   * - A+1
+     - ``CONTROL`` reads 1 from here; a token that the master sends at this
+       edge can still carry a pair mark
+     - ``CONTROL`` reads 0 from here
+   * - A+2 (response)
+     - no token that the master sends from here carries a pair mark
+     - tokens that the master loads from here can carry a pair mark again;
+       a token that it passes on keeps the mark that it came back with, which
+       is 0
+   * - A+2 to A+10
+     - a pair marked before A+2 can still be released, its second request at
+       edge A+10 at the latest, and retired by two, at edge A+10 at the latest
+     -
+   * - A+11 and later
+     - every visit releases at most one request, after the tag check, and the
+       master retires one primitive per returning token, as in the base
+     -
+
+From edge A+11 until the next core reset the revision therefore follows the
+base's rules at every port. The state at edge A+11 can still be one that only
+the revision reaches, because pairs retired before it (a stray request
+released in place of k+1 stays released, for example), but every later step
+is the base's. If the driver writes 1 after a core reset and waits for the
+response before it sends the first ordered primitive, no pair is ever marked,
+and every port gives the base's trace for the same stimulus, cycle for cycle,
+except reads of ``ID`` (revision 2 against 1) and ``CONTROL`` (1 against 0).
+The base answers the same write OKAY and ignores it.
+
+Resets and other requests in the same window:
+
+- A core reset clears ``RUN_RETIRE_OFF`` with the rest of the core state, so
+  run retirement is on again after it. The driver must write ``CONTROL``
+  again after every core reset, before any ordered work.
+- A write whose core step falls in a core reset is dropped and answered
+  SLVERR, as for every register, and the bit keeps its reset value 0.
+- An AXI reset alone leaves the bit as it is. A write whose core step came
+  before the AXI reset is applied at edge A+1 and takes effect as above,
+  and its response is lost with the reset.
+- An engine disable never acts on the ring. Disabled inside the window from
+  A+1 to A+10, an engine still releases a pair marked before A+2 (as for a
+  disable between the two releases of a pair), and the fallback is complete
+  at edge A+11 all the same.
+- A write of ``CONTROL`` whose ``wstrb`` is not 0b1111 is ignored and
+  answered SLVERR.
+
 Registers
 ---------
 
@@ -403,8 +475,9 @@ domain, so it is reset by ``core_rst_n`` alone.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5044_01xx
-     - bits 31:16 0x5044, bits 15:8 revision (1), bits 7:0 ``ORQ_DEPTH``
+     - 0x5044_01xx (base), 0x5044_02xx (run-retirement revision)
+     - bits 31:16 0x5044, bits 15:8 revision (1 in the base, 2 in the
+       run-retirement revision), bits 7:0 ``ORQ_DEPTH``
    * - 0x004
      - ``ENABLE``
      - RW
@@ -432,6 +505,12 @@ domain, so it is reset by ``core_rst_n`` alone.
      - RO
      - 0
      - primitives taken at ``pa_*``, modulo 2^32
+   * - 0x018
+     - ``CONTROL``
+     - RW
+     - 0
+     - run-retirement revision only: bit 0 ``RUN_RETIRE_OFF``, bits 31:1 read
+       0. In the base the address is free.
    * - 0x040 + 4r
      - ``OWNER_ROW[r]``
      - RW
@@ -445,7 +524,7 @@ domain, so it is reset by ``core_rst_n`` alone.
      - counter n (n = 0 to 31): a write sets it, a read returns its value
 
 Reads of other addresses return 0, and writes to them or to read-only
-registers are ignored. Both answer OKAY. A write whose ``wstrb`` is not
+registers are ignored. In the base this includes 0x018. Both answer OKAY. A write whose ``wstrb`` is not
 0b1111 is ignored and answered SLVERR.
 
 ``ORDERED_IDLE`` is 1 when no ordered primitive that has left the input buffer

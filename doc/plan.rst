@@ -497,3 +497,37 @@ pop, and about 130 cells. Each station adds about 5 cells for its bit and its
 second release. The master adds the rest: two one-hot tests with mask
 comparisons, the 24-bit multiplexer, and the pair-back, busy and retirement
 count logic. No flop is kept per station for a pair.
+
+Driver controls
+~~~~~~~~~~~~~~~
+
+Release 1.1 of the revision lets the driver tell the two revisions apart and
+fall back to the base's ordering. ``ID`` bits 15:8 read 2, and a ``CONTROL``
+register at 0x018 holds one bit, ``RUN_RETIRE_OFF`` (Primitive distributor
+interface, section Turning run retirement off). The base decodes words 0 to 5,
+16 to 23 and 32 to 63, so word 6 is free there and the revision's decode only
+adds it. The bit is off-polarity and reset to 0 by ``core_rst_n``, so the
+revision's measured results hold from reset without a write.
+
+The bit is one flop in ``regs``, on the register storage's clock leaf and in
+its scan chain. ``ID`` is a folded constant in the base netlist, and bit 9 has
+no ``ID`` term there, so the new revision number needs gates on the read path
+(``ID`` select into bits 8 and 9 of the read data) rather than a change of
+tie cells. The read of word 6 adds one AND term into bit 0.
+
+The master ANDs ``!RUN_RETIRE_OFF`` into the D input of its ``next_sole``
+flop, which covers loads, the load after a pair back and passed tokens alike.
+Gating only the loads would leave a passed token with its mark for as long as
+its one owner stalls, and that owner would release a stray second request
+without a tag check long after the fallback (the design review, finding D3).
+The master compares ``next_sole`` coming back from station 7 ungated, so a
+pair that was released before the write is still retired by two.
+
+The bit's path runs from ``regs`` in the south centre to the master in the
+north centre, about 60 to 100 um, with a full ``core_clk`` cycle and no
+register in between. A few buffers on that wire leave it far inside the
+cycle.
+
+The change adds one flop and about 10 to 15 cells to the run-retirement
+revision: the ``ID`` gates, the write decode and the flop's hold multiplexer,
+the read term, one gate at the master and the buffers on the wire.
