@@ -61,8 +61,8 @@ workload = "test=workload"
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["*token_out_next_sole$*", "u_master.deferred_pop$*"]
-reason = "the ring's next-sole-owner bit and the deferred pop are new flops, each on the clock leaf of the register beside it"
+except = ["*token_out_next_sole$*", "u_master.deferred_pop$*", "u_regs.run_retire_off$*"]
+reason = "the ring's next-sole-owner bit and the deferred pop are new flops, each on the clock leaf of the register beside it; RUN_RETIRE_OFF is the new CONTROL flop, on the clock leaf of the ENABLE register beside it"
 
 # At most 2% of the base's 33,789 cells may be moved or resized
 [[goal]]

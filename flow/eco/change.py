@@ -1,4 +1,4 @@
-# Run-retirement change
+# Run-retirement and driver-control changes
 
 # flow/eco/patch.py runs this file and supplies register, enable_of, function, gate, flop, before_d
 # and reroute. A name with ~ is the complement; d_old is the D net that a before_d step replaces.
@@ -54,6 +54,7 @@ def master():
         "retire_token": function(retire_token, SLOT_SUPPORT, cone=["u_master.*"]),
         "load_head": function(load_head, HEAD_SUPPORT, cone=["u_master.*"]),
         "pop": function(pop, HEAD_SUPPORT, cone=["u_master.*"]),
+        "retire_off": register("u_regs.run_retire_off"),
     }
     for bit in range(3):
         anchors[f"count{bit}"] = register(f"u_master.window_count[{bit}]")
@@ -128,9 +129,12 @@ def master():
         gate("NAND2x1", "loading", A="~pair_back", B="~load_head"),
         gate("AND4x1", "sole", A="loading", B="one_owner", C="mask_equal", D="behind_present"),
         gate("AO22x1", "next_sole_d", A1="token_held", A2="next_sole_in", B1="~token_held", B2="sole"),
-        flop("next_sole", "u_master.token_out_next_sole$_DFF_P_", d="next_sole_d", beside="u_master.token_out_valid"),
+
+        # Clear the bit on every token sent while run retirement is off
+        gate("AND2x2", "next_sole_kept", A="next_sole_d", B="~retire_off", change="CONTROL"),
+        flop("next_sole", "u_master.token_out_next_sole$_DFF_P_", d="next_sole_kept", beside="u_master.token_out_valid"),
     ]
-    return {"beside": "u_master.busy", "anchors": anchors, "steps": steps}
+    return {"beside": "u_master.busy", "anchors": anchors, "steps": steps, "change": "run retirement"}
 
 
 def station(index):
@@ -161,7 +165,78 @@ def station(index):
                 move=[f"{slice_}.u_queue.*", f"{slice_}.credits_pending*", f"{slice_}.release_pipe_valid",
                       f"{slice_}.u_gate_release_pipe.u_icg"]),
     ]
-    return {"beside": f"{slice_}.u_station.token_out_valid", "anchors": anchors, "steps": steps}
+    return {"beside": f"{slice_}.u_station.token_out_valid", "anchors": anchors, "steps": steps,
+            "change": "run retirement"}
 
 
-UNITS = [("m", master())] + [(f"s{index}", station(index)) for index in range(8)]
+# Register terms of the base RTL
+
+def read_word(r):
+    return r("u_regs.read_word")
+
+
+def write_word(r):
+    return r("u_regs.write_word")
+
+
+def write_applied(r):
+    first_half = r("u_regs.phase_toggle") != r("u_regs.phase_copy")
+    execute = (r("u_regs.aw_full") == 1) & (r("u_regs.w_full") == 1) & (r("u_regs.s_axi_bvalid") == 0)
+    return first_half & execute & (r("u_core_reset.stage_second") == 1) & (r("u_regs.w_strobe") == 15)
+
+
+# Writes to words 0 to 7 share this term in the base decode
+def write_low(r):
+    return write_applied(r) & ((write_word(r) >> 5) == 0) & (((write_word(r) >> 3) & 1) == 0)
+
+
+WRITE_SUPPORT = ["u_regs.phase_toggle", "u_regs.phase_copy", "u_regs.aw_full", "u_regs.w_full",
+                 "u_regs.s_axi_bvalid", "u_core_reset.stage_second", "u_regs.w_strobe", "u_regs.write_word"]
+
+
+def identity():
+    anchors = {
+        "read_id": function(lambda r: read_word(r) == 0, ["u_regs.read_word"], cone=["u_regs.core_read_data*"]),
+    }
+
+    # Read revision 2: ID bit 8 drops and bit 9, which has no ID term in the base, rises
+    steps = [
+        before_d("u_regs.core_read_data[8]", "AND2x2", "revision_bit8", A="d_old", B="~read_id"),
+        before_d("u_regs.core_read_data[9]", "OR2x2", "revision_bit9", A="d_old", B="read_id"),
+    ]
+    return {"beside": "u_regs.core_read_data[8]", "anchors": anchors, "steps": steps, "change": "ID"}
+
+
+def control():
+    anchors = {
+        "reset": register("u_core_reset.stage_second", inverted=True),
+        "write_low": function(write_low, WRITE_SUPPORT, cone=["u_regs.enable*", "u_regs.error*"]),
+        "data0": register("u_regs.w_data[0]"),
+        "read_middle_zero": function(lambda r: ((read_word(r) >> 3) & 31) == 0, ["u_regs.read_word"],
+                                     cone=["u_regs.core_read_data*"]),
+    }
+    for bit in (0, 1, 2, 4):
+        anchors[f"write_bit{bit}"] = register(f"u_regs.write_word[{bit}]")
+    for bit in (0, 1, 2, 8, 9):
+        anchors[f"read_bit{bit}"] = register(f"u_regs.read_word[{bit}]")
+
+    steps = [
+        flop("retire_off", "u_regs.run_retire_off$_SDFFE_PP0P_", d="control_d", beside="u_regs.enable[0]"),
+
+        # Write word 6, cleared by the core reset
+        gate("AND5x1", "write_control", A="write_low", B="~write_bit4", C="write_bit2", D="write_bit1",
+             E="~write_bit0"),
+        gate("AO22x1", "control_hold", A1="write_control", A2="data0", B1="~write_control", B2="retire_off"),
+        gate("AND2x2", "control_d", A="control_hold", B="~reset"),
+
+        # Read word 6 into bit 0, which is 0 there in the base
+        gate("AND5x1", "read_control_word", A="read_middle_zero", B="~read_bit8", C="~read_bit9",
+             D="read_bit2", E="read_bit1"),
+        gate("AND3x1", "read_control", A="read_control_word", B="~read_bit0", C="retire_off"),
+        before_d("u_regs.core_read_data[0]", "OR2x2", "control_bit0", A="d_old", B="read_control"),
+    ]
+    return {"beside": "u_regs.enable[0]", "anchors": anchors, "steps": steps, "change": "CONTROL"}
+
+
+UNITS = [("control", control()), ("id", identity()), ("m", master())] + \
+    [(f"s{index}", station(index)) for index in range(8)]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run-retirement gate patch
+# Gate patch of the revision
 
 import argparse
 import gzip
@@ -465,16 +465,16 @@ def function(expression, support, cone):
     return {"kind": "function", "expression": expression, "support": support, "cone": cone}
 
 
-def gate(cell, out, **pins):
-    return {"kind": "gate", "cell": cell, "out": out, "pins": pins}
+def gate(cell, out, change=None, **pins):
+    return {"kind": "gate", "cell": cell, "out": out, "pins": pins, "change": change}
 
 
-def flop(out, instance, d, beside):
-    return {"kind": "flop", "out": out, "instance": instance, "d": d, "beside": beside}
+def flop(out, instance, d, beside, change=None):
+    return {"kind": "flop", "out": out, "instance": instance, "d": d, "beside": beside, "change": change}
 
 
-def before_d(name, cell, out, **pins):
-    return {"kind": "before_d", "register": name, "cell": cell, "out": out, "pins": pins}
+def before_d(name, cell, out, change=None, **pins):
+    return {"kind": "before_d", "register": name, "cell": cell, "out": out, "pins": pins, "change": change}
 
 
 def reroute(signal, to, keep, move):
@@ -528,6 +528,8 @@ class Patch:
         self.anchors = []
         self.inverters = 0
         self.stitched = []
+        self.change = None
+        self.change_of = {}
 
     # Netlist walks
 
@@ -726,6 +728,7 @@ class Patch:
         if name in self.netlist.instances or any(name == entry[0] for entry in self.instances):
             raise SystemExit(f"eco patch: FAIL instance {name} exists")
         self.instances.append((name, cell, beside))
+        self.change_of[name] = self.change
 
     def net_of(self, unit, signals, reference, beside):
         inverted = reference.startswith("~")
@@ -762,6 +765,7 @@ class Patch:
                  for step in steps if step["kind"] == "reroute"]
 
         for step in steps:
+            self.change = step.get("change") or description["change"]
             if step["kind"] == "flop":
                 flop = self.flops[register_name(step["instance"])]
                 signals[step["out"]] = flop["signal"]
@@ -787,10 +791,12 @@ class Patch:
                 signals[label].add(out, complement)
 
         for step in steps:
+            self.change = step.get("change") or description["change"]
             if step["kind"] == "flop":
                 flop = self.flops[register_name(step["instance"])]
                 self.connections.append((flop["instance"], "D", self.net_of(unit, signals, step["d"], flop["instance"])))
 
+        self.change = description["change"]
         for step, planned in plans:
             for name, pin, old, inverted in planned:
                 target = self.net_of(unit, signals, ("~" if inverted else "") + step["to"], beside)
@@ -800,6 +806,7 @@ class Patch:
         for step in description["steps"]:
             if step["kind"] != "flop":
                 continue
+            self.change = step.get("change") or description["change"]
             beside = self.find_register(step["beside"])[0]
             pins = self.netlist.instances[beside].pins
             instance = step["instance"]
@@ -930,6 +937,13 @@ def write_report(patch, path, source):
     rows += ["", "Cells added"]
     rows += table(("cell", "count"), sorted(counts.items()) + [("total", len(patch.instances))])
     rows += [f"{gates} gates ({patch.inverters} of them inverters for polarity) and {flops} flops", ""]
+    rows += ["Cells added by change"]
+    changes = {}
+    for name, cell, _ in patch.instances:
+        entry = changes.setdefault(patch.change_of[name], [0, 0])
+        entry[1 if cell == FLOP_CELL else 0] += 1
+    rows += table(("change", "gates", "flops"), [(change, gates, flops) for change, (gates, flops) in changes.items()])
+    rows += [""]
     rows += ["Pins moved"]
     rows += table(("instance", "pin", "from", "to"), patch.moves)
     rows += ["", "Scan stitching, each new flop right after its anchor"]
@@ -1001,6 +1015,10 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     write_tcl(patch, os.path.join(arguments.out, "patch.tcl"), arguments.netlist)
     write_report(patch, os.path.join(arguments.out, "patch.rpt"), arguments.netlist)
+    with open(os.path.join(arguments.out, "changes.tsv"), "w") as stream:
+        stream.write("instance\tcell\tchange\n")
+        for name, cell, _ in patch.instances:
+            stream.write(f"{name}\t{cell}\t{patch.change_of[name]}\n")
     if arguments.chains:
         write_chains(patch, arguments.chains, os.path.join(arguments.out, "chains.tsv"))
     flops = sum(1 for _, cell, _ in patch.instances if cell == FLOP_CELL)

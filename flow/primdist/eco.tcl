@@ -635,6 +635,129 @@ check_placement -verbose
 step_done fill
 
 report_utilization $report_dir/7_eco_utilization.txt eco
+
+# Count the new cells by kind and by change
+# A patch cell carries its change from the patch. A repair cell takes the
+# change of the patch cell that drives its net, through other repair cells,
+# or, behind a base driver, of the patch cells that it feeds ("shared" when
+# they belong to more than one change, "base nets" when it feeds none).
+set change_of [dict create]
+set stream [open [require_file [file dirname $::env(ECO_PATCH)]/changes.tsv "patch change list"]]
+gets $stream
+while {[gets $stream line] >= 0} {
+  lassign [split $line "\t"] name cell change
+  dict set change_of $name $change
+}
+close $stream
+set repair_cells {}
+foreach inst [[block] getInsts] {
+  if {![is_fill $inst] && ![dict exists $before_repair [$inst getName]]} {
+    lappend repair_cells $inst
+  }
+}
+set repair_names [dict create]
+foreach inst $repair_cells {
+  dict set repair_names [$inst getName] 1
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc repair_change {inst change_of repair_names} {
+  set current $inst
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [input_net $current]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [eco::driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set name [[$driver getInst] getName]
+    if {[dict exists $change_of $name]} {
+      return [dict get $change_of $name]
+    }
+    if {![dict exists $repair_names $name]} {
+      break
+    }
+    set current [$driver getInst]
+  }
+  set found [dict create]
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set net [output_net $current]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set name [[$load getInst] getName]
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[dict exists $change_of $name]} {
+        dict set found [dict get $change_of $name] 1
+      } elseif {[dict exists $repair_names $name]} {
+        lappend queue [$load getInst]
+      }
+    }
+  }
+  set changes [dict keys $found]
+  if {![llength $changes]} {
+    return "base nets"
+  }
+  return [expr {[llength $changes] == 1 ? [lindex $changes 0] : "shared"}]
+}
+set counts [dict create]
+set totals [dict create]
+foreach name [dict keys $change_of] {
+  set inst [[block] findInst $name]
+  set key [list [[$inst getMaster] getName] [dict get $change_of $name] patch]
+  dict incr counts $key
+  dict incr totals [list [dict get $change_of $name] patch]
+}
+foreach inst $repair_cells {
+  set change [repair_change $inst $change_of $repair_names]
+  dict incr counts [list [[$inst getMaster] getName] $change repair]
+  dict incr totals [list $change repair]
+}
+set stream [open $report_dir/7_eco_cells.txt w]
+puts $stream [format "%-24s %-16s %-8s %s" kind change source count]
+foreach key [lsort [dict keys $counts]] {
+  puts $stream [format "%-24s %-16s %-8s %d" {*}$key [dict get $counts $key]]
+}
+puts $stream ""
+puts $stream [format "%-16s %6s %6s %6s %6s" change gates flops repair total]
+foreach change [lsort -unique [lmap key [dict keys $totals] {lindex $key 0}]] {
+  set patch_cells [expr {[dict exists $totals [list $change patch]] ? [dict get $totals [list $change patch]] : 0}]
+  set repair_count [expr {[dict exists $totals [list $change repair]] ? [dict get $totals [list $change repair]] : 0}]
+  set flops 0
+  dict for {name cell_change} $change_of {
+    if {$cell_change eq $change && [eco::is_flop [[block] findInst $name]]} {
+      incr flops
+    }
+  }
+  puts $stream [format "%-16s %6d %6d %6d %6d" $change [expr {$patch_cells - $flops}] $flops $repair_count \
+    [expr {$patch_cells + $repair_count}]]
+}
+set id_cells [expr {[dict exists $totals {ID patch}] ? [dict get $totals {ID patch}] : 0}]
+puts $stream ""
+puts $stream "ID change: $id_cells new gates ahead of read data bits 8 and 9, since the base folds the ID into its read multiplexer"
+close $stream
+stage_log "new cells by change:\n[read_text $report_dir/7_eco_cells.txt]"
 set stream [open $report_dir/7_eco_violations.txt w]
 puts $stream "router_violations $violations antenna_violations $antennas"
 close $stream
