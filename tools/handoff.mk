@@ -8,10 +8,10 @@ HANDOFF_BASE    ?= $(PNR_DIR)/6_final
 HANDOFF_ECO     ?= build/eco/pnr/7_eco
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES   := func shift
-HANDOFF_SDC     := constraints/views/func.sdc
 
-HANDOFF_LAYPNR   := laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
-HANDOFF_OPENROAD := $(OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit
+# The layout scripts set their threads from PNR_THREADS, so it is bound too
+HANDOFF_LAYPNR   := PNR_THREADS=$(HANDOFF_THREADS) laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_OPENROAD := PNR_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_STA      ?= sta -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CHECK    := flow/handoff/check.tcl $(LAYOUT_SCRIPTS)
 HANDOFF_MODE_SDC := $(wildcard constraints/*.sdc)
@@ -25,6 +25,34 @@ handoff-eco: $(HANDOFF_DIR)/eco/$(DESIGN).sha256
 # Send a step to its log, and show the log's end when it fails
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 handoff_show = @grep -h "^\[layout\]\|^PASS\|^FAIL" $(1) || true
+
+# Timing model of one mode at one corner: $(1) folder, $(2) mode, $(3) corner
+# The functional models carry no mode in their names.
+handoff_model = $(1)/$(DESIGN)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+
+# Timing models of one mode, one corner per session, and their check
+# $(1) folder of the views, $(2) the final layout's path without suffix, $(3) mode
+# Each mode is read from its view SDC in constraints/views/, which leaves out
+# the boundary drivers.
+define handoff_models
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(1),$(3),$(corner))): \
+	  $(call handoff_model,$(1),$(3),%): $(2).odb $(1)/$(DESIGN)_%.spef flow/handoff/timing_model.tcl \
+	  constraints/views/$(3).sdc $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
+	@mkdir -p $(1)/logs
+	HANDOFF_MODE=$(3) HANDOFF_CORNER=$$* HANDOFF_DB=$(2).odb HANDOFF_SPEF=$(1)/$(DESIGN)_$$*.spef \
+	  HANDOFF_SDC=constraints/views/$(3).sdc HANDOFF_LIB=$$@ HANDOFF_SUMMARY=$(1)/logs/timing_model_$(3)_$$*.txt \
+	  $(HANDOFF_LAYPNR) flow/handoff/timing_model.tcl $(call handoff_log,$(1)/logs/timing_model_$(3)_$$*.log)
+	$(call handoff_show,$(1)/logs/timing_model_$(3)_$$*.log)
+
+$(1)/checks/models_$(3).txt: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(1),$(3),$(corner))) \
+	  $(1)/$(DESIGN).pins.txt flow/handoff/check_models.tcl $(HANDOFF_CHECK)
+	@mkdir -p $(1)/logs $(1)/checks
+	HANDOFF_MODE=$(3) HANDOFF_LIB_SS=$(call handoff_model,$(1),$(3),SS) \
+	  HANDOFF_LIB_FF=$(call handoff_model,$(1),$(3),FF) HANDOFF_PINS=$(1)/$(DESIGN).pins.txt \
+	  HANDOFF_REPORT=$$@ $(HANDOFF_STA) flow/handoff/check_models.tcl \
+	  $(call handoff_log,$(1)/logs/check_models_$(3).log)
+	$(call handoff_show,$(1)/logs/check_models_$(3).log)
+endef
 
 # Views and checks of one revision
 # $(1) folder of the views, $(2) the final layout's path without suffix
@@ -56,13 +84,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).spef) &: $(2).def \
 	  $(HANDOFF_OPENROAD) flow/handoff/parasitics.tcl $(call handoff_log,$(1)/logs/parasitics.log)
 	$(call handoff_show,$(1)/logs/parasitics.log)
 
-$(1)/$(DESIGN)_%.lib: $(2).odb $(1)/$(DESIGN)_%.spef flow/handoff/timing_model.tcl \
-	  $(HANDOFF_SDC) $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
-	@mkdir -p $(1)/logs
-	HANDOFF_CORNER=$$* HANDOFF_DB=$(2).odb HANDOFF_SPEF=$(1)/$(DESIGN)_$$*.spef \
-	  HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$$@ HANDOFF_SUMMARY=$(1)/logs/timing_model_$$*.txt \
-	  $(HANDOFF_LAYPNR) flow/handoff/timing_model.tcl $(call handoff_log,$(1)/logs/timing_model_$$*.log)
-	$(call handoff_show,$(1)/logs/timing_model_$$*.log)
+$(call handoff_models,$(1),$(2),func)
+
+$(call handoff_models,$(1),$(2),shift)
 
 $(1)/$(DESIGN)_%.sdc: $(2).odb $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).spef) \
 	  flow/handoff/constraints.tcl constraints/%.sdc $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
@@ -78,13 +102,6 @@ $(1)/checks/abstract.txt: $(1)/$(DESIGN).lef $(1)/$(DESIGN).pins.txt flow/handof
 	HANDOFF_LEF=$(1)/$(DESIGN).lef HANDOFF_PINS=$(1)/$(DESIGN).pins.txt HANDOFF_REPORT=$$@ \
 	  $(HANDOFF_OPENROAD) flow/handoff/check_abstract.tcl $(call handoff_log,$(1)/logs/check_abstract.log)
 	$(call handoff_show,$(1)/logs/check_abstract.log)
-
-$(1)/checks/models.txt: $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).lib) \
-	  flow/handoff/check_models.tcl $(HANDOFF_CHECK)
-	@mkdir -p $(1)/logs $(1)/checks
-	HANDOFF_LIB_SS=$(1)/$(DESIGN)_SS.lib HANDOFF_LIB_FF=$(1)/$(DESIGN)_FF.lib HANDOFF_REPORT=$$@ \
-	  $(HANDOFF_STA) flow/handoff/check_models.tcl $(call handoff_log,$(1)/logs/check_models.log)
-	$(call handoff_show,$(1)/logs/check_models.log)
 
 $(1)/checks/parasitics_%.txt: $(1)/$(DESIGN)_%.spef $(1)/$(DESIGN).v flow/handoff/check_parasitics.tcl \
 	  $(HANDOFF_CHECK)
@@ -106,7 +123,8 @@ $(1)/checks/constraints_%.txt: $(1)/$(DESIGN)_%.sdc $(1)/$(DESIGN).v flow/handof
 $(1)/$(DESIGN).sha256: $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(1)/$(DESIGN).lef $(1)/$(DESIGN).pins.txt \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_$(corner).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),$(1)/$(DESIGN)_$(mode).sdc) \
-	  $(1)/checks/abstract.txt $(1)/checks/models.txt \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(1),shift,$(corner))) \
+	  $(1)/checks/abstract.txt $(foreach mode,$(HANDOFF_MODES),$(1)/checks/models_$(mode).txt) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(1)/checks/parasitics_$(corner).txt) \
 	  $(foreach mode,$(HANDOFF_MODES),$(1)/checks/constraints_$(mode).txt)
 	cd $(1) && sha256sum $$(notdir $$(filter-out $(1)/checks/%,$$^)) > $$(notdir $$@).new
@@ -120,14 +138,17 @@ $(eval $(call handoff_revision,$(HANDOFF_DIR)/base,$(abspath $(HANDOFF_BASE))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/eco,$(abspath $(HANDOFF_ECO))))
 
 # Each check must fail on a spoiled copy of a base view: the corners' models
-# swapped, a pin taken off the abstract, a net taken out of the SPEF and a
+# of each mode swapped, a scan port taken out of the shift models, a clock
+# arc of a shift model taken away and its period raised over the shift
+# clock's, a pin taken off the abstract, a net taken out of the SPEF and a
 # port renamed in the SDC.
 HANDOFF_VIEWS   := $(HANDOFF_DIR)/base
 HANDOFF_SPOILED := $(HANDOFF_DIR)/base/selftest
 
 handoff-selftest: handoff-base
 	@mkdir -p $(HANDOFF_SPOILED)
-	@if HANDOFF_LIB_SS=$(HANDOFF_VIEWS)/$(DESIGN)_FF.lib HANDOFF_LIB_FF=$(HANDOFF_VIEWS)/$(DESIGN)_SS.lib \
+	@if HANDOFF_MODE=func HANDOFF_LIB_SS=$(HANDOFF_VIEWS)/$(DESIGN)_FF.lib \
+	    HANDOFF_LIB_FF=$(HANDOFF_VIEWS)/$(DESIGN)_SS.lib HANDOFF_PINS=$(HANDOFF_VIEWS)/$(DESIGN).pins.txt \
 	    HANDOFF_REPORT=$(HANDOFF_SPOILED)/swapped_models.txt $(HANDOFF_STA) flow/handoff/check_models.tcl \
 	    > $(HANDOFF_SPOILED)/swapped_models.log 2>&1; then \
 	  echo "model check passed the swapped corners"; exit 1; fi
@@ -136,6 +157,49 @@ handoff-selftest: handoff-base
 	  || { echo "swapped clock-to-output not caught"; exit 1; }
 	@grep -q "^FAIL setup" $(HANDOFF_SPOILED)/swapped_models.txt.failed \
 	  || { echo "swapped setup not caught"; exit 1; }
+	@if HANDOFF_MODE=shift HANDOFF_LIB_SS=$(call handoff_model,$(HANDOFF_VIEWS),shift,FF) \
+	    HANDOFF_LIB_FF=$(call handoff_model,$(HANDOFF_VIEWS),shift,SS) \
+	    HANDOFF_PINS=$(HANDOFF_VIEWS)/$(DESIGN).pins.txt \
+	    HANDOFF_REPORT=$(HANDOFF_SPOILED)/swapped_shift_models.txt $(HANDOFF_STA) flow/handoff/check_models.tcl \
+	    > $(HANDOFF_SPOILED)/swapped_shift_models.log 2>&1; then \
+	  echo "shift model check passed the swapped corners"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_SPOILED)/swapped_shift_models.txt.failed
+	@grep -q "^FAIL library_names" $(HANDOFF_SPOILED)/swapped_shift_models.txt.failed \
+	  || { echo "swapped shift library names not caught"; exit 1; }
+	@grep -q "^FAIL clock_to_output" $(HANDOFF_SPOILED)/swapped_shift_models.txt.failed \
+	  || { echo "swapped shift clock-to-output not caught"; exit 1; }
+	@grep -q "^FAIL setup" $(HANDOFF_SPOILED)/swapped_shift_models.txt.failed \
+	  || { echo "swapped shift setup not caught"; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  awk '$$0 == "    pin(\"scan_out[15]\") {" {skip = 1} !skip {print} skip && $$0 == "    }" {skip = 0}' \
+	    $(call handoff_model,$(HANDOFF_VIEWS),shift,$$corner) > $(HANDOFF_SPOILED)/no_scan_port_$$corner.lib; \
+	  ! cmp -s $(call handoff_model,$(HANDOFF_VIEWS),shift,$$corner) $(HANDOFF_SPOILED)/no_scan_port_$$corner.lib \
+	    || exit 1; \
+	done
+	@if HANDOFF_MODE=shift HANDOFF_LIB_SS=$(HANDOFF_SPOILED)/no_scan_port_SS.lib \
+	    HANDOFF_LIB_FF=$(HANDOFF_SPOILED)/no_scan_port_FF.lib HANDOFF_PINS=$(HANDOFF_VIEWS)/$(DESIGN).pins.txt \
+	    HANDOFF_REPORT=$(HANDOFF_SPOILED)/no_scan_port.txt $(HANDOFF_STA) flow/handoff/check_models.tcl \
+	    > $(HANDOFF_SPOILED)/no_scan_port.log 2>&1; then \
+	  echo "shift model check passed a missing scan port"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_SPOILED)/no_scan_port.txt.failed
+	@grep -q "^FAIL ports" $(HANDOFF_SPOILED)/no_scan_port.txt.failed \
+	  || { echo "missing scan port not caught against the pin order"; exit 1; }
+	@grep -q "^FAIL scan_chains" $(HANDOFF_SPOILED)/no_scan_port.txt.failed \
+	  || { echo "missing scan port not caught in the chains"; exit 1; }
+	sed -e '/timing_type : minimum_period;/,/values/ s/values("[0-9.]*")/values("12000")/' \
+	  -e 's/timing_type : min_clock_tree_path;/timing_type : max_clock_tree_path;/' \
+	  $(call handoff_model,$(HANDOFF_VIEWS),shift,SS) > $(HANDOFF_SPOILED)/slow_clock_SS.lib
+	@if HANDOFF_MODE=shift HANDOFF_LIB_SS=$(HANDOFF_SPOILED)/slow_clock_SS.lib \
+	    HANDOFF_LIB_FF=$(call handoff_model,$(HANDOFF_VIEWS),shift,FF) \
+	    HANDOFF_PINS=$(HANDOFF_VIEWS)/$(DESIGN).pins.txt \
+	    HANDOFF_REPORT=$(HANDOFF_SPOILED)/slow_clock.txt $(HANDOFF_STA) flow/handoff/check_models.tcl \
+	    > $(HANDOFF_SPOILED)/slow_clock.log 2>&1; then \
+	  echo "shift model check passed a missing clock arc and a slow clock"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_SPOILED)/slow_clock.txt.failed
+	@grep -q "^FAIL clock_arcs" $(HANDOFF_SPOILED)/slow_clock.txt.failed \
+	  || { echo "missing clock arc not caught"; exit 1; }
+	@grep -q "^FAIL shift_period" $(HANDOFF_SPOILED)/slow_clock.txt.failed \
+	  || { echo "slow shift clock not caught"; exit 1; }
 	awk '/^  PIN pa_valid$$/ {skip = 1} !skip {print} /^  END pa_valid$$/ {skip = 0}' \
 	  $(HANDOFF_VIEWS)/$(DESIGN).lef > $(HANDOFF_SPOILED)/no_pin.lef
 	@if HANDOFF_LEF=$(HANDOFF_SPOILED)/no_pin.lef HANDOFF_PINS=$(HANDOFF_VIEWS)/$(DESIGN).pins.txt \
