@@ -2,7 +2,8 @@ Integration notes
 =================
 
 ``primdist`` is delivered as one hardened block with its own GDS, LEF
-abstract, Liberty views for the slow and fast corners, netlist, SPEF and SDC.
+abstract, Liberty views of the functional and scan shift modes for the slow
+and fast corners, netlist, SPEF and SDC.
 This page lists what the chip's top level must provide around it.
 
 Outline and pins
@@ -45,7 +46,10 @@ In the table, REV stands for ``base`` or ``eco``, and each file is its own
 make target. The checksums are those of ``build/handoff/REV/primdist.sha256``
 from the release run (run 14 in ``runs/``: ``make handoff`` on the layouts
 that ``make signoff`` rebuilt from commit 2ab2879); the file is written only
-after every check below has passed. The views built on the earlier clean rebuild
+after every check below has passed. The release run wrote no shift models:
+their checksums come from ``make handoff`` with the shift models' rules on
+top of commit b8af650, on the same layouts, where every other view has the
+checksum listed here. The views built on the earlier clean rebuild
 of commit b2f046a (the layouts of runs 11 and 12) have the same checksum
 for every file but the GDS. The
 GDS streams differ only in their BGNLIB and BGNSTR records, which carry the
@@ -105,6 +109,18 @@ time the stream was written; every other record is equal.
      - FF, func
      - ``7cd8d9b0aea00f006f1000faaf88060ea6344f5b06149ef6fccb32ae69e9d718``
      - ``44080476592c508486792f61eca9848ea59e31b6834f044018963c2c2cfa7cd1``
+   * - ``build/handoff/REV/primdist_shift_SS.lib``
+     - the timing model as ``primdist_SS.lib``, with
+       ``constraints/views/shift.sdc``; library ``primdist_shift_SS``
+     - SS, shift
+     - ``3d578acb331d429babaec6c49eeff9bdf840097f85d3df8c92b3380c73e65364``
+     - ``ab6d16a96442285d4a5db93dfe6ab89dd3b9c02a9b046f774c68eead1e22b0d0``
+   * - ``build/handoff/REV/primdist_shift_FF.lib``
+     - the same at FF, in a session of its own; library
+       ``primdist_shift_FF``
+     - FF, shift
+     - ``50b88f05be50d25777a7920ba5c7bbac83ab68956c0a9e9342e8ff02f08d1a74``
+     - ``86a83ec2f13b2bf99075eee518cf16c5034a9da7f4ebbdf2f7c846e1e23c2c69``
    * - ``build/handoff/REV/primdist_func.sdc``
      - ``constraints/func.sdc`` read on the final database at SS and FF with
        the SPEF, and written out (``flow/handoff/constraints.tcl``)
@@ -126,14 +142,26 @@ rule set, so the SS and FF files are equal. The place-and-route tool's own
 extraction is not used, because it reads 57.9 pF of net capacitance on the
 base revision where sign-off reads 53.3 pF.
 
-The timing models are of the functional mode. ``constraints/views/func.sdc``
-reads that mode without the boundary driving cells, because a driving cell on
-a clock port goes into every arc of a written model, and the chip adds its
-own driver. Each corner is written with only its own libraries loaded. With
-both corners in one session, the fast model can take the slow clock-to-output
-times, which hides hold misses at the top. The register file has only a
-typical view, which both corners read. Scan shift has no model, so you time
-it flat with the netlist, the SPEF and the shift SDC.
+The timing models are of the functional mode (libraries ``primdist_SS`` and
+``primdist_FF``) and of the scan shift mode (``primdist_shift_SS`` and
+``primdist_shift_FF``). The shift models hold the scan ports and the shift
+paths at the block's boundary, with both clocks at 100 MHz.
+``constraints/views/func.sdc`` and ``constraints/views/shift.sdc`` read
+their modes without the boundary driving cells, because a driving cell on a
+clock port goes into every arc of a written model, and the chip adds its
+own driver. Each model is written with only its own corner's libraries
+loaded. With both corners in one session, the fast model can take the slow
+clock-to-output times, which hides hold misses at the top. The register file
+has only a typical view, which both corners read.
+
+The shift models have the same pins and arcs as the functional ones. On the
+base revision they differ only in their library names, their minimum
+periods (by less than 0.01 ps) and the pulse width of ``core_clk`` at FF
+(by up to 0.2 ps). The kit's scan flop keeps its setup and hold checks on D
+and SI whatever ``scan_en`` is, and a model's arcs count from its clock
+pins, so neither the period nor the port budgets enter them. ``scan_en`` has
+no arc in either model, because each mode holds it constant, and no view
+times its switch between shift and capture.
 
 The SDC files need no helper script. Each port budget stands in them as a
 delay against one register of its clock, the register nearest the mean clock
@@ -143,9 +171,12 @@ either corner.
 
 Each view is read back before the checksums are written, and a check that
 cannot read its view fails. ``make handoff-selftest`` spoils a copy of each
-base view (the two models swapped between the corners, the pin ``pa_valid``
-taken off the abstract, one net taken out of the SPEF, a port renamed in the
-SDC) and passes only if every check fails on its spoiled copy.
+base view (the two models of each mode swapped between the corners,
+``scan_out[15]`` taken out of both shift models, a clock tree arc taken out
+of the SS shift model and its minimum periods raised to 12 ns, the pin
+``pa_valid`` taken off the abstract, one net taken out of the SPEF, a port
+renamed in the SDC) and passes only if every check fails on its spoiled
+copy.
 
 .. list-table::
    :header-rows: 1
@@ -160,12 +191,20 @@ SDC) and passes only if every check fails on its spoiled copy.
      - 1,471 signal pins; VDD 19 and VSS 18 straps; 17,508.7 um2
        blocked on each layer
    * - Liberty
-     - both files read by OpenSTA; same pins and arcs; every clock-to-output
-       table smaller at FF than at SS at each index point that both cover;
-       the largest setup requirement smaller at FF on every arc where it is
-       positive at SS
-     - 1,507 pins and 9,202 tables; 3,412 clock-to-output tables and 1,132
-       setup arcs, all smaller at FF
+     - per mode: both files read by OpenSTA; same pins and arcs; libraries
+       named by mode and corner; a pin group for every port of the pin order
+       and for nothing else; pulse width, period and tree arcs on both clock
+       pins; every clock-to-output table smaller at FF than at SS at each
+       index point that both cover; the largest setup requirement smaller at
+       FF on every arc where it is positive at SS. Shift models also: setup
+       and hold on each ``scan_in`` and clock-to-output on each ``scan_out``
+       against the clock of its chain (``core_clk`` for chains 0 to 14,
+       ``axi_clk`` for 15) and on no other, and minimum periods within
+       10 ns
+     - func and shift each: 1,507 pins (1,471 ports and 36 buses) and 9,202
+       tables; 3,412 clock-to-output tables and 1,132 setup arcs, all
+       smaller at FF; shift: 16 chains, minimum period 963.4 ps
+       (``core_clk``) and 639.4 ps (``axi_clk``) at SS
    * - SPEF
      - read onto the netlist by OpenSTA without a message; every driver of a
        net with a load annotated

@@ -1,9 +1,11 @@
-# Read back the timing models of both corners
+# Read back the timing models of one mode at both corners
 
 source [file join [file dirname [file normalize [info script]]] check.tcl]
 
-set slow_file [require_file $::env(HANDOFF_LIB_SS) "SS model"]
-set fast_file [require_file $::env(HANDOFF_LIB_FF) "FF model"]
+set mode $::env(HANDOFF_MODE)
+set slow_file [require_file $::env(HANDOFF_LIB_SS) "SS $mode model"]
+set fast_file [require_file $::env(HANDOFF_LIB_FF) "FF $mode model"]
+set pins_file [require_file $::env(HANDOFF_PINS) "pin order"]
 
 # Parse each model
 foreach {corner file} [list SS $slow_file FF $fast_file] {
@@ -18,6 +20,44 @@ foreach {corner file} [list SS $slow_file FF $fast_file] {
 }
 check_item same_pins [expr {[llength $pins(SS)] && $pins(SS) eq $pins(FF) && $library(SS) ne $library(FF)}] \
   "[llength $pins(SS)] pins in $library(SS), [llength $pins(FF)] in $library(FF)"
+
+# Name each library by its mode and corner, as the hand-off writes them
+# The functional models keep the names without a mode.
+set prefix [expr {$mode eq "func" ? $design : "${design}_$mode"}]
+check_item library_names [expr {$library(SS) eq "${prefix}_SS" && $library(FF) eq "${prefix}_FF"}] \
+  "$library(SS) at SS, $library(FF) at FF"
+
+# Compare the pins with the ports of the layout
+# The pin order lists every signal port bit by bit, and the model must give
+# each its own pin group. A reader makes every bit of a bus whether or not
+# the file describes it, so the groups are read from the text.
+set ports {}
+foreach line [split [read_text $pins_file] "\n"] {
+  if {[regexp {^\w+ \d+ (\S+) \w+ [-0-9.]+ [-0-9.]+$} $line -> name]} {
+    dict set ports $name 1
+  }
+}
+set missing {}
+set extra {}
+foreach {corner file} [list SS $slow_file FF $fast_file] {
+  set groups {}
+  foreach line [split [read_text $file] "\n"] {
+    if {[regexp {^\s*pin\("?([^"]+)"?\) \{$} $line -> name]} {
+      dict set groups $name 1
+      if {![dict exists $ports $name]} {
+        lappend extra "$name at $corner"
+      }
+    }
+  }
+  foreach name [dict keys $ports] {
+    if {![dict exists $groups $name]} {
+      lappend missing "$name at $corner"
+    }
+  }
+}
+check_item ports [expr {[dict size $ports] && ![llength $missing] && ![llength $extra]}] \
+  [format "%d ports in %s, %d with no pin group %s, %d pin groups that are no port %s" [dict size $ports] \
+    [file tail $pins_file] [llength $missing] [lrange $missing 0 3] [llength $extra] [lrange $extra 0 3]]
 
 # Collect every table of every arc with its indices
 # The key is pin, related pin, timing type, early or late (the groups with
@@ -63,6 +103,16 @@ proc model_tables {file} {
     }
   }
   return $tables
+}
+
+# List the table names of each arc by pin, related pin and timing type
+proc model_arcs {tables} {
+  set arcs {}
+  dict for {key table} $tables {
+    lassign $key pin related type side name
+    dict lappend arcs [list $pin $related $type] $name
+  }
+  return $arcs
 }
 
 # Find where x falls on an axis: the lower index and the fraction to the next
@@ -161,5 +211,56 @@ check_item clock_to_output [expr {$output_arcs && ![llength $output_slower]}] \
   "$output_arcs tables, [llength $output_slower] not faster at FF [lrange $output_slower 0 2]"
 check_item setup [expr {$setup_arcs && ![llength $setup_slower]}] \
   "$setup_arcs tables, [llength $setup_slower] not smaller at FF [lrange $setup_slower 0 2]"
+
+# See each clock pin carry its pulse width, period and tree arcs
+# The tree's arcs name no related pin.
+set arcs(SS) [model_arcs $slow]
+set arcs(FF) [model_arcs $fast]
+set absent {}
+set periods {}
+foreach corner {SS FF} {
+  foreach clock {core_clk axi_clk} {
+    foreach {related type} [list $clock min_pulse_width $clock minimum_period \
+                              "" max_clock_tree_path "" min_clock_tree_path] {
+      if {![dict exists $arcs($corner) [list $clock $related $type]]} {
+        lappend absent "$clock $type at $corner"
+      }
+    }
+    set key [list $clock $clock minimum_period late rise_constraint]
+    set tables [expr {$corner eq "SS" ? $slow : $fast}]
+    if {[dict exists $tables $key]} {
+      dict set periods "$clock $corner" [tcl::mathfunc::max {*}[dict get $tables $key values]]
+    }
+  }
+}
+check_item clock_arcs [expr {![llength $absent]}] \
+  "[llength $absent] absent [lrange $absent 0 3], minimum periods (ps) $periods"
+
+# The shift mode must carry every chain's ports on the clock that shifts it
+# Chains 0 to 14 shift on core_clk and chain 15 on axi_clk, as they are
+# stitched, and both clocks shift at 100 MHz.
+if {$mode eq "shift"} {
+  set shift_period 10000
+  set broken {}
+  foreach corner {SS FF} {
+    for {set chain 0} {$chain < 16} {incr chain} {
+      lassign [expr {$chain == 15 ? {axi_clk core_clk} : {core_clk axi_clk}}] clock other
+      foreach {pin type} [list scan_in\[$chain\] setup_rising scan_in\[$chain\] hold_rising \
+                             scan_out\[$chain\] rising_edge] {
+        if {![dict exists $arcs($corner) [list $pin $clock $type]]} {
+          lappend broken "$pin no $type on $clock at $corner"
+        }
+        if {[dict exists $arcs($corner) [list $pin $other $type]]} {
+          lappend broken "$pin $type on $other at $corner"
+        }
+      }
+    }
+  }
+  check_item scan_chains [expr {![llength $broken]}] \
+    "16 chains at SS and FF, [llength $broken] arcs absent or on the other clock [lrange $broken 0 3]"
+  set slow_clocks [dict keys [dict filter $periods script {clock period} {expr {$period > $shift_period}}]]
+  check_item shift_period [expr {[dict size $periods] == 4 && ![llength $slow_clocks]}] \
+    "[dict size $periods] minimum periods, [llength $slow_clocks] over $shift_period ps $slow_clocks"
+}
 
 check_finish
