@@ -8,8 +8,10 @@ with its prefetch window, the ring and the request queues, and both can
 be built with the run-retirement ECO on or off. Each model also has
 switches that plant the faults R1, R2 and E1 described below, and a
 switch ``STRAY`` that lets one engine queue a request with a tag that no
-token carries (case E1 of the design review). A run with a fault planted
-must report a violation.
+token carries (case E1 of the design review). The message model also
+holds the ``CONTROL`` bit ``RUN_RETIRE_OFF`` of the ECO, which the driver
+can write at any time, and a switch ``FAULT_D3`` that plants the faulty
+gating of finding D3. A run with a fault planted must report a violation.
 
 Running the models
 ------------------
@@ -30,10 +32,10 @@ time-out, no state count in the log). A planted fault counts as caught
 only if the violation is one that the fault can cause (for R1, two
 entries on the ring, an entry in a slot that is not the token, or two
 releases in one cycle). The lists are ``MODEL_R1_MATCH``,
-``MODEL_R2_MATCH`` and ``MODEL_E1_MATCH`` in the make file. You can check
-the target itself with ``make model MODEL_PLANT=false``, which leaves the
-faults out of the R1, R2 and E1 runs and must fail. ``MODEL_DIR`` moves the
-output folder.
+``MODEL_R2_MATCH``, ``MODEL_E1_MATCH`` and ``MODEL_D3_MATCH`` in the make
+file. You can check the target itself with ``make model MODEL_PLANT=false``,
+which leaves the faults out of the R1, R2, E1 and D3 runs and must fail.
+``MODEL_DIR`` moves the output folder.
 
 Message model
 -------------
@@ -58,6 +60,15 @@ of an unwritten or stale word. The master asserts on a valid slot outside
 the token phase, on a token whose state differs from its busy flag, and
 on a returning entry that is not the window head. The queues assert on
 overflow.
+
+With the ECO, the driver can write ``RUN_RETIRE_OFF`` between any two
+steps, and each write inverts the bit. The number of writes is not
+bounded, because the ECO run still ends in seconds with them (6 times the
+states of the run without the bit). The master ANDs the inverted bit into
+the next-sole-owner bit of every token that it sends, both when it loads
+an entry and when it passes on a token whose mask is not yet empty (a held
+token). In the base the bit does not exist, and the write rule is
+disabled.
 
 Pipeline model
 --------------
@@ -111,6 +122,53 @@ has retired. A tag error stops ordered retirement by design, so both
 models stop this check once a tag error is set: the liveness property
 then holds, and the no-progress count is cleared.
 
+Turning run retirement off
+--------------------------
+
+The ring rule is the only clocked rule of the message model, so a count of
+ring steps measures time on the ring, while the other rules can fire any
+number of times between two steps. A checker count of ring steps since
+``RUN_RETIRE_OFF`` was last set to 1 saturates at 4, one rotation of the
+cut-down ring. The station asserts ``pair released a rotation after run
+retirement was turned off`` when it releases a pair while the bit is 1
+and the count has reached 4, that is, in the 4th or a later ring step
+after the write. The master takes the token in exactly one step of each
+rotation, and no station holds the token in that step. A release in the
+4th step or later is therefore always of a token that has passed the
+master after the write, with a mark that the master sent while the bit
+was 1. The correct master sends no such mark, so it never fails the
+check. A master that does send one fails it when the mark is released in
+the 4th step or later, which happens whenever the owner stalls for a
+rotation after the write.
+
+In the correct design a token marked just before the write can still
+reach the last station in the 3rd step, and its owner then releases the
+pair. The cover ``pair released one step before a rotation after run
+retirement was turned off`` shows that this happens, so the bound of the
+check is tight. The message model releases a pair in one step. In the RTL
+the second release follows one cycle later, which the pipeline model
+checks with run retirement always on.
+
+The stray case of finding D3 runs in the E1 configuration, where the bit
+changes as in the ECO run. An engine can queue its stray behind request k
+while the token of k circulates with its mark set and the bit is 1. Once
+the token has passed the master it carries no mark, so the station
+releases k alone after the base's tag check, and the next token with the
+engine's bit finds the stray at the head and sets a tag error. A stray
+release is a pair release, so the same assertion checks that the stray is
+never released there. Two covers show that the case is reached: the stray
+queued second behind a valid token of the engine's head request a
+rotation or more after the write, and a tag error from a stray that was
+never released while the bit is 1.
+
+The pipeline model does not hold the bit. With the bit written at most
+once and the same step count, its ECO run had explored 2.8 million states
+when it reached the 300 s time-out, against 1.3 million states for the
+whole run without the bit. Clearing a mark only gives a station a token
+without its mark, which it also receives in the ECO run when entry k+1
+entered the window after the load of k. The one-release-per-cycle check
+of the pipeline ECO run therefore covers these visits as well.
+
 Checks
 ------
 
@@ -130,6 +188,10 @@ deadlock               liveness (message model), no-progress count
                        (pipeline model)
 ECO reached            a cover of a token returning empty with the
                        next-sole-owner bit set
+run retirement off     no pair released in the 4th or a later ring step
+                       after ``RUN_RETIRE_OFF`` was set to 1, and a cover
+                       of a pair released in the 3rd step (message
+                       model)
 stray outcome          a stray is released only as the second of a pair,
                        in place of k+1, when k and k+1 are the engine's
                        alone, and the release order and ownership checks
@@ -138,42 +200,53 @@ tag error              a tag error only with the stray or the request it
                        answered at the head, and that request never meets
                        a token with its bit without a tag error
 stray reached          covers of the stray released as k+1 and of a tag
-                       error after it
+                       error after it, and with ``RUN_RETIRE_OFF`` set,
+                       covers of the stray queued behind its engine's
+                       token and of the tag error it causes (message
+                       model)
 ====================== ===================================================
 
 Results
 -------
 
 The figures were measured by ``make model`` on 4 threads, which took
-11 minutes in all on a shared machine with a load average of 10 to 14.
+10 minutes in all on a shared machine with a load average of 9 to 16.
 The times grow with the load. In one run under a load average above 20,
 the pipeline base run reached the 300 s time-out, so run the target when
-the machine is not loaded. The state
-counts of the fault runs change from run to run, because the threads
-reach the first violation in a different order.
+the machine is not loaded. The state counts of the fault runs change from
+run to run, because the threads reach the first violation in a different
+order. Every message model run with the ECO includes the writes of
+``RUN_RETIRE_OFF``.
 
 ============ ========= ============ ========= ====================================
 Model        Run       States       Time      Verdict
 ============ ========= ============ ========= ====================================
-messages     base      100,701      1 s       no violation
-messages     ECO       100,785      1 s       no violation, cover hit 12 times
-messages     R1        2,512        0 s       two entries on the ring
-messages     R2        13,205       0 s       retire with an owner not released
-messages     E1        114,193      2 s       no violation, stray covers hit 4,084
-                                              and 384 times
-messages     E1 fault  4,111        0 s       release ahead of an older entry
-pipeline     base      1,200,951    166 s     no violation
-pipeline     ECO       1,331,105    194 s     no violation, cover hit 653 times
-pipeline     R1        58,539       3 s       two entries on the ring
-pipeline     R2        223,792      19 s      second release from an empty queue
-pipeline     E1        1,364,314    202 s     no violation, stray covers hit 6,661
+messages     base      100,701      2 s       no violation
+messages     ECO       604,510      7 s       no violation, ECO covers hit 52 and
+                                              2 times
+messages     R1        3,453        0 s       two entries on the ring
+messages     R2        80,261       0 s       retire with an owner not released
+messages     E1        684,758      7 s       no violation, stray covers hit
+                                              24,464 and 2,304 times, covers with
+                                              the bit set hit 120 and 2,208 times
+messages     E1 fault  18,423       0 s       pair released a rotation after run
+                                              retirement was turned off
+messages     D3        155,524      0 s       pair released a rotation after run
+                                              retirement was turned off
+pipeline     base      1,200,951    156 s     no violation
+pipeline     ECO       1,331,105    181 s     no violation, cover hit 653 times
+pipeline     R1        13,056       0 s       two entries on the ring
+pipeline     R2        32,701       1 s       second release from an empty queue
+pipeline     E1        1,364,314    186 s     no violation, stray covers hit 6,661
                                               and 432 times
-pipeline     E1 fault  215,528      16 s      release ahead of an older entry
+pipeline     E1 fault  212,249      14 s      release ahead of an older entry
 ============ ========= ============ ========= ====================================
 
 Repeated runs of the fault configurations also reported, in the message
-model, a retirement with an empty window for E1, and in the pipeline
-model a no-progress count for E1. Each is in the list for its fault.
+model, a release ahead of an older entry and a retirement with an empty
+window for E1, and in the pipeline model a no-progress count for E1. Each
+is in the list for its fault. A station with fault E1 pairs requests
+without a mark, so it can also release a pair a rotation after the write.
 
 Rules for the RTL
 -----------------
@@ -214,6 +287,12 @@ these rules, and the RTL must too.
   bit in its own ring register, as the RTL does. The second entry is not
   compared with a tag. With requests in tag order it carries k+1, and a
   stray request in that place is released in place of k+1 (case E1).
+* The master ANDs ``!RUN_RETIRE_OFF`` into the next-sole-owner bit of
+  every token that it sends, a held token included. A held token with
+  the bit set still carries its one owner's mask bit, so nothing of its
+  pair has been released, and the owner then releases k alone. A token
+  that returns empty with the bit set is retired by two whatever the
+  value of ``RUN_RETIRE_OFF``.
 * A station compares the head tag with the token tag for equality only.
   A head older than the token cannot occur in the correct design.
 * The master reads ordinal r only when the write count at the start of
@@ -246,6 +325,9 @@ What the models leave out
   the counter unit is not modelled, the models check that the stray is
   released in k+1's place in the release order, not its counter value or
   offset. ``TAG_ERROR`` is a flag that is never cleared.
+* A write of ``RUN_RETIRE_OFF`` takes effect between two ring steps. The
+  register timing of the write and the core reset that clears the bit
+  are not modelled, and the pipeline model does not hold the bit.
 
 Faults and directed tests
 -------------------------
@@ -272,6 +354,21 @@ leaves in place of k+1, k and k+1 retire, and the next token with the
 engine's bit finds the engine's own request for k+1 and sets a tag
 error.
 
+D3 is the faulty gating of ``RUN_RETIRE_OFF`` in finding D3 of the design
+review. It ANDs the bit into the mark of a loaded token only and passes a
+held token on with its mark. In the message model's
+counterexample, entries 0 and 1 are owned by engine 1 alone. The master
+loads entry 0 with the mark set, and the token passes station 1 before
+engine 1 has sent a request. Engine 1 then queues requests 0 and 1, and
+the driver writes 1 to ``RUN_RETIRE_OFF``. In the 2nd ring step after the
+write the token reaches the master, which passes it on with the mark
+still set. In the 4th step station 1 releases 0 and 1 as a pair, and the
+verifier reports ``pair released a rotation after run retirement was
+turned off``. The correct master clears the mark, so station 1 releases
+0 alone and 1 when the token of entry 1 arrives. With a stray in place of
+request 1, the faulty master lets the stray go out as entry 1 instead of
+the tag error that the base gives.
+
 Each counterexample is a directed test for the testbench. Cycle 0 is the
 first cycle after reset, the masks name the engines, and the testbench
 must check that exactly one slot is valid, that at most one release
@@ -296,10 +393,21 @@ E1 a      on    entries 0, 1 and 2 owned by      engine 0 sends request 0, then 
                                                  stray is released as 1, and the token of
                                                  entry 2 finds request 1 and sets the tag
                                                  error
+D3 a      on    entries 0 and 1 owned by engine  engine 1 stalled while the token of entry 0
+                1 only                           passes its station, the driver writes 1 to
+                                                 ``RUN_RETIRE_OFF``, and engine 1 sends
+                                                 requests 0 and 1 once the token has passed
+                                                 the master after the write response; entry 0
+                                                 is released alone, entry 1 one rotation later
+D3 b      on    entries 0 and 1 owned by engine  as D3 a, but engine 1 sends request 0 and
+                1 only                           then a stray; entry 0 is released alone, the
+                                                 token of entry 1 finds the stray and sets the
+                                                 tag error, and the stray is never released
 ========= ===== ================================ ===========================================
 
-R1 b, R2 b and E1 a are not counterexamples. R1 b is the two-owner form
+R1 b, R2 b, E1 a and D3 b are not counterexamples. R1 b is the two-owner form
 of R1, and R2 b covers the pair release at the station next to the
 master, which the pipeline model checks in the cut-down ring. E1 a is the
 stray case that the covers reach. Entry 2 never retires in it, and the
-tag error is the expected end.
+tag error is the expected end. D3 b is the stray case of finding D3,
+which the covers of the E1 run with the bit set reach.

@@ -6,6 +6,7 @@ const
   FAULT_R2: false;
   STRAY: false;
   FAULT_E1: false;
+  FAULT_D3: false;
 
   STATIONS: 3;
   PRIMS: 3;
@@ -79,9 +80,13 @@ var
   window: array [0..WINDOW-1] of entry_t;
   retired: count_t;
 
+  -- CONTROL register
+  run_retire_off: boolean;
+
   -- checker
   owners: array [prim_t] of mask_t;
   released: array [prim_t] of mask_t;
+  off_steps: 0..SLOTS;
   stray_engine: 0..STATIONS;
   stray_answered: count_t;
 
@@ -188,7 +193,7 @@ begin
   s.valid := true;
   s.tag := window[0].tag;
   s.mask := window[0].mask;
-  s.nso := ECO & one_hot(window[0].mask) & window_count > 1;
+  s.nso := ECO & !run_retire_off & one_hot(window[0].mask) & window_count > 1;
   if s.nso then
     s.nso := same_mask(window[0].mask, window[1].mask);
   end;
@@ -214,6 +219,7 @@ begin
   undefine read_data;
   undefine owners;
   undefine released;
+  undefine off_steps;
 
   issued := 0;
   hit_count := 0;
@@ -237,6 +243,7 @@ begin
   read_state := READ_IDLE;
   window_count := 0;
   retired := 0;
+  run_retire_off := false;
   stray_engine := STATIONS;
   stray_answered := PRIMS;
 end;
@@ -320,6 +327,7 @@ begin
         pair := ECO & (s.nso | FAULT_E1) & queue[i].count >= 2;
         release(i, queue[i].tags[0]);
         if pair then
+          assert !run_retire_off | off_steps < SLOTS "pair released a rotation after run retirement was turned off";
           if queue[i].tags[1] = STRAY_TAG then
             -- The stray goes out in place of the next entry, as specified
             assert s.tag + 1 < issued "stray released outside a pair";
@@ -368,6 +376,10 @@ begin
   elsif phase = 0 then
     if s.valid & !empty_mask(s.mask) then
       assert busy "token holds an entry while the master is idle";
+      -- Gate the mark of a held token too. Fault D3 passes it on unchanged.
+      if !FAULT_D3 then
+        s.nso := s.nso & !run_retire_off;
+      end;
     else
       assert s.valid = busy "token state differs from the master busy flag";
       if s.valid then
@@ -396,6 +408,11 @@ rule "ring advances"
 ==>
 var next: array [hop_t] of slot_t;
 begin
+  -- Count ring steps since RUN_RETIRE_OFF was set
+  if run_retire_off & off_steps < SLOTS then
+    off_steps := off_steps + 1;
+  end;
+
   for h: hop_t do
     next[(h + 1) % SLOTS] := ring[h];
   end;
@@ -419,6 +436,22 @@ ruleset i: station_t do
     queue[i].tags[1] := STRAY_TAG;
     queue[i].count := 2;
     stray_engine := i;
+  end;
+end;
+
+-- Driver
+
+-- The driver writes CONTROL between two ring steps. The step count since
+-- a write of 1 saturates at one rotation, which is all the checks use.
+rule "driver writes RUN_RETIRE_OFF"
+  ECO
+==>
+begin
+  run_retire_off := !run_retire_off;
+  if run_retire_off then
+    off_steps := 0;
+  else
+    undefine off_steps;
   end;
 end;
 
@@ -502,3 +535,21 @@ cover "stray released in place of the next entry"
 
 cover "tag error after the stray was released"
   !STRAY | (stray_answered < PRIMS & exists i: station_t do tag_error[i] end);
+
+-- The owner at the last station releases a pair one step short of a
+-- rotation after the write, so the rotation bound of the check is tight.
+cover "pair released one step before a rotation after run retirement was turned off"
+  !ECO | (run_retire_off & off_steps = SLOTS - 1 &
+    ring[STATIONS - 1].valid & ring[STATIONS - 1].nso & empty_mask(ring[STATIONS - 1].mask) &
+    owners[ring[STATIONS - 1].tag][STATIONS - 1]);
+
+cover "stray queued behind its engine's token a rotation after run retirement was turned off"
+  !(ECO & STRAY) | (run_retire_off & off_steps = SLOTS & stray_engine < STATIONS &
+    queue[stray_engine].count = 2 & queue[stray_engine].tags[1] = STRAY_TAG &
+    exists h: hop_t do
+      ring[h].valid & ring[h].tag = queue[stray_engine].tags[0] & ring[h].mask[stray_engine]
+    end);
+
+cover "tag error from the stray while run retirement is off"
+  !(ECO & STRAY) | (run_retire_off & off_steps = SLOTS & stray_engine < STATIONS &
+    stray_answered = PRIMS & tag_error[stray_engine]);

@@ -7,25 +7,27 @@ MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_PLANT ?= true
 
-# Each run is model:configuration:ECO:FAULT_R1:FAULT_R2:STRAY:FAULT_E1:expected verdict
+# Each run is model:configuration:ECO:FAULT_R1:FAULT_R2:STRAY:FAULT_E1:FAULT_D3:expected verdict
 MODEL_RUNS := \
-  messages:base:false:false:false:false:false:pass \
-  messages:eco:true:false:false:false:false:pass \
-  messages:r1:false:$(MODEL_PLANT):false:false:false:fail \
-  messages:r2:true:false:$(MODEL_PLANT):false:false:fail \
-  messages:e1:true:false:false:true:false:pass \
-  messages:e1-fault:true:false:false:true:$(MODEL_PLANT):fail \
-  pipeline:base:false:false:false:false:false:pass \
-  pipeline:eco:true:false:false:false:false:pass \
-  pipeline:r1:false:$(MODEL_PLANT):false:false:false:fail \
-  pipeline:r2:true:false:$(MODEL_PLANT):false:false:fail \
-  pipeline:e1:true:false:false:true:false:pass \
-  pipeline:e1-fault:true:false:false:true:$(MODEL_PLANT):fail
+  messages:base:false:false:false:false:false:false:pass \
+  messages:eco:true:false:false:false:false:false:pass \
+  messages:r1:false:$(MODEL_PLANT):false:false:false:false:fail \
+  messages:r2:true:false:$(MODEL_PLANT):false:false:false:fail \
+  messages:e1:true:false:false:true:false:false:pass \
+  messages:e1-fault:true:false:false:true:$(MODEL_PLANT):false:fail \
+  messages:d3:true:false:false:false:false:$(MODEL_PLANT):fail \
+  pipeline:base:false:false:false:false:false:false:pass \
+  pipeline:eco:true:false:false:false:false:false:pass \
+  pipeline:r1:false:$(MODEL_PLANT):false:false:false:false:fail \
+  pipeline:r2:true:false:$(MODEL_PLANT):false:false:false:fail \
+  pipeline:e1:true:false:false:true:false:false:pass \
+  pipeline:e1-fault:true:false:false:true:$(MODEL_PLANT):false:fail
 
 # A planted fault passes only when the verifier reports one of these
 MODEL_R1_MATCH := at most one slot holds an entry|entry in a slot that is not the token|two releases in one cycle
 MODEL_R2_MATCH := retire with an owner not released|second release from an empty queue|every queued request belongs to an entry in flight|every primitive retires|no progress without stalls
-MODEL_E1_MATCH := stray released outside a pair|retire with an empty window|release ahead of an older entry|release by an engine that does not own the entry|second release by one owner|retire with an owner not released|tag error without a stray request at the head|no progress without stalls|every primitive retires
+MODEL_E1_MATCH := stray released outside a pair|retire with an empty window|release ahead of an older entry|release by an engine that does not own the entry|second release by one owner|retire with an owner not released|tag error without a stray request at the head|no progress without stalls|every primitive retires|pair released a rotation after run retirement was turned off
+MODEL_D3_MATCH := pair released a rotation after run retirement was turned off
 
 .PHONY: model
 model:
@@ -35,17 +37,19 @@ model:
 	@failed=0; \
 	for run in $(MODEL_RUNS); do \
 	  set -- $$(echo $$run | tr : " "); \
-	  name=$$1; config=$$2; eco=$$3; r1=$$4; r2=$$5; stray=$$6; e1=$$7; expect=$$8; \
+	  name=$$1; config=$$2; eco=$$3; r1=$$4; r2=$$5; stray=$$6; e1=$$7; d3=$$8; expect=$$9; \
 	  base=$(MODEL_DIR)/$$name-$$config; \
-	  echo "model: $$name $$config (ECO $$eco, R1 $$r1, R2 $$r2, stray $$stray, E1 $$e1), expecting $$expect"; \
+	  echo "model: $$name $$config (ECO $$eco, R1 $$r1, R2 $$r2, stray $$stray, E1 $$e1, D3 $$d3), expecting $$expect"; \
 	  sed -e "s/^  ECO: false;/  ECO: $$eco;/" \
 	      -e "s/^  FAULT_R1: false;/  FAULT_R1: $$r1;/" \
 	      -e "s/^  FAULT_R2: false;/  FAULT_R2: $$r2;/" \
 	      -e "s/^  STRAY: false;/  STRAY: $$stray;/" \
 	      -e "s/^  FAULT_E1: false;/  FAULT_E1: $$e1;/" \
+	      -e "s/^  FAULT_D3: false;/  FAULT_D3: $$d3;/" \
 	      model/$$name.m > $$base.m || { failed=1; continue; }; \
 	  if ! grep -q "^  ECO: $$eco;" $$base.m || ! grep -q "^  FAULT_R1: $$r1;" $$base.m || ! grep -q "^  FAULT_R2: $$r2;" $$base.m || \
-	     ! grep -q "^  STRAY: $$stray;" $$base.m || ! grep -q "^  FAULT_E1: $$e1;" $$base.m; then \
+	     ! grep -q "^  STRAY: $$stray;" $$base.m || ! grep -q "^  FAULT_E1: $$e1;" $$base.m || \
+	     { [ $$d3 = true ] && ! grep -q "^  FAULT_D3: true;" $$base.m; }; then \
 	    echo "model: FAIL $$name $$config, a switch was not set in $$base.m" >&2; failed=1; continue; \
 	  fi; \
 	  if ! $(RUMUR) --quiet --threads $(MODEL_THREADS) --pack-state off --output $$base.c $$base.m > $$base.rumur.log 2>&1; then \
@@ -72,7 +76,8 @@ model:
 	      echo "model: FAIL $$name $$config, a violation was reported, see $$base.log" >&2; failed=1; \
 	    fi; \
 	  else \
-	    if [ $$r1 = true ]; then match="$(MODEL_R1_MATCH)"; elif [ $$r2 = true ]; then match="$(MODEL_R2_MATCH)"; else match="$(MODEL_E1_MATCH)"; fi; \
+	    if [ $$r1 = true ]; then match="$(MODEL_R1_MATCH)"; elif [ $$r2 = true ]; then match="$(MODEL_R2_MATCH)"; \
+	    elif [ $$d3 = true ]; then match="$(MODEL_D3_MATCH)"; else match="$(MODEL_E1_MATCH)"; fi; \
 	    found=$$(grep -E "$$match" $$base.log | head -1 | sed 's/^[[:space:]]*//'); \
 	    if [ $$rc -eq 1 ] && grep -q "error(s) found" $$base.log && [ -n "$$found" ]; then \
 	      echo "model: pass $$name $$config, fault caught after $$states states in $$seconds s: $$found"; \
