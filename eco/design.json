@@ -61,8 +61,8 @@
       "+test=registers",
       "+test=mix +seeds=1,2",
       "+test=tag_wrap",
-      "+test=eco_hold_second",
-      "+test=eco_stray_second"
+      "+test=eco_hold_second,eco_stray_second,control_midstream",
+      "+test=reset_core,reset_axi,reset_both,workload,stalls,all_ordered,single_owner,registers,mix,tag_wrap +run_retire_off +seeds=1,2 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",
