@@ -6,8 +6,9 @@ finding below was shown with a failing case, and the plan was fixed before
 the RTL was written. The
 last column names the test or run that covers the case and whether it has
 run. A second reading of the plan added the case marked S1, a review of the
-first routed and signed-off base added the cases marked F, and a reading of
-the run-retirement revision's plan added the cases marked E.
+first routed and signed-off base added the cases marked F, a reading of
+the run-retirement revision's plan added the cases marked E, and a reading
+of the driver controls of release 1.1 added the cases marked D.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +40,9 @@ the run-retirement revision's plan added the cases marked E.
      - A station that releases the head alone clears the bit. The master
        advances by two only when the bit comes back set.
      - both models with the faulty rule planted (counterexample found);
-       the revision's testbench run ``eco_hold_second``, with the owner
-       stalled (pass)
+       the revision's testbench test ``eco_hold_second``, with the owner
+       stalled (pass; since release 1.1 one test of the run
+       ``eco_hold_second,eco_stray_second,control_midstream``)
    * - R3
      - ``pa_ready`` stayed high at the first edge of reset and a descriptor
        was lost. Request credits held by the engine before a reset matched
@@ -214,8 +216,9 @@ the run-retirement revision's plan added the cases marked E.
        ``TAG_ERROR`` bit 3 is set when the next token with bit 3 reaches
        station 3 and finds the tag of k+1. With no such token nothing is
        reported. The interface lists it where requests meet.
-     - the revision's testbench run ``eco_stray_second`` (pass, sign-off
-       run 12); both models with a stray request queued behind a pair (pass), and
+     - the revision's testbench test ``eco_stray_second`` (pass, sign-off
+       runs 12 and 15; in run 15 one test of the run
+       ``eco_hold_second,eco_stray_second,control_midstream``); both models with a stray request queued behind a pair (pass), and
        with a station that pairs any two queued requests planted
        (counterexample found)
    * - E2
@@ -246,3 +249,61 @@ the run-retirement revision's plan added the cases marked E.
        flops in the patch, 171 cells in all with the repair buffers, 0 base
        cells moved or resized (record The run-retirement ECO on the routed
        base; pass)
+   * - D1
+     - A core reset clears ``CONTROL``, so after the driver sets
+       ``RUN_RETIRE_OFF`` and recovers a fault with a core reset, run
+       retirement is on again. With ordinals 0 and 1 owned by engine 5
+       alone and both queued, ``e5_of_valid`` is high in two adjacent
+       cycles after the reset, which the base never gives, and the base's
+       ``reset_core`` and ``registers`` runs with the bit set differ from
+       the base's model.
+     - wrong result
+     - The interface states that a core reset clears the bit and that the
+       driver writes ``CONTROL`` again after every core reset, before any
+       ordered work. The bit-set runs write it after every reset, and the
+       base's model gets the same write (ignored there, OKAY).
+     - the revision's bit-set runs of every base run, the reset runs among
+       them, as one run with ``+run_retire_off``, against the base's model:
+       no pair and no port difference but the excepted ``ID`` and
+       ``CONTROL`` reads (pass, sign-off run 15); with ``CONTROL`` written
+       once only, ``registers`` and ``mix`` fail, since the reset runs form
+       no pairs after their resets; ``control_midstream`` sees pairs again
+       after a core reset (pass)
+   * - D2
+     - The base's ``registers`` run writes 0xDEAD_BEEF to 0x018 as an
+       unmapped address. In the revision bit 0 of that write sets
+       ``RUN_RETIRE_OFF``, the following single-owner traffic retires one
+       primitive per rotation where the revision's model expects pairs, and
+       ``registers`` fails on the revision.
+     - wrong result
+     - The revision's interface lists 0x018 as ``CONTROL`` and takes it out
+       of the ignored addresses. The revision's bench patch takes 0x018 out
+       of its unmapped list, and its model follows ``CONTROL``.
+     - the revision's ``registers`` run with ``CONTROL`` read, written and
+       reset, and ``ID`` reading revision 2 (pass, sign-off run 15)
+   * - D3
+     - Gating only the reloads leaves a token that is held across rotations
+       (k owned by stalled engine 6 alone, with its next-sole-owner bit set)
+       carrying its bit for as long as the engine stalls. Thousands of
+       cycles after the driver falls back, station 6 still releases k and a
+       stray second request together without a tag check.
+     - wrong result
+     - The master ANDs ``!RUN_RETIRE_OFF`` into the bit that it sends, on
+       loads and held tokens alike, so the fallback is complete one
+       rotation after the write.
+     - the revision's run ``control_midstream`` (held single-owner token
+       with a stray request second in its queue, ``TAG_ERROR`` as in the
+       base), with the release edges of the interface asserted (pass,
+       sign-off run 15; with reload-only gating planted in a copy of the
+       RTL, the stray request is released and the run fails); the message model with the bit changing at any
+       step (pass) and with reload-only gating planted (counterexample
+       found)
+   * - D4
+     - The run-retirement revision of release 1.0 reads revision 1 and has
+       no ``CONTROL``, so a driver cannot tell a part built from it from the
+       base, and its write of ``RUN_RETIRE_OFF`` is ignored without an
+       error.
+     - integration
+     - Release 1.1 withdraws the 1.0 revision's views in the integration
+       notes, so revision 1 in ``ID`` means the base.
+     - no test: a hand-off statement in the integration notes (Revisions)

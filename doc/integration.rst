@@ -29,6 +29,40 @@ the floorplan page.
      - AXI4-Lite, ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``,
        scan
 
+Revisions
+---------
+
+Two revisions are delivered, and the driver tells them apart by ``ID`` bits
+15:8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID`` bits 15:8
+     - Revision
+     - Ordering
+   * - 1
+     - base
+     - one ordered primitive retired per token rotation
+   * - 2
+     - run-retirement revision of release 1.1
+     - two per rotation where one engine owns consecutive ordered
+       primitives, unless ``CONTROL.RUN_RETIRE_OFF`` is 1
+
+Release 1.1 withdraws the views of the run-retirement revision of release
+1.0. That revision reads revision 1 in ``ID`` and has no ``CONTROL``
+register, so a driver cannot tell a part built from it from the base, and
+its write of ``RUN_RETIRE_OFF`` would be ignored without an error. Do not
+build a part from those views. Revision 1 in ``ID`` then always means the
+base.
+
+In the revision, ``RUN_RETIRE_OFF`` is cleared by every core reset, so run
+retirement is on again after one. If the driver uses the bit, it must write
+``CONTROL`` after every core reset and wait for the write's response before
+it sends ordered work. The edges at which a write takes effect are given in
+the interface page (Primitive distributor interface, section Turning run
+retirement off).
+
 Views
 -----
 

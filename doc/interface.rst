@@ -413,9 +413,9 @@ the write's response is on ``s_axi_bvalid`` from edge A+2.
      - Write of 1
      - Write of 0
    * - A+1
-     - ``CONTROL`` reads 1 from here; a token that the master sends at this
-       edge can still carry a pair mark
-     - ``CONTROL`` reads 0 from here
+     - the bit is 1 from here (a read taken at A+2 or later returns it); a
+       token that the master sends at this edge can still carry a pair mark
+     - the bit is 0 from here (a read taken at A+2 or later returns it)
    * - A+2 (response)
      - no token that the master sends from here carries a pair mark
      - tokens that the master loads from here can carry a pair mark again;
@@ -427,7 +427,9 @@ the write's response is on ``s_axi_bvalid`` from edge A+2.
      -
    * - A+11 and later
      - every visit releases at most one request, after the tag check, and the
-       master retires one primitive per returning token, as in the base
+       master retires one primitive per returning token, as in the base;
+       ``RETIRED`` and the unretired count still move by 2 at A+11 for a pair
+       retired at A+10
      -
 
 From edge A+11 until the next core reset the revision therefore follows the
@@ -449,7 +451,9 @@ Resets and other requests in the same window:
   SLVERR, as for every register, and the bit keeps its reset value 0.
 - An AXI reset alone leaves the bit as it is. A write whose core step came
   before the AXI reset is applied at edge A+1 and takes effect as above,
-  and its response is lost with the reset.
+  and its response is lost with the reset. Because the driver then cannot
+  tell whether the write was applied, it must read ``CONTROL`` back after an
+  AXI reset, before ordered work.
 - An engine disable never acts on the ring. Disabled inside the window from
   A+1 to A+10, an engine still releases a pair marked before A+2 (as for a
   disable between the two releases of a pair), and the fallback is complete

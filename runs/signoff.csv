@@ -28,17 +28,17 @@ primdist-eco,bench_rotation_cycles,9
 primdist-eco,bench_visible_cycles,7
 primdist-eco,bench_window_from_ns,699
 primdist-eco,bench_window_to_ns,3365
-primdist-eco,cell_area_um2,5475.05
+primdist-eco,cell_area_um2,5478.45
 primdist-eco,core_area_um2,19254
 primdist-eco,die_area_um2,19895.3
 primdist-eco,eco_changed_pct,0
 primdist-eco,excepted_endpoints,16
 primdist-eco,exceptions,4
-primdist-eco,hold_slack_ns,0.007023
+primdist-eco,hold_slack_ns,0.006945
 primdist-eco,max_delays_ns,0.5
 primdist-eco,period_ns,1.06666
-primdist-eco,power_mw,41.4733
-primdist-eco,setup_slack_ns,0.082426
-primdist-eco,synth_cells,26466
-primdist-eco,timed_endpoints,40300
-primdist-eco,wire_length_um,337716
+primdist-eco,power_mw,41.4773
+primdist-eco,setup_slack_ns,0.08018
+primdist-eco,synth_cells,26160
+primdist-eco,timed_endpoints,40304
+primdist-eco,wire_length_um,338371
