@@ -113,6 +113,8 @@ foreach cell $new_boxes {
     set group "station $station"
   } elseif {[regexp {^u_master\.} $name]} {
     set group master
+  } elseif {[regexp {^(eco_control_|eco_id_|u_regs\.)} $name]} {
+    set group registers
   } else {
     continue
   }
