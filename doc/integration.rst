@@ -78,16 +78,13 @@ step runs on four threads.
 
 In the table, REV stands for ``base`` or ``eco``, and each file is its own
 make target. The checksums are those of ``build/handoff/REV/primdist.sha256``
-from the release run (run 14 in ``runs/``: ``make handoff`` on the layouts
-that ``make signoff`` rebuilt from commit 2ab2879); the file is written only
-after every check below has passed. The release run wrote no shift models:
-their checksums come from ``make handoff`` with the shift models' rules on
-top of commit b8af650, on the same layouts, where every other view has the
-checksum listed here. The views built on the earlier clean rebuild
-of commit b2f046a (the layouts of runs 11 and 12) have the same checksum
-for every file but the GDS. The
-GDS streams differ only in their BGNLIB and BGNSTR records, which carry the
-time the stream was written; every other record is equal.
+from the release run of release 1.1 (run 17 in ``runs/``: ``make handoff``
+on the layouts that ``make signoff`` rebuilt from commit d78c64b); the file
+is written only after every check below has passed. The eco column is the
+run-retirement revision of release 1.1. Each base view that release 1.0
+also had equals its 1.0 file, except the GDS: a record-by-record comparison
+of the two streams found only the BGNLIB record and the 225 BGNSTR records
+different, which carry the time the stream was written.
 
 .. list-table::
    :header-rows: 1
@@ -100,13 +97,13 @@ time the stream was written; every other record is equal.
    * - ``build/handoff/REV/primdist.gds``
      - a copy of the final GDSII stream
      - all
-     - ``a443fc8f8853abe4f8c2990a8fc8cd221ac84bf705a0b0138ca510118df604fb``
-     - ``3e8f1d2ca7802237ceda85b12ed2d70f54fbf2dd130cd4183085ab6a9c4446e4``
+     - ``078e6fcd1cd24a63ca4af8009701a9ca51b3fd8d3161b004dd39591161341c6a``
+     - ``3fe5408906a7bf74410712e1bcfe64340d3643dda07c2047d8be08d88c5a1ae2``
    * - ``build/handoff/REV/primdist.v``
      - a copy of the final netlist
      - all
      - ``f63c642197299897dcd5208eca529b4d448df41a3ecea3a6824a2c93dda01639``
-     - ``47873c0965e3f5047bd13555248c49a5af1fe3f46e5330923f8569e9757af7b3``
+     - ``d92ea73557d15c8e224951372b8ba5198ea858e7c451d7ff0b0cb45afd78e829``
    * - ``build/handoff/REV/primdist.lef``
      - the abstract of the final database (``flow/handoff/abstract.tcl``),
        with each port as a pin on its own layer, VDD and VSS as their M9
@@ -125,47 +122,47 @@ time the stream was written; every other record is equal.
      - the extraction of the final DEF (``flow/handoff/parasitics.tcl``)
      - SS (maximum RC)
      - ``55d7569c7e0e328f7a3d6ec750b27be8ac84e20e4ab334229b8050c50c330a6a``
-     - ``2b6a53dbaf1d5fb63ed65f3422e4a82f2bb75572f368cf58775d265c693034ff``
+     - ``cad26869357f70571242e0c12ed3b8fdc0fc661f84ec6c224124743b8c685ae6``
    * - ``build/handoff/REV/primdist_FF.spef``
      - the same extraction
      - FF (minimum RC)
      - ``55d7569c7e0e328f7a3d6ec750b27be8ac84e20e4ab334229b8050c50c330a6a``
-     - ``2b6a53dbaf1d5fb63ed65f3422e4a82f2bb75572f368cf58775d265c693034ff``
+     - ``cad26869357f70571242e0c12ed3b8fdc0fc661f84ec6c224124743b8c685ae6``
    * - ``build/handoff/REV/primdist_SS.lib``
      - the timing model of the final database (``flow/handoff/timing_model.tcl``)
        with the SS libraries, the register file's view, the SS SPEF and
        ``constraints/views/func.sdc``
      - SS, func
      - ``4c342f7fe17d9a2e4894a201c9d498f056b0d4f6285d43e8a871d93cce845b62``
-     - ``f0b3c9eb9106666f225ebc099be4f592b84efbc36690488a26f918ebd3b3e271``
+     - ``60c631ad096de50a53624bbdded78883abd3f80ee46e820d71059170fa07dad4``
    * - ``build/handoff/REV/primdist_FF.lib``
      - the same at FF, in a session of its own
      - FF, func
      - ``7cd8d9b0aea00f006f1000faaf88060ea6344f5b06149ef6fccb32ae69e9d718``
-     - ``44080476592c508486792f61eca9848ea59e31b6834f044018963c2c2cfa7cd1``
+     - ``2255a2ebb4c3819a3b5cab1666fad69aa543fafcfb6585289ec622528f5d3a6f``
    * - ``build/handoff/REV/primdist_shift_SS.lib``
      - the timing model as ``primdist_SS.lib``, with
        ``constraints/views/shift.sdc``; library ``primdist_shift_SS``
      - SS, shift
      - ``3d578acb331d429babaec6c49eeff9bdf840097f85d3df8c92b3380c73e65364``
-     - ``ab6d16a96442285d4a5db93dfe6ab89dd3b9c02a9b046f774c68eead1e22b0d0``
+     - ``f00361164a721e9eae4a67147b87d667e61f3e01b61ea1ae1229d757cf9b4c8d``
    * - ``build/handoff/REV/primdist_shift_FF.lib``
      - the same at FF, in a session of its own; library
        ``primdist_shift_FF``
      - FF, shift
      - ``50b88f05be50d25777a7920ba5c7bbac83ab68956c0a9e9342e8ff02f08d1a74``
-     - ``86a83ec2f13b2bf99075eee518cf16c5034a9da7f4ebbdf2f7c846e1e23c2c69``
+     - ``e088199151334fcce48c8e2c9f189c193d5166d7d3dd8d7fa95c595e56eaa3a1``
    * - ``build/handoff/REV/primdist_func.sdc``
      - ``constraints/func.sdc`` read on the final database at SS and FF with
        the SPEF, and written out (``flow/handoff/constraints.tcl``)
      - func
      - ``60d2b32f3154ef3d29beef2b9dcf99843ab0968518a39b76e02854b11180a811``
-     - ``1c3294d007c340bea88da67c2e118cdefa0d6becd030633e4bbf999a79f8d7ab``
+     - ``d947601764580e032ce5b099c3c709c3684cb1265b899925cc7760d012fda6ce``
    * - ``build/handoff/REV/primdist_shift.sdc``
      - ``constraints/shift.sdc``, written the same way
      - shift
      - ``3635b8c35d1690c268f0dda5ac328fd0af7790b8c64d9e92e3744cd2f3497c67``
-     - ``8cf299a34fbe98b207a7c7258a4cb7978db5b758c593147c5eb9a749db4a6946``
+     - ``7e7346b214125e8ee3b3cbede7361c4275af12bcd5eda7ecbd4fa65f2aaed913``
 
 The SPEF is the extraction that sign-off makes (OpenROAD's extractor with the
 platform's rules and via resistances), repeated on the revision's own DEF, so
