@@ -192,3 +192,51 @@ that the stage was not reached.
      - 0
      - as run 13
      - Release 1.0: clean rebuild, release runs and hand-off views
+   * - 15
+     - f0d76fe
+     - 8
+     - release 1.1 ECO layout of the revision (driver controls); whole sign-off run with --record, SIGNOFF PASS
+     - 33,991
+     - +80.2 / 0 (sign-off, extracted)
+     - +444.7 (flow, extracted)
+     - +29.5 SS, +6.9 FF
+     - 0 router violations
+     - 0
+     - 19,254, 43.6%
+     - The driver-control ECO of release 1.1
+   * - 16
+     - d78c64b
+     - 8
+     - make signoff in a fresh clone with the lock beside it: both revisions rebuilt, SIGNOFF PASS for each, own checks pass
+     - 33,789 / 33,991
+     - +80.9 / 0 and +80.2 / 0 (sign-off, extracted)
+     - as runs 11 and 15
+     - +29.6 SS, +6.9 FF and +29.5 SS, +6.9 FF
+     - 0 router violations
+     - 0
+     - 19,254, 43.5% and 43.6%
+     - Release 1.1: clean rebuild, release runs and hand-off views
+   * - 17
+     - d78c64b (layouts of run 16)
+     - 8
+     - signoff run --release on each revision, and make handoff
+     - 33,789 / 33,991
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - 0
+     - as run 16
+     - Release 1.1: clean rebuild, release runs and hand-off views
+   * - 18
+     - 2ab2879 base, f0d76fe revision (layouts of runs 13 and 15)
+     - 8
+     - drc draws with --seed on both layouts
+     - 33,789 / 33,991
+     - -
+     - -
+     - -
+     - -
+     - 0 in every draw
+     - -
+     - DRC coverage of both layouts

@@ -17,7 +17,9 @@ within 16 um. A clip that holds no shape of its own, clear of the 1.5 um
 reach around its window, is credited to no window. Such clips are windows
 in the notch (shapes of the row below only reach into them) and, once, a
 window beside the macro of slice 4. So a window counts as checked only
-where its own shapes were in a clip.
+where its own shapes were in a clip. The first version of the script took
+the overlap of the layer boxes instead, and placed a few clips one window
+off, two of one run in the same window; its tallies were discarded.
 
 .. list-table::
    :header-rows: 1

@@ -46,6 +46,32 @@ the master's ``next_sole`` flop. The new flop
 ``u_regs.run_retire_off$_SDFFE_PP0P_`` carries the name that synthesis of
 the patched RTL gives it.
 
+Failed and repeated runs
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What failed
+     - Cause and fix
+   * - second ECO layout, with the first version of the cell report (before
+     commit ce3a04a)
+     - The ECO stage stopped after routing with ``can't set "repair":
+       variable is array``.
+     - The report's count of repair cells reused the name of the flow's
+       ``repair`` settings array. The count was renamed, and the layout
+       was run again from the routed base.
+   * - third ECO layout
+     - The report put 23 repair cells under "shared".
+     - Repair cells on touched nets that neither a patch cell drives nor
+       feeds reached no patch cell and fell into "shared". The report now
+       follows a repair cell's driver first, and names such cells "base
+       nets" (21 cells); 2 stay shared between two changes.
+
+The patch did not change between these runs, and each layout that
+finished had the same 127 patch cells and 75 repair cells.
+
 Layout
 ------
 
