@@ -1,0 +1,1 @@
+../primdist/bumps.tcl

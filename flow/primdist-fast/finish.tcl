@@ -1,0 +1,1 @@
+../primdist/finish.tcl

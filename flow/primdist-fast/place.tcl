@@ -1,0 +1,1 @@
+../primdist/place.tcl
