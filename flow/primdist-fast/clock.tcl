@@ -3,6 +3,7 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/setup.tcl
 source $script_dir/../lib/layout.tcl
+source $script_dir/sync_clock.tcl
 set_thread_count $threads
 
 set out_dir $::env(PNR_DIR)
@@ -98,27 +99,6 @@ proc clock_leaf_buffers {root} {
   return $leaves
 }
 
-proc net_above {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set input [[$iterm getInst] findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        return [$input getNet]
-      }
-    }
-  }
-  return ""
-}
-
-# Rising arrival at a clock pin, midway between early and late
-proc clock_pin_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk $cts(balance_corner)]
@@ -184,32 +164,6 @@ foreach inst $macro_insts {
 }
 estimate_parasitics -placement
 
-# Clock the core reset synchronizer early
-# Its second stage gates the AXI ready outputs, whose core_clk path has
-# one core period less the 750 ps budget. Its clock pin moves up the tree
-# to the net whose arrival lies nearest sync_lead before the registers'
-# mean, inside the port registers' window.
-set sync_pin [get_pins $cts(sync_register)/CLK]
-set sync_iterm [[block] findITerm [get_full_name $sync_pin]]
-set sync_target [expr {$core_mean - $cts(sync_lead)}]
-set sync_best [list [$sync_iterm getNet] [clock_pin_arrival $sync_pin $cts(balance_corner)]]
-set sync_net [net_above [$sync_iterm getNet]]
-while {$sync_net ne ""} {
-  $sync_iterm disconnect
-  $sync_iterm connect $sync_net
-  estimate_parasitics -placement
-  set arrival [clock_pin_arrival $sync_pin $cts(balance_corner)]
-  if {abs($arrival - $sync_target) < abs([lindex $sync_best 1] - $sync_target)} {
-    set sync_best [list $sync_net $arrival]
-  }
-  set sync_net [net_above $sync_net]
-}
-$sync_iterm disconnect
-$sync_iterm connect [lindex $sync_best 0]
-estimate_parasitics -placement
-stage_log [format "reset synchronizer: clock on %s at %.1f ps, %.1f ps before the mean" \
-  [[lindex $sync_best 0] getName] [lindex $sync_best 1] [expr {$core_mean - [lindex $sync_best 1]}]]
-
 # Balance axi_clk to the mean insertion delay of core_clk
 # Buffers go in at the axi_clk port while each brings the means closer.
 # Then the buffers take the sizes that close the rest, and one more buffer
@@ -268,6 +222,11 @@ repair_timing -setup -setup_margin $repair(setup_margin)
 unset_dont_use $repair(hold_cells)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(max_buffer_percent)
 set_dont_use $repair(hold_cells)
+
+# Clock the core reset synchronizer early
+set sync_buffer [clock_sync_early "" [mean_clock_arrival core_clk $cts(balance_corner)] \
+  $cts(balance_corner) {estimate_parasitics -placement}]
+set_dont_touch [get_cells [$sync_buffer getName]]
 
 # Legalize
 detailed_placement
