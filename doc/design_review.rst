@@ -7,8 +7,10 @@ the RTL was written. The
 last column names the test or run that covers the case and whether it has
 run. A second reading of the plan added the case marked S1, a review of the
 first routed and signed-off base added the cases marked F, a reading of
-the run-retirement revision's plan added the cases marked E, and a reading
-of the driver controls of release 1.1 added the cases marked D.
+the run-retirement revision's plan added the cases marked E, a reading
+of the driver controls of release 1.1 added the cases marked D, and a
+reading of the plan of the 1.125 GHz speed grade of release 1.2 added the
+cases marked G.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +309,77 @@ of the driver controls of release 1.1 added the cases marked D.
      - Release 1.1 withdraws the 1.0 revision's views in the integration
        notes, so revision 1 in ``ID`` means the base.
      - no test: a hand-off statement in the integration notes (Revisions)
+   * - G1
+     - Speed grade: the first plan drove ``s_axi_*ready`` and
+       ``eN_rq_credit`` from plain flops. Scan flops
+       have no asynchronous clear, so when ``core_rst_n`` or ``axi_rst_n``
+       is asserted between edges with the slave idle, the readies stay
+       high until the next edge, where the interface has them fall at
+       once. The reset runs fail, and an AXI transfer can be taken at the
+       next edge during a core reset (case R4 again).
+     - wrong result
+     - The readies stay a register ANDed with both synchronized resets.
+       Their ``core_clk`` path has one period less the 750 ps budget and
+       32 ps of uncertainty, about 107 ps. The reset synchronizers are
+       placed at the AXI pins, the core synchronizer's second stage is
+       clocked about 30 to 35 ps ahead of the registers' mean (trimmed on
+       the routed layout), and its clocked fall toward the readies is
+       declared false, with an assertion in the synchronizer that no clock
+       edge clears it. ``eN_rq_credit`` needed no change (+28 ps on the
+       routed trial).
+     - the locked reset runs ``reset_core``, ``reset_axi`` and
+       ``reset_both``, and the bit-set run that repeats them, on the
+       grade's RTL (pass); ``make fast-assert-fault``, in which the bench
+       must stop on the synchronizer's assertion when the first stage
+       toggles; the sign-off slack of the three ready outputs
+   * - G2
+     - Speed grade: the first list of failing paths was taken on the
+       base's layout, which lacks the revision's gates and flops, so the
+       revision's logic was never measured and one endpoint had no row. On
+       the revision's layout, 1,131 endpoints fail at 888.89 ps, among
+       them 242 in the slices behind the 3-to-4 hop (-71.5 ps), the
+       master's next-sole-owner mark (-88.8 ps) and the register block's
+       read data (-94.3 ps).
+     - target
+     - The plan's table is taken from the revision's layout, with a fix
+       for each group, and the hops stay one cycle. A trial synthesis and
+       placement at 888.89 ps then met in every group but the readies, so
+       only the intake and the counter unit were changed. The slices' pop,
+       the master's mark and the register block's read decode were left
+       as they are.
+     - the grade's worst paths by group on the routed trial and on the
+       final layout, before and after the fixes (``runs/path_groups.tcl``,
+       record Closure of the 1.125 GHz grade)
+   * - G3
+     - Speed grade: two planned fixes change a port's cycle. A counter
+       write bypass ahead of the capture register sees the previous
+       cycle's write: counter 3 holds 0x100, a write of 0x1000 meets a
+       release of +0x10, and the counter ends at 0x110 with offset 0x100
+       instead of 0x1010 and 0x1000. Read data selected a cycle earlier
+       return the registers of cycle A-1 for a read taken at edge A, so
+       background reads of ``ACCEPTED`` while streaming read one less than
+       the model.
+     - wrong result
+     - Only the release's index decode moves ahead of the capture
+       register, and the write bypass still compares the write's index
+       with the captured one in the release cycle. The read decode was
+       not moved, because the register block meets without it.
+     - the locked bench's write-meets-release case (R5) at the end of
+       ``registers`` and the background register reads of the reset and
+       ``mix`` runs, on the grade's RTL (pass)
+   * - G4
+     - Speed grade: the outline is the base's, and the floorplan check
+       holds starting utilization after the scan swap to 46.0 +/- 0.5% of
+       a 16,867 um2 core, where the base stands at 45.74%. That leaves
+       about 128 um2 of cell area for a netlist synthesized 20% faster, so
+       a growth of 3% fails the check.
+     - target
+     - The grade's starting utilization is at most 46.5%. Timing is closed
+       by restructuring and threshold swaps before upsizing, with the SLVT
+       share under 35%, and utilization is read at trial synthesis before
+       the fixes are frozen. A conflict between the tile and the
+       utilization stays listed, and neither is relaxed.
+     - the floorplan target check on the grade
+       (``make fast-check-layout``); its SLVT share, checked on the
+       netlist at synthesis and on the final layout
+       (``make fast-vt-share``)

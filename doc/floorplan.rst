@@ -72,9 +72,9 @@ slice4..slice7  x 0.62 to 1, y 0, 0.12,       ``g_slice[N].u_slice``, south to
 north           x 0.27 to 0.60, y 0.76 to 1   ``u_intake``, ``u_spine_west``,
                                               ``u_spine_east``, ``u_master``,
                                               ``u_table``
-centre          x 0.38 to 0.58, y 0.24 to     ``u_counter``
-                0.52
-south           x 0.27 to 0.58, y 0 to 0.18   ``u_regs``
+centre          x 0.35 to 0.60, y 0.20 to     ``u_counter``
+                0.55
+south           x 0.27 to 0.60, y 0 to 0.16   ``u_regs``
 ==============  ============================  =================================
 
 The east stripes are unequal because the row of four macros takes half of
@@ -413,3 +413,64 @@ scan_chains         16 chains from ``scan_in[i]`` to ``scan_out[i]``, each on
                     starting or ending on a synchronizer, every scan flop on
                     a chain
 ==================  =========================================================
+
+Speed grade of 1.125 GHz
+------------------------
+
+The speed grade ``primdist-fast`` fills the base's tile, so its floorplan is
+the base's. The outline and notch, the pins and their order, the ten macros
+and their places, the layers and the bump map are unchanged. You build its
+layout with ``make fast-floorplan``, ``fast-place``, ``fast-cts``,
+``fast-route``, ``fast-final`` and ``fast-eco``, into ``build/fast/pnr/``.
+The settings are in ``flow/primdist-fast/setup.tcl``, which sources the
+base's settings and changes only what differs.
+
+The floorplan script takes the outline from the settings (199.152 um by
+99.900 um) instead of sizing it from the netlist, and reports the cells'
+share of the core after the scan swap. The target check
+(``make fast-check-layout``) holds that share to 46% within 0.5 points, as
+for the base, so it may reach 46.5%. ``make fast-same-tile`` holds the
+outline, the core and the pins' edges and order, on the floorplan and on
+the placement, to the base's floorplan.
+
+Two things differ from the base's floorplan and clock tree:
+
+=======================  =================================================
+Item                     Speed grade
+=======================  =================================================
+south region             also holds the two reset synchronizers
+                         (``u_core_reset``, ``u_axi_reset``), so that they
+                         stand at the AXI pins whose ready outputs pass
+                         their gates
+synchronizer clock       a buffer or delay cell (``sync_clock_buffer``)
+                         drives the clock pin of the core synchronizer's
+                         second stage about 33 ps ahead of the core
+                         registers' mean arrival
+=======================  =================================================
+
+The clock tree stage inserts that buffer after the tree is built. It takes
+the net above the synchronizer's leaf, or one or two levels higher, and a
+size from a list of buffers (``BUFx2`` to ``BUFx6f``) and delay cells
+(``HB1`` to ``HB3``), whichever gives the arrival nearest 33 ps before the
+mean. An arrival more than 40 ps ahead is never taken, because port
+registers may lie at most 5% of the period (44.4 ps) from the mean at
+sign-off. The tree's levels lie about 35 ps apart, so the delay cells fill
+the steps between them. The routing stage chooses again on the global
+routes, and the timing ECO stage trims the choice on the extracted layout
+between the readies' setup at SS and their hold at FF. The routing stage
+can also add one more buffer at the ``axi_clk`` port when the sizes of the
+port's buffers leave the means of the two clocks more than 5 ps apart.
+
+The power grid is the base's. The final stage and sign-off count 3.6 mW per
+macro, the specified 3 mW scaled with the clock. The floorplan stage writes
+the bump map to ``build/fast/pnr/primdist.bumps.toml``, and sign-off holds
+it equal to the base's committed copy. Whether the grid needs denser
+straps is decided by the drop that sign-off reads.
+
+The grade's final layout is ``build/fast/pnr/7_eco``, written by the timing
+ECO stage (``flow/primdist-fast/eco.tcl``) on the routed layout
+``6_final``. The stage takes out the fill, trims the synchronizer's clock,
+repairs setup and then hold at SS and FF on the global routes with the
+unchanged cells locked in place, and routes again the nets that it touched.
+It then fills the rows, checks the placement and the supplies, and writes
+the database, DEF, netlist and reports ``7_eco_*``.

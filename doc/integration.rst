@@ -32,8 +32,8 @@ the floorplan page.
 Revisions
 ---------
 
-Two revisions are delivered, and the driver tells them apart by ``ID`` bits
-15:8:
+Two revisions and a speed grade are delivered, and the driver tells the
+revisions apart by ``ID`` bits 15:8:
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,17 @@ Two revisions are delivered, and the driver tells them apart by ``ID`` bits
      - run-retirement revision of release 1.1
      - two per rotation where one engine owns consecutive ordered
        primitives, unless ``CONTROL.RUN_RETIRE_OFF`` is 1
+   * - 2
+     - speed grade ``primdist-fast`` of release 1.2, at 1.125 GHz
+     - as the run-retirement revision of release 1.1
+
+The speed grade is the run-retirement revision of release 1.1, built again
+from RTL to GDS for a ``core_clk`` of 1.125 GHz. Every port and register
+behaves as in that revision, cycle for cycle, so the driver treats the two
+alike and needs no way to tell them apart. The grade fills the same tile
+with the same pins, pin order, bumps and macros, so a chip built for
+36 Gb/s GDDR7 takes it in place of the revision without a change around
+the block.
 
 Release 1.1 withdraws the views of the run-retirement revision of release
 1.0. That revision reads revision 1 in ``ID`` and has no ``CONTROL``
@@ -66,25 +77,28 @@ retirement off).
 Views
 -----
 
-Each revision is handed off as the views below. ``make handoff-base`` builds
-the views of the base revision from its signed-off layout
-(``build/pnr/6_final``) into ``build/handoff/base/``, and ``make handoff-eco``
-those of the run-retirement revision from its ECO layout
-(``build/eco/pnr/7_eco``) into ``build/handoff/eco/``. ``make handoff`` builds
-both. The hand-off reads each layout as it stands and never remakes it, so
-the views are always those of the layout that was signed off. They are built,
-not committed. A revision takes about a minute with ``make -j4``, and each
-step runs on four threads.
+Each revision and the speed grade are handed off as the views below.
+``make handoff-base`` builds the views of the base revision from its
+signed-off layout (``build/pnr/6_final``) into ``build/handoff/base/``,
+``make handoff-eco`` those of the run-retirement revision from its ECO layout
+(``build/eco/pnr/7_eco``) into ``build/handoff/eco/``, and
+``make handoff-fast`` those of the speed grade from its ECO layout
+(``build/fast/pnr/7_eco``) into ``build/handoff/fast/``. ``make handoff``
+builds all three. The hand-off reads each layout as it stands and never
+remakes it, so the views are always those of the layout that was signed off.
+They are built, not committed. A revision takes about a minute with
+``make -j4``, and each step runs on four threads.
 
-In the table, REV stands for ``base`` or ``eco``, and each file is its own
-make target. The checksums are those of ``build/handoff/REV/primdist.sha256``
-from the release run of release 1.1 (run 17 in ``runs/``: ``make handoff``
-on the layouts that ``make signoff`` rebuilt from commit d78c64b); the file
-is written only after every check below has passed. The eco column is the
-run-retirement revision of release 1.1. Each base view that release 1.0
-also had equals its 1.0 file, except the GDS: a record-by-record comparison
-of the two streams found only the BGNLIB record and the 225 BGNSTR records
-different, which carry the time the stream was written.
+In the table, REV stands for ``base``, ``eco`` or ``fast``, and each file is
+its own make target. The checksums are those of
+``build/handoff/REV/primdist.sha256`` from the release run of release 1.1 (run
+17 in ``runs/``: ``make handoff`` on the layouts that ``make signoff`` rebuilt
+from commit d78c64b); the file is written only after every check below has
+passed. The eco column is the run-retirement revision of release 1.1. Each
+base view that release 1.0 also had equals its 1.0 file, except the GDS: a
+record-by-record comparison of the two streams found only the BGNLIB record
+and the 225 BGNSTR records different, which carry the time the stream was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +177,12 @@ different, which carry the time the stream was written.
      - shift
      - ``3635b8c35d1690c268f0dda5ac328fd0af7790b8c64d9e92e3744cd2f3497c67``
      - ``7e7346b214125e8ee3b3cbede7361c4275af12bcd5eda7ecbd4fa65f2aaed913``
+
+The speed grade has the same files in ``build/handoff/fast/``. Its
+functional SDC is ``constraints/func_fast.sdc`` written the same way, with
+``core_clk`` at 1.125 GHz and ``axi_clk`` at 562.5 MHz, and its functional
+timing models are made at that clock. Its shift views are made as those of
+the revisions.
 
 The SPEF is the extraction that sign-off makes (OpenROAD's extractor with the
 platform's rules and via resistances), repeated on the revision's own DEF, so
@@ -260,7 +280,8 @@ Power below.
 Clocks
 ~~~~~~
 
-``core_clk`` (937.5 MHz) and ``axi_clk`` (468.75 MHz) must come from one
+``core_clk`` (937.5 MHz, or 1.125 GHz for the speed grade) and ``axi_clk``
+(468.75 MHz, or 562.5 MHz for the speed grade) must come from one
 generator, edge-aligned, with every second ``core_clk`` edge on an
 ``axi_clk`` edge. The block times paths between them as synchronous, with
 both clock ports switching together, so any skew between the two ports comes
@@ -307,7 +328,9 @@ out, and their models carry the tree from the port as a table over the
 port's slew, so you add the delay of your own clock driver to the views'
 figure. The figures are those of the base revision. The run-retirement
 revision keeps the base's tree: its ten new flops hang on existing leaves,
-and sign-off's ``frozen`` check found no other change to the tree.
+and sign-off's ``frozen`` check found no other change to the tree. The
+speed grade has a tree of its own, built for its clock, so take its
+insertion delays from its own views rather than from this table.
 
 Resets
 ~~~~~~
@@ -326,7 +349,8 @@ Port budgets
 Input and output delays are 530 ps on the engine work, request and offset
 links, 430 ps on the primitive input and 750 ps on AXI4-Lite (against
 ``axi_clk``), counted from the mean clock arrival at the block's port
-registers. Every data port is registered at the block boundary.
+registers. Every data port is registered at the block boundary. The speed
+grade keeps the same budgets in picoseconds against its shorter periods.
 
 Hold margin
 ~~~~~~~~~~~
@@ -340,15 +364,18 @@ with the block's own 8 ps of hold uncertainty and 5% derates, add no other
 hold penalty at the block's clock ports, and time hold at FF flat, with the
 block's netlist, SPEF and SDC, before it signs off. When you time the paths
 between the chip and the block against the views, keep at least 6 ps of hold
-slack on them, so that the flat run still passes.
+slack on them, so that the flat run still passes. The same rules apply to
+the speed grade.
 
 Power
 -----
 
 The supply is fed on M9 from the chip's bump map above the block. The block
 is signed off for static IR drop at 2% per rail, with 3 mW per SRAM macro on
-top of the macro view's leakage, at the sustained workload and TT. The chip
-must place a VDD and a VSS pad at each position below, or feed both rails
+top of the macro view's leakage, at the sustained workload and TT. The speed
+grade is held to the same 2% with 3.6 mW per macro, the specified 3 mW
+scaled with its clock, on the base's grid and under the same bump map. The
+chip must place a VDD and a VSS pad at each position below, or feed both rails
 at least as densely, because the M9 straps between the pads are the only
 path to the block's grid.
 
@@ -399,7 +426,7 @@ by 99.900 um). There are 27 VDD and 24 VSS pads.
 With this map the block reaches the drops below in sign-off run 8 (the
 whole sign-off run after the bump map change, at 41.4 mW). Each pad is
 modelled as seven feed points along every strap of its net under it, which
-covers the strap under the whole pad.
+covers the strap under the whole pad. The figures are those of the base.
 
 .. list-table::
    :header-rows: 1

@@ -45,12 +45,14 @@ port (``e0_wk_valid`` to ``e7_wk_valid`` and so on).
      - in
      - 1
      -
-     - core clock, 937.5 MHz (1066.67 ps)
+     - core clock, 937.5 MHz (1066.67 ps), or 1.125 GHz (888.89 ps) in
+       the speed grade
    * - ``axi_clk``
      - in
      - 1
      -
-     - AXI4-Lite clock, 468.75 MHz, divided from the same generator
+     - AXI4-Lite clock, half the rate of ``core_clk`` (468.75 MHz, or
+       562.5 MHz in the speed grade), divided from the same generator
    * - ``core_rst_n``
      - in
      - 1
@@ -617,3 +619,65 @@ that executes in an ``axi_clk`` cycle in which the core domain is in reset at
 its ``core_clk`` step is dropped and answered SLVERR (a read returns 0). A
 write whose core step came before an AXI reset is applied, and its response
 is lost with the reset.
+
+Speed grade of 1.125 GHz
+------------------------
+
+The speed grade ``primdist-fast`` of release 1.2 is the run-retirement
+revision of release 1.1 built for a ``core_clk`` of 1.125 GHz. Every port
+and register behaves as in that revision, cycle for cycle, and ``ID`` reads
+revision 2. Wherever this page names the run-retirement revision, the speed
+grade is meant too. Only the clocks change, and the port budgets stay in
+picoseconds, so they take a larger share of the shorter cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or port group
+     - Base and revision
+     - Speed grade
+   * - ``core_clk``
+     - 1066.67 ps (937.5 MHz)
+     - 888.89 ps (1.125 GHz)
+   * - ``axi_clk``
+     - 2133.33 ps (468.75 MHz)
+     - 1777.78 ps (562.5 MHz)
+   * - scan shift, both clocks
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+   * - input and output delay, ``eN_*``
+     - 530 ps
+     - 530 ps
+   * - input and output delay, ``pa_*``
+     - 430 ps
+     - 430 ps
+   * - input and output delay, ``s_axi_*`` (against ``axi_clk``)
+     - 750 ps
+     - 750 ps
+
+The delays count from the mean clock arrival at the block's port registers.
+The reset minimum low times are given in cycles, so ``core_rst_n`` must be
+low for 4 ``core_clk`` cycles of the grade's clock (3.56 ns). The readies
+and credits still fall at once when their domain's reset is asserted.
+
+The testbench runs unchanged on the grade's RTL with a ``core_clk`` of
+0.88889 ns, and all 12 of its runs pass with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Speed grade
+     - Limit
+   * - ``rotation_cycles``
+     - 9
+     - at most 9
+   * - ``visible_cycles``
+     - 7
+     - at most 8
+   * - ``broadcast_rate_pct``
+     - 100
+     - at least 100
+   * - ``cycles_per_retired``, single-owner stream
+     - 4.5 (7.8 with random owners)
+     - at most 6.0

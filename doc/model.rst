@@ -13,6 +13,12 @@ holds the ``CONTROL`` bit ``RUN_RETIRE_OFF`` of the ECO, which the driver
 can write at any time, and a switch ``FAULT_D3`` that plants the faulty
 gating of finding D3. A run with a fault planted must report a violation.
 
+The models are unchanged for the 1.125 GHz speed grade of release 1.2. Its
+function is the run-retirement revision's, cycle for cycle, and its RTL
+changes (the intake's input buffer, the counter unit's select and an
+assertion in the reset synchronizer) touch no ordering logic, so the ECO
+runs below cover it too.
+
 Running the models
 ------------------
 

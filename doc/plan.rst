@@ -10,7 +10,9 @@ through one hop station per engine and releases the engines' ordered requests
 to the counter unit in API order. The block is one flat level in ASAP7 at
 937.5 MHz, with about 26,000 synthesized cells (about 34,000 placed
 instances) and ten ``fakeregfile_128x64`` macros (128 words of 64 bits, one
-read and one write port).
+read and one write port). The run-retirement revision and its speed grade
+at 1.125 GHz are patches on these sources (sections Run-retirement revision
+and Speed grade of 1.125 GHz).
 
 What the ports and registers show is specified in the interface page
 (Primitive distributor interface). This page gives the structure behind it,
@@ -531,3 +533,264 @@ cycle.
 The change adds one flop and about 10 to 15 cells to the run-retirement
 revision: the ``ID`` gates, the write decode and the flop's hold multiplexer,
 the read term, one gate at the master and the buffers on the wire.
+
+Speed grade of 1.125 GHz
+------------------------
+
+A chip built with 36 Gb/s GDDR7 runs the memory fabric's generator, and with
+it ``core_clk``, at one thirty-second of the pin rate, which is 1.125 GHz.
+Release 1.2 adds a speed grade for such chips, the level ``primdist-fast``.
+It has the function of the run-retirement revision of release 1.1 (``ID``
+revision 2, ``CONTROL.RUN_RETIRE_OFF``) and is implemented afresh from RTL
+to GDS at the faster clock. The base and the revision keep their RTL,
+scripts and layouts, so releases 1.0 and 1.1 rebuild as recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Base and revision
+     - Speed grade
+   * - ``core_clk``
+     - 1066.67 ps (937.5 MHz)
+     - 888.89 ps (1.125 GHz)
+   * - ``axi_clk``
+     - 2133.33 ps (468.75 MHz)
+     - 1777.78 ps (562.5 MHz)
+   * - both clocks in scan shift
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+
+The grade fills the same tile of the chip. Its outline and notch, pin sides
+and pin order, the ten macros and their places, the layers and the bump map
+are the base's. The port budgets stay in picoseconds (530 ps on the engine
+links, 430 ps on the primitive input and 750 ps on AXI4-Lite), because the
+spine repeaters, geometry assembly and the AXI fabric do not get faster with
+the clock. The uncertainties (32 ps for setup, 8 ps for hold), the 5% OCV,
+the SLVT share of at most 35% and the static drop of 2% per rail are also
+unchanged. The specified 3 mW per macro is an SRAM's power at 937.5 MHz, so
+the grade counts 3.6 mW per macro. Every port behaves as in the revision,
+cycle for cycle, with the same register map and ``ID``.
+
+Sources
+~~~~~~~
+
+The grade's RTL is a patch on the revision's patched sources, applied to a
+copy in the way that the revision's patches are applied to the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - RTL
+     - the revision's patched copy (``build/eco/src``, made from ``rtl/``
+       and ``eco/*.patch``) with ``fast/rtl.patch`` applied, made in
+       ``build/fast/src`` by ``make fast-src`` (``fast/fast.mk``)
+   * - design description
+     - ``fast/design.json``
+   * - constraints
+     - ``constraints/func_fast.sdc``, with the core period given as
+       888.885 ps, and ``constraints/shift.sdc``
+   * - flow settings
+     - ``flow/primdist-fast/setup.tcl``, which sources the base's
+       settings and changes what differs
+   * - flow scripts
+     - the grade's own floorplan, clock tree, routing and timing ECO
+       scripts and the synchronizer's clock steps (``sync_clock.tcl``),
+       with links to the base's placement, report, final stage and bump
+       scripts
+   * - sign-off configuration
+     - ``signoff/primdist-fast.toml``, which includes the specification's
+       limits (``signoff/primdist-fast.limits.toml``) and the base's bump
+       map (``signoff/primdist.power.toml``)
+   * - build folder
+     - ``build/fast/``
+
+The testbench is not changed for the grade. The revision's bench (``tb/``
+with ``eco/bench.patch`` and ``eco/bench_control.patch``) runs on the
+grade's RTL with a clock of 0.88889 ns. Every timing fix is therefore a
+retiming or restructuring inside a unit that keeps its latency at every
+port.
+
+Failing paths at the new clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade was planned on the revision's ECO layout of the release 1.1
+rebuild, timed with its sign-off parasitics (func, SS) at 888.89 ps. Of
+its 20,010 endpoints, 1,131 have less than 177.8 ps of slack at
+1066.67 ps and would fail at the new clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Worst at 1066.67 ps
+     - Same layout at 888.89 ps
+     - Cause
+     - Planned fix
+   * - counter unit
+     - 691
+     - +108.1 ps
+     - -69.7 ps
+     - captured request, 32-to-1 select, write bypass, add and write-back,
+       about 860 ps, of which the index decode takes about 245 ps
+     - decode the release's counter index one-hot ahead of the capture
+       register, keeping the write bypass in its cycle (finding G3)
+   * - intake
+     - 157
+     - +80.2 ps
+     - -97.6 ps
+     - ``pa_valid`` drives the load enable of 112 skid bits, behind the
+       430 ps budget
+     - load the skid registers from registered state alone, so that
+       ``pa_valid`` reaches only the count and ready flops
+   * - slices
+     - 242
+     - +106.3 ps
+     - -71.5 ps
+     - hop 3 to 4 into station 4's match and the pop of its queue
+     - prepare the match a cycle ahead and drive the pop from few gates,
+       with the hop kept at one cycle (finding G2)
+   * - ring master
+     - 1
+     - +89.0 ps
+     - -88.8 ps
+     - hop 7 to master into the next-sole-owner mark
+     - compare window entries k and k+1 a cycle ahead (finding G2)
+   * - register block
+     - 29
+     - +83.5 ps
+     - -94.3 ps
+     - AXI-side read word to the core-side read data, with the ``ID`` and
+       ``CONTROL`` terms
+     - decode ``s_axi_araddr`` one-hot at the address edge and keep the
+       data sample at the next edge (finding G3)
+   * - ``s_axi_*ready``
+     - 3
+     - +111.8 ps
+     - -66.0 ps
+     - core reset synchronizer through a gate to the outputs
+     - keep the fall at reset and shorten the path (finding G1)
+   * - ``eN_rq_credit``
+     - 8
+     - +135.8 ps
+     - -42.0 ps
+     - reset gate and logic behind the output
+     - as for the readies (finding G1)
+
+That layout was synthesized and repaired for 1066.67 ps. A trial synthesis
+and placement of the revision's RTL, unchanged, at 888.89 ps came within
+12.7 ps of the period, and only the three AXI readies failed. Routed, the
+trial came within 35.3 ps, again at the readies. The next groups on the
+routed trial were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst slack, routed trial
+     - Worst path
+   * - intake
+     - +16.6 ps
+     - ``pa_valid`` to the skid registers
+   * - ``eN_rq_credit``
+     - +28 ps
+     - core reset synchronizer to the output
+   * - slices
+     - +32 ps
+     - input path from ``eN_rq_valid``, not the 3-to-4 hop
+   * - register block
+     - +62 ps
+     - read word to the core-side read data
+   * - counter unit
+     - +82 ps, and +25 ps on a later placement
+     - captured request through the select and add to a counter
+   * - ring master
+     - over +100 ps
+     -
+
+A netlist synthesized and placed for the new clock therefore meets in
+every group but the readies. The planned restructurings of the slices'
+pair-release pop, the master's next-sole-owner mark and the register
+block's read decode were not made, because each of these groups meets
+without them. The intake and the counter unit were changed, the intake
+because it came next after the readies and the counter unit because its
+margin fell to 25 ps on a later placement. ``eN_rq_credit`` needed no change.
+
+RTL changes
+~~~~~~~~~~~
+
+``fast/rtl.patch`` changes three files. No port changes its cycle.
+
+In the intake, the head and second skid registers load the input whenever
+their slot is free, whether or not a descriptor arrives. ``pa_valid`` then
+reaches only the count and ready flops. A slot that is loaded without a
+descriptor is not counted, and nothing reads it. The count of accepted
+primitives forms its increment from the count alone, and ``pa_valid`` only
+selects it. The count, ready and issue logic is unchanged, so ``pa_ready``,
+the issue edges and ``ACCEPTED`` are those of the revision.
+
+In the counter unit, the release's counter index is decoded one-hot ahead of
+the capture register, under the same clock gate, so the release cycle
+selects its counter by an AND-OR and each counter's release hit is one bit
+of the captured vector. The write bypass still compares the register
+write's index with the captured index in the release cycle, so a write that
+meets a release on one counter is applied first, exactly as before.
+
+The reset synchronizer gains an assertion, checked at every clock edge
+outside reset, that the second stage is never set while the first is clear.
+No clock edge can therefore clear the second stage, and only the
+asynchronous clear lowers it. The assertion backs the timing exception of
+the ready outputs below. No logic changes.
+
+Ready outputs at reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay a register
+ANDed with both synchronized resets, so they still fall at once when a reset
+is asserted (finding G1). Their ``core_clk`` path starts at the core reset
+synchronizer's second stage and has one core period less the 750 ps budget
+and 32 ps of uncertainty, about 107 ps, for the clock-to-output delay, the
+gate and the port buffer. Three measures keep it inside that window.
+
+* The reset synchronizers are placed in the register block's region, at the
+  AXI pins.
+* The clock tree stage clocks the core synchronizer's second stage about 30
+  to 35 ps ahead of the core registers' mean arrival. A buffer or delay cell
+  drives its clock pin, chosen from a list of sizes and from the net above
+  its leaf or a net higher up. The routing stage chooses again on the global
+  routes, and the timing ECO stage trims the choice on the extracted layout
+  between the readies' setup at SS and their hold at FF. The clock is
+  never taken more than 40 ps ahead, because port registers may lie at
+  most 5% of the period (44.4 ps) from the mean at sign-off.
+* ``constraints/reset_release.sdc`` declares false the clocked fall of the
+  second stage toward the three readies. That arc could only drop the
+  readies, which the asynchronous clear already does, and the reset ports'
+  bound of 500 ps times the clear. The synchronizer's assertion checks that
+  the arc never occurs.
+
+Timing ECO stage
+~~~~~~~~~~~~~~~~
+
+The grade's layout ends with a timing ECO stage
+(``flow/primdist-fast/eco.tcl``, ``make fast-eco``) on the routed layout
+(``6_final``). It trims the synchronizer's clock, repairs setup and hold at
+SS and FF on the global routes with the unchanged cells locked in place,
+routes again the nets that changed, fills the rows and writes
+``build/fast/pnr/7_eco``. That is the grade's final layout, which sign-off
+reads.
+
+Area, thresholds and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan takes the base's outline rather than sizing one from the
+netlist. The starting utilization after the scan swap may reach 46.5% at
+most, which leaves about 128 um2 of cell area over the base (finding G4).
+Timing is therefore closed by restructuring and threshold swaps, which keep
+the footprint, before upsizing, with the SLVT share under 35%.
+
+The power grid and the bump map are the base's. Whether the grid needs
+denser straps or via stacks where the drop peaks is decided by the drop
+that sign-off reads at 3.6 mW per macro.

@@ -27,3 +27,24 @@ $(FAST_SRC)/applied.sum: eco-src FORCE
 # Run the grade's bench on the patched copies at the grade's clock
 bench-fast: fast-src
 	$(MAKE) bench BENCH_DESIGN=$(FAST_DESIGN) BENCH_DIR=build/bench-fast BENCH_PERIOD=+period_ns=0.88889
+
+# Pictures of the grade's final layout and of its drop at sign-off
+# The drop map reads the supply pins' voltages of the last whole sign-off run.
+FAST_SIGNOFF_IR ?= build/signoff/primdist-fast/ir
+
+.PHONY: fast-picture fast-drop-map
+
+fast-picture: doc/images/fast_layout.png
+fast-drop-map: doc/images/fast_drop.png
+
+build/fast/pnr/reports/7_eco.png: build/fast/pnr/7_eco.def build/fast/pnr/2_floorplan.def flow/primdist/picture.tcl \
+	  $(PICTURE_SCRIPTS)
+	PNR_DEF=build/fast/pnr/7_eco.def PNR_REGIONS_DEF=build/fast/pnr/2_floorplan.def PNR_IMAGE=$@ \
+	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/primdist/picture.tcl
+
+doc/images/fast_layout.png: build/fast/pnr/reports/7_eco.png
+	convert $< -resize 600x -colors 64 $@
+
+doc/images/fast_drop.png: $(FAST_SIGNOFF_IR)/VDD.voltage.csv $(FAST_SIGNOFF_IR)/VSS.voltage.csv flow/drop_map.py
+	python3 flow/drop_map.py --vdd $(FAST_SIGNOFF_IR)/VDD.voltage.csv --vss $(FAST_SIGNOFF_IR)/VSS.voltage.csv \
+	  --width 199.152 --height 99.900 --out $@

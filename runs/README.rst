@@ -240,3 +240,39 @@ that the stage was not reached.
      - 0 in every draw
      - -
      - DRC coverage of both layouts
+   * - 19
+     - f86408e (grade, revision's RTL unchanged at 888.89 ps)
+     - 8
+     - placement, then clock tree and routing
+     - 26,228 / 35,473
+     - -12.7 / -28.8 placed, -35.3 / -103.0 routed
+     - +444.5
+     - +31.6 SS, +7.2 FF (routed)
+     - 139 (global)
+     - -
+     - 16,867, 47.82% placed
+     - Closure of the 1.125 GHz grade
+   * - 20
+     - 1d9dcef (grade)
+     - 8
+     - routed, timing ECO, GDS, whole sign-off run (FAIL: record only, no row yet)
+     - 26,137 / 34,414
+     - +35.3 / 0 (sign-off, extracted)
+     - +471.4
+     - +27.7 SS, +7.8 FF
+     - 102 (global), 0 router violations
+     - 0
+     - 19,254, 43.8% (sign-off)
+     - Closure of the 1.125 GHz grade
+   * - 21
+     - 1d9dcef (layout of run 20)
+     - 8
+     - whole sign-off run with --record, SIGNOFF PASS
+     - 26,137 / 34,414
+     - as run 20
+     - as run 20
+     - as run 20
+     - as run 20
+     - 0
+     - as run 20
+     - Closure of the 1.125 GHz grade

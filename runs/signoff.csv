@@ -42,3 +42,24 @@ primdist-eco,setup_slack_ns,0.08018
 primdist-eco,synth_cells,26160
 primdist-eco,timed_endpoints,40304
 primdist-eco,wire_length_um,338371
+primdist-fast,bench_broadcast_rate_pct,100
+primdist-fast,bench_cycles_per_retired,4.5
+primdist-fast,bench_cycles_per_retired_random_owner,7.8
+primdist-fast,bench_retire_rate_pct,9.9
+primdist-fast,bench_rotation_cycles,9
+primdist-fast,bench_visible_cycles,7
+primdist-fast,bench_window_from_ns,582
+primdist-fast,bench_window_to_ns,2804
+primdist-fast,cell_area_um2,5528.58
+primdist-fast,core_area_um2,19254
+primdist-fast,die_area_um2,19895.3
+primdist-fast,excepted_endpoints,19
+primdist-fast,exceptions,5
+primdist-fast,hold_slack_ns,0.007787
+primdist-fast,max_delays_ns,0.5
+primdist-fast,period_ns,0.888885
+primdist-fast,power_mw,49.4875
+primdist-fast,setup_slack_ns,0.035349
+primdist-fast,synth_cells,26137
+primdist-fast,timed_endpoints,40432
+primdist-fast,wire_length_um,311792
