@@ -6,6 +6,7 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_BASE    ?= $(PNR_DIR)/6_final
 HANDOFF_ECO     ?= build/eco/pnr/7_eco
+HANDOFF_FAST    ?= build/fast/pnr/7_eco
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES   := func shift
 
@@ -16,11 +17,12 @@ HANDOFF_STA      ?= sta -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CHECK    := flow/handoff/check.tcl $(LAYOUT_SCRIPTS)
 HANDOFF_MODE_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: handoff handoff-base handoff-eco handoff-selftest
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-selftest
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-fast
 handoff-base: $(HANDOFF_DIR)/base/$(DESIGN).sha256
 handoff-eco: $(HANDOFF_DIR)/eco/$(DESIGN).sha256
+handoff-fast: $(HANDOFF_DIR)/fast/$(DESIGN).sha256
 
 # Send a step to its log, and show the log's end when it fails
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -31,16 +33,17 @@ handoff_show = @grep -h "^\[layout\]\|^PASS\|^FAIL" $(1) || true
 handoff_model = $(1)/$(DESIGN)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
 
 # Timing models of one mode, one corner per session, and their check
-# $(1) folder of the views, $(2) the final layout's path without suffix, $(3) mode
+# $(1) folder of the views, $(2) the final layout's path without suffix, $(3) mode,
+# $(4) name of the mode's constraints
 # Each mode is read from its view SDC in constraints/views/, which leaves out
 # the boundary drivers.
 define handoff_models
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(1),$(3),$(corner))): \
 	  $(call handoff_model,$(1),$(3),%): $(2).odb $(1)/$(DESIGN)_%.spef flow/handoff/timing_model.tcl \
-	  constraints/views/$(3).sdc $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
+	  constraints/views/$(4).sdc $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
 	@mkdir -p $(1)/logs
 	HANDOFF_MODE=$(3) HANDOFF_CORNER=$$* HANDOFF_DB=$(2).odb HANDOFF_SPEF=$(1)/$(DESIGN)_$$*.spef \
-	  HANDOFF_SDC=constraints/views/$(3).sdc HANDOFF_LIB=$$@ HANDOFF_SUMMARY=$(1)/logs/timing_model_$(3)_$$*.txt \
+	  HANDOFF_SDC=constraints/views/$(4).sdc HANDOFF_LIB=$$@ HANDOFF_SUMMARY=$(1)/logs/timing_model_$(3)_$$*.txt \
 	  $(HANDOFF_LAYPNR) flow/handoff/timing_model.tcl $(call handoff_log,$(1)/logs/timing_model_$(3)_$$*.log)
 	$(call handoff_show,$(1)/logs/timing_model_$(3)_$$*.log)
 
@@ -54,8 +57,22 @@ $(1)/checks/models_$(3).txt: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_
 	$(call handoff_show,$(1)/logs/check_models_$(3).log)
 endef
 
+# Write the constraints of one mode, with every helper resolved
+# $(1) folder of the views, $(2) the final layout's path without suffix, $(3) mode,
+# $(4) name of the mode's constraints
+define handoff_constraints
+$(1)/$(DESIGN)_$(3).sdc: $(2).odb $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).spef) \
+	  flow/handoff/constraints.tcl constraints/$(4).sdc $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
+	@mkdir -p $(1)/logs
+	HANDOFF_MODE=$(3) HANDOFF_DB=$(2).odb HANDOFF_SDC=constraints/$(4).sdc HANDOFF_OUT_SDC=$$@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(1)/$(DESIGN)_$(corner).spef) \
+	  $(HANDOFF_LAYPNR) flow/handoff/constraints.tcl $(call handoff_log,$(1)/logs/constraints_$(3).log)
+	$(call handoff_show,$(1)/logs/constraints_$(3).log)
+endef
+
 # Views and checks of one revision
-# $(1) folder of the views, $(2) the final layout's path without suffix
+# $(1) folder of the views, $(2) the final layout's path without suffix,
+# $(3) name of the functional mode's constraints, func unless given
 define handoff_revision
 $(1)/$(DESIGN).gds: $(2).gds
 	@mkdir -p $(1)
@@ -84,17 +101,13 @@ $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).spef) &: $(2).def \
 	  $(HANDOFF_OPENROAD) flow/handoff/parasitics.tcl $(call handoff_log,$(1)/logs/parasitics.log)
 	$(call handoff_show,$(1)/logs/parasitics.log)
 
-$(call handoff_models,$(1),$(2),func)
+$(call handoff_models,$(1),$(2),func,$(or $(3),func))
 
-$(call handoff_models,$(1),$(2),shift)
+$(call handoff_models,$(1),$(2),shift,shift)
 
-$(1)/$(DESIGN)_%.sdc: $(2).odb $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).spef) \
-	  flow/handoff/constraints.tcl constraints/%.sdc $(HANDOFF_MODE_SDC) $(LAYOUT_SCRIPTS)
-	@mkdir -p $(1)/logs
-	HANDOFF_MODE=$$* HANDOFF_DB=$(2).odb HANDOFF_SDC=constraints/$$*.sdc HANDOFF_OUT_SDC=$$@ \
-	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(1)/$(DESIGN)_$(corner).spef) \
-	  $(HANDOFF_LAYPNR) flow/handoff/constraints.tcl $(call handoff_log,$(1)/logs/constraints_$$*.log)
-	$(call handoff_show,$(1)/logs/constraints_$$*.log)
+$(call handoff_constraints,$(1),$(2),func,$(or $(3),func))
+
+$(call handoff_constraints,$(1),$(2),shift,shift)
 
 $(1)/checks/abstract.txt: $(1)/$(DESIGN).lef $(1)/$(DESIGN).pins.txt flow/handoff/check_abstract.tcl \
 	  $(HANDOFF_CHECK)
@@ -136,6 +149,7 @@ endef
 # layout rules, so the hand-off never remakes a layout that was signed off.
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/base,$(abspath $(HANDOFF_BASE))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/eco,$(abspath $(HANDOFF_ECO))))
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/fast,$(abspath $(HANDOFF_FAST)),func_fast))
 
 # Each check must fail on a spoiled copy of a base view: the corners' models
 # of each mode swapped, a scan port taken out of the shift models, a clock
