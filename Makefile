@@ -10,8 +10,10 @@ include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.
 
 SIGNOFF_CONFIG := signoff/primdist.toml
 ECO_CONFIG := signoff/primdist-eco.toml
+FAST_CONFIG := signoff/primdist-fast.toml
 
 .PHONY: help ci check-function check-function-eco check-early signoff signoff-base signoff-eco
+.PHONY: check-function-fast check-early-fast signoff-fast
 .PHONY: signoff-scripts signoff-scripts-eco readme-picture eco-picture
 
 help:
@@ -24,7 +26,8 @@ $(PNR_DIR)/stamps/place.sum: $(PNR_DIR)/2_floorplan.odb
 $(PNR_DIR)/stamps/report.sum: $(PNR_DIR)/3_place.odb
 
 # Run what CI runs
-ci: check-function check-function-eco place equiv check-early check-targets
+ci: check-function check-function-eco place equiv check-early check-targets \
+	check-function-fast fast-place check-early-fast check-targets-fast
 
 check-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
@@ -33,16 +36,28 @@ check-function: views
 check-function-eco: views eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-eco -j $(THREADS)
 
+# The 1.125 GHz grade's function checks, on its patched copy
+check-function-fast: views fast-src
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/ci-function-fast -j 4
+
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff/ci-early -j $(THREADS)
 
-# Rebuild both revisions to GDS, sign each off, then run the project's own checks
-# on both. One sign-off run at a time, since each takes most of the memory.
-signoff: final views eco-synth eco-layout
+check-early-fast: fast-place
+	signoff run $(FAST_CONFIG) --early $(FAST_PNR_DIR)/3_place.def --out build/signoff/ci-early-fast -j 4
+
+# Rebuild both revisions and the speed grade to GDS, sign each off, then run the
+# project's own checks on all three. One sign-off run at a time, since each takes
+# most of the memory.
+signoff: final views eco-synth eco-layout fast-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); base=$$?; \
 	signoff run $(ECO_CONFIG) -j $(THREADS); eco=$$?; \
-	$(MAKE) signoff-scripts signoff-scripts-eco || exit 1; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+	signoff run $(FAST_CONFIG) -j $(THREADS); fast=$$?; \
+	$(MAKE) signoff-scripts signoff-scripts-eco signoff-scripts-fast || exit 1; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ]
+
+signoff-fast: fast-gds views
+	signoff run $(FAST_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-fast && exit $$status
 
 signoff-base: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts && exit $$status
