@@ -331,7 +331,8 @@ cases marked G.
        ``reset_both``, and the bit-set run that repeats them, on the
        grade's RTL (pass); ``make fast-assert-fault``, in which the bench
        must stop on the synchronizer's assertion when the first stage
-       toggles; the sign-off slack of the three ready outputs
+       toggles (pass); the sign-off slack of the three ready outputs
+       (+35.4 ps setup at SS and +23.4 ps hold at FF, run 20)
    * - G2
      - Speed grade: the first list of failing paths was taken on the
        base's layout, which lacks the revision's gates and flops, so the
@@ -380,6 +381,6 @@ cases marked G.
        the fixes are frozen. A conflict between the tile and the
        utilization stays listed, and neither is relaxed.
      - the floorplan target check on the grade
-       (``make fast-check-layout``); its SLVT share, checked on the
+       (``make fast-check-layout``, 45.93%); its SLVT share, checked on the
        netlist at synthesis and on the final layout
-       (``make fast-vt-share``)
+       (``make fast-vt-share``, 4.2%)

@@ -464,8 +464,11 @@ port's buffers leave the means of the two clocks more than 5 ps apart.
 The power grid is the base's. The final stage and sign-off count 3.6 mW per
 macro, the specified 3 mW scaled with the clock. The floorplan stage writes
 the bump map to ``build/fast/pnr/primdist.bumps.toml``, and sign-off holds
-it equal to the base's committed copy. Whether the grid needs denser
-straps is decided by the drop that sign-off reads.
+it equal to the base's committed copy. Sign-off read 1.82% on VDD and 1.40%
+on VSS with this grid (run 20, an estimate on the macro's typical-only
+view), so it was kept. The drop map of ``doc/images/fast_drop.png`` shows
+the worst points at the clock buffers of the west macros and over the
+table macros.
 
 The grade's final layout is ``build/fast/pnr/7_eco``, written by the timing
 ECO stage (``flow/primdist-fast/eco.tcl``) on the routed layout

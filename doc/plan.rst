@@ -791,6 +791,11 @@ most, which leaves about 128 um2 of cell area over the base (finding G4).
 Timing is therefore closed by restructuring and threshold swaps, which keep
 the footprint, before upsizing, with the SLVT share under 35%.
 
-The power grid and the bump map are the base's. Whether the grid needs
-denser straps or via stacks where the drop peaks is decided by the drop
-that sign-off reads at 3.6 mW per macro.
+The starting utilization came to 45.93% after the scan swap, and the final
+netlist has 4.2% SLVT cells (runs 20 and 21, record Closure of the 1.125 GHz
+grade).
+
+The power grid and the bump map are the base's. At 3.6 mW per macro and the
+sustained workload, sign-off read 1.82% on VDD and 1.40% on VSS (run 20), so
+the grid needed no denser straps. The drop is an estimate, since the macro
+has a typical-only view.
