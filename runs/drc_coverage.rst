@@ -85,3 +85,45 @@ the ECO, though wires of its nets may cross them. Those windows stay unchecked o
 and are listed in the README. Draws were stopped after seed 37 on the base and
 seed 36 on the revision, when the release runs needed the machine; the last
 ten draws on the base added three windows.
+
+The 1.125 GHz grade
+-------------------
+
+The grade's final layout (``build/fast/pnr/7_eco.gds``, whose DEF and
+netlist the fresh rebuild of run 22 reproduced) was drawn in the same way,
+with ``signoff run signoff/primdist-fast.toml --only drc --seed N --out
+build/signoff/drc-fast-sN -j 3``, two at a time and then one (run 24). Its tally is
+``drc_coverage_fast.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws
+     - Windows covered, of 176 outside the notch
+     - Violations
+     - Never checked
+   * - speed grade (``build/fast/pnr/7_eco.gds``, runs 21 and 22)
+     - 35: the draw of run 21 and seeds 1 to 30 and 41 to 44
+     - 164
+     - 0 in every draw
+     - 2,9 5,0 6,0 6,3 12,2 12,3 12,7 12,8 12,9 13,7 15,2 15,3
+
+Every draw passed, with 29,586 to 33,618 markers in the stock rules. Of the
+windows that no draw reached, 12,2, 12,3, 15,2 and 15,3 lie inside two FIFO
+macros, which are black boxes in the GDS, as on the base. The others hold
+little logic among the fill and tap cells (cells counted by their origin in
+the final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Logic cells
+     - Fill and tap cells
+   * - 6,0, 12,7, 6,3, 5,0, 13,7
+     - 11, 10, 9, 6, 5
+     - 3,127, 3,394, 3,396, 3,150, 2,839
+   * - 2,9, 12,8, 12,9
+     - 2, 2, 0
+     - 2,934, 3,418, 2,954
