@@ -94,7 +94,11 @@ its own make target. The checksums are those of
 ``build/handoff/REV/primdist.sha256`` from the release run of release 1.1 (run
 17 in ``runs/``: ``make handoff`` on the layouts that ``make signoff`` rebuilt
 from commit d78c64b); the file is written only after every check below has
-passed. The eco column is the run-retirement revision of release 1.1. Each
+passed. The eco column is the run-retirement revision of release 1.1. The
+fast column is the speed grade of release 1.2, from ``make handoff`` on the
+layouts that ``make signoff`` rebuilt from commit 6391429 (run 23), where
+every base and eco view equalled the file listed here but the GDS, whose
+stream records carry the time it was written. Each
 base view that release 1.0 also had equals its 1.0 file, except the GDS: a
 record-by-record comparison of the two streams found only the BGNLIB record
 and the 225 BGNSTR records different, which carry the time the stream was
@@ -108,21 +112,25 @@ written.
      - Corner or mode
      - sha256, base
      - sha256, eco
+     - sha256, fast
    * - ``build/handoff/REV/primdist.gds``
      - a copy of the final GDSII stream
      - all
      - ``078e6fcd1cd24a63ca4af8009701a9ca51b3fd8d3161b004dd39591161341c6a``
      - ``3fe5408906a7bf74410712e1bcfe64340d3643dda07c2047d8be08d88c5a1ae2``
+     - ``954061c2fd688dc2697a56b880593b95942fa9f3d7a61545935709e5ec3c0384``
    * - ``build/handoff/REV/primdist.v``
      - a copy of the final netlist
      - all
      - ``f63c642197299897dcd5208eca529b4d448df41a3ecea3a6824a2c93dda01639``
      - ``d92ea73557d15c8e224951372b8ba5198ea858e7c451d7ff0b0cb45afd78e829``
+     - ``dbccade499b2290fbea8d5ccc87ccc83b3b79637f7f10d8fef4bd2ca8d986a1c``
    * - ``build/handoff/REV/primdist.lef``
      - the abstract of the final database (``flow/handoff/abstract.tcl``),
        with each port as a pin on its own layer, VDD and VSS as their M9
        straps, and M1 to M8 blocked over the L
      - all
+     - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
    * - ``build/handoff/REV/primdist.pins.txt``
@@ -132,16 +140,19 @@ written.
      - all
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
+     - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
    * - ``build/handoff/REV/primdist_SS.spef``
      - the extraction of the final DEF (``flow/handoff/parasitics.tcl``)
      - SS (maximum RC)
      - ``55d7569c7e0e328f7a3d6ec750b27be8ac84e20e4ab334229b8050c50c330a6a``
      - ``cad26869357f70571242e0c12ed3b8fdc0fc661f84ec6c224124743b8c685ae6``
+     - ``59bf8d26978fbc831ddbd85ae4baa128b004bbc764de1a5e27bdbecc2fdaa7c2``
    * - ``build/handoff/REV/primdist_FF.spef``
      - the same extraction
      - FF (minimum RC)
      - ``55d7569c7e0e328f7a3d6ec750b27be8ac84e20e4ab334229b8050c50c330a6a``
      - ``cad26869357f70571242e0c12ed3b8fdc0fc661f84ec6c224124743b8c685ae6``
+     - ``59bf8d26978fbc831ddbd85ae4baa128b004bbc764de1a5e27bdbecc2fdaa7c2``
    * - ``build/handoff/REV/primdist_SS.lib``
      - the timing model of the final database (``flow/handoff/timing_model.tcl``)
        with the SS libraries, the register file's view, the SS SPEF and
@@ -149,34 +160,40 @@ written.
      - SS, func
      - ``4c342f7fe17d9a2e4894a201c9d498f056b0d4f6285d43e8a871d93cce845b62``
      - ``60c631ad096de50a53624bbdded78883abd3f80ee46e820d71059170fa07dad4``
+     - ``b3976021d50557864ccaf7e941a489a6e0c9cb620b08555ff9f8008b173129dd``
    * - ``build/handoff/REV/primdist_FF.lib``
      - the same at FF, in a session of its own
      - FF, func
      - ``7cd8d9b0aea00f006f1000faaf88060ea6344f5b06149ef6fccb32ae69e9d718``
      - ``2255a2ebb4c3819a3b5cab1666fad69aa543fafcfb6585289ec622528f5d3a6f``
+     - ``c51b811465fd060fbebbe339c4a5537fae12c87bc0f49f33c2908633b3f84fb5``
    * - ``build/handoff/REV/primdist_shift_SS.lib``
      - the timing model as ``primdist_SS.lib``, with
        ``constraints/views/shift.sdc``; library ``primdist_shift_SS``
      - SS, shift
      - ``3d578acb331d429babaec6c49eeff9bdf840097f85d3df8c92b3380c73e65364``
      - ``f00361164a721e9eae4a67147b87d667e61f3e01b61ea1ae1229d757cf9b4c8d``
+     - ``f49d51144eb10d03d70c205714534c49a474fb556cf78a3ba3f753ae31c46337``
    * - ``build/handoff/REV/primdist_shift_FF.lib``
      - the same at FF, in a session of its own; library
        ``primdist_shift_FF``
      - FF, shift
      - ``50b88f05be50d25777a7920ba5c7bbac83ab68956c0a9e9342e8ff02f08d1a74``
      - ``e088199151334fcce48c8e2c9f189c193d5166d7d3dd8d7fa95c595e56eaa3a1``
+     - ``66cc627b05a5fcf3930aebe577fd009de9c005608c656780f44a7ed1f2b8f728``
    * - ``build/handoff/REV/primdist_func.sdc``
      - ``constraints/func.sdc`` read on the final database at SS and FF with
        the SPEF, and written out (``flow/handoff/constraints.tcl``)
      - func
      - ``60d2b32f3154ef3d29beef2b9dcf99843ab0968518a39b76e02854b11180a811``
      - ``d947601764580e032ce5b099c3c709c3684cb1265b899925cc7760d012fda6ce``
+     - ``ead5b4e1ea303e64657cb2b37cdab6d51b243bb7cf65280230b82fc9593ab57c``
    * - ``build/handoff/REV/primdist_shift.sdc``
      - ``constraints/shift.sdc``, written the same way
      - shift
      - ``3635b8c35d1690c268f0dda5ac328fd0af7790b8c64d9e92e3744cd2f3497c67``
      - ``7e7346b214125e8ee3b3cbede7361c4275af12bcd5eda7ecbd4fa65f2aaed913``
+     - ``93fe2798879824d1ed61114d2242c254992fce9152811b5b892803b8b0e92e94``
 
 The speed grade has the same files in ``build/handoff/fast/``. Its
 functional SDC is ``constraints/func_fast.sdc`` written the same way, with

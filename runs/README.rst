@@ -276,3 +276,39 @@ that the stage was not reached.
      - 0
      - as run 20
      - Closure of the 1.125 GHz grade
+   * - 22
+     - 6391429
+     - 8
+     - make signoff in a fresh clone with the lock beside it: three levels rebuilt, SIGNOFF PASS for each, own checks
+     - 33,789 / 33,991 / 34,414
+     - +80.9 / 0, +80.2 / 0 and +35.3 / 0 (sign-off, extracted)
+     - as runs 11, 15 and 20
+     - +6.9 FF, +6.9 FF and +7.8 FF
+     - 0 router violations
+     - 0
+     - 19,254, 43.5%, 43.6% and 43.8%
+     - Release 1.2: clean rebuild of three levels, release runs and hand-off views
+   * - 23
+     - 6391429 (layouts of run 22)
+     - 8
+     - signoff run --release on each level, and make handoff
+     - 33,789 / 33,991 / 34,414
+     - as run 22
+     - as run 22
+     - as run 22
+     - as run 22
+     - 0
+     - as run 22
+     - Release 1.2: clean rebuild of three levels, release runs and hand-off views
+   * - 24
+     - 1d9dcef (grade layout of runs 20 to 22)
+     - 8
+     - drc draws with --seed on the grade's layout
+     - 34,414
+     - -
+     - -
+     - -
+     - -
+     - 0 in every draw
+     - -
+     - DRC coverage of both layouts

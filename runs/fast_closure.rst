@@ -94,9 +94,10 @@ Three attempts were made on the readies.
 
 Sign-off read the readies at +35.4 ps setup (SS) and +23.4 ps hold (FF),
 where the flow's report read +3.1 ps and +4.3 ps on the same layout. Sign-off
-placed the AXI registers' mean 21.7 ps after the core registers' mean, and
-the flow's report took an AXI register 8 ps before the core's. The cause of
-that difference was not traced further.
+counted the readies' budget from the AXI registers' mean, 21.7 ps after the
+core registers' mean, while the flow's report counted it from an AXI
+register that its clock reached early. The cause of that difference was not
+traced further.
 
 The intake's skid registers now load their free slot whether or not a
 descriptor arrives, so ``pa_valid`` reaches only the count and ready flops.
