@@ -477,3 +477,64 @@ repairs setup and then hold at SS and FF on the global routes with the
 unchanged cells locked in place, and routes again the nets that it touched.
 It then fills the rows, checks the placement and the supplies, and writes
 the database, DEF, netlist and reports ``7_eco_*``.
+
+Spare cells
+-----------
+
+From release 1.3 the grade's layout carries spare cells, so that a later
+logic change can be made in metal alone. The base and the run-retirement
+revision have none. The spares stand in 32 islands of eleven cells, 352
+cells or about 1% of the grade's placed instances. Each island holds the
+cells below, and one tie-low cell holds every input of the island.
+
+=============  =====  ====================  =======================================
+Cell           Count  Master                Use
+=============  =====  ====================  =======================================
+NAND2          2      ``NAND2x1``           any gate, with an inverter
+NOR2           2      ``NOR2x1``            an OR of a reset or an enable
+inverter       2      ``INVx1``             polarity, and a NAND2 or NOR2 as AND/OR
+AOI22          1      ``AOI22x1``           a two-way multiplexer or a set/clear
+XOR2           1      ``XOR2x1``            a compare or a parity bit
+buffer         1      ``BUFx4``             a long wire that a change adds
+scan flop      1      ``SDFHx1``            a new register bit
+tie-low        1      ``TIELOx1``           holds the island's inputs
+=============  =====  ====================  =======================================
+
+The masters are the design's regular-Vt cells of the drive that repair uses
+(``x1``, not ``xp``), so that a gate taken from an island times like the
+logic around it. The scan flop is the kit's scan type with QN only, like
+every register of the design.
+
+The floorplan stage creates the islands' cells right after the scan swap,
+so that they count in the starting utilization (46.16% with them, against
+at most 46.5%). The placement stage places them after the first global
+placement and before the scan stitch and the clock tree, by this rule:
+
+- The core is cut into bins of 25 um. Every bin whose logic area is at least
+  a quarter of the mean bin's gets one island, and the remaining islands go
+  one at a time to the bin with the most logic per island.
+- An island is aimed at the centroid of its share of the bin's logic, and
+  goes into the nearest free run of sites in one row, at least 6 um from
+  every macro, so that none lands in a macro channel. The notch has no rows.
+
+The islands then fall where the logic is dense: hop stations and FIFO
+logic on the west and east bands, the master and the table in the north
+centre, the counter unit in the centre, and the register block and the
+intake. The cells are placed firm, and every gate and tie of an island is
+kept from repair, so no later step moves, resizes or removes them. The
+flops are left free for the tree builder, which hangs them on ungated
+``core_clk`` leaves like any register, and the scan stitch puts them in the
+chains, with their data input on the island's tie. A change then uses a
+spare flop by moving only its data input and output. The gates' outputs
+are left open.
+
+``ID`` bits 15:8 come from eight pairs of tie cells (``u_regs.u_revision``),
+one pair for each bit, placed side by side next to the read logic. One cell
+of each pair drives the bit and the other's output is open, so a revision
+step moves one short wire per bit. Synthesis keeps both cells, and the
+layout keeps them from repair.
+
+The placement stage writes the islands and the tie pairs, with their
+places, to ``build/fast/pnr/spares.tsv``. ``make fast-spares`` checks the
+final layout against it and lists every spare with its type, island and
+place.

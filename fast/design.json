@@ -13,6 +13,7 @@
     "build/fast/src/rtl/order_table.sv",
     "build/fast/src/rtl/ring_master.sv",
     "build/fast/src/rtl/counter_unit.sv",
+    "build/fast/src/rtl/revision_bits.sv",
     "build/fast/src/rtl/regs.sv",
     "build/fast/src/rtl/primdist.sv"
   ],

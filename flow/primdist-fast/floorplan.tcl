@@ -30,6 +30,12 @@ make_floorplan $width $height
 # Swap in the scan flops
 source [require_file $::env(PNR_SCAN_DIR)/swap.tcl "scan swap script"]
 
+# Add the spare cells
+# They count in the starting utilization, and the placement puts them in
+# islands once the logic has its places.
+source $script_dir/spares.tcl
+spare_cells::create
+
 # Report the cells' share of the L's core after the swap
 # Taps are not placed yet, so the share is read again by the target check.
 set cell_area [instance_area]

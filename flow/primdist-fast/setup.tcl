@@ -40,3 +40,25 @@ set regions [lmap entry $regions {
 set eco(sync_outputs) {s_axi_awready s_axi_wready s_axi_arready}
 set eco(setup_margin) 10
 set eco(hold_margin) 4
+
+# Spare cells
+# Islands of eleven cells, 32 of them, make about 1% of the placed
+# instances. Each bin of the core gets one island where it holds at least
+# least_share of the mean bin's logic, and the rest go to the densest bins.
+# Islands keep macro_clearance from every macro, so that none lands in a
+# macro channel.
+set spares(islands) 32
+set spares(cells) {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 2
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  buffer BUFx4_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 1
+}
+set spares(tie) TIELOx1_ASAP7_75t_R
+set spares(bin) 25.0
+set spares(least_share) 0.25
+set spares(macro_clearance) 6.0
+set spares(reach) 30.0
