@@ -19,7 +19,7 @@ FAST_TOOL := laypnr -threads $(FAST_THREADS) -no_splash -exit
 FAST_ENV := PNR_DIR=$(FAST_PNR_DIR) PNR_REPORTS=$(FAST_REPORTS) PNR_NETLIST=$(FAST_NETLIST) \
   PNR_FUNC_SDC=$(FAST_FUNC_SDC) PNR_SHIFT_SDC=$(FAST_SHIFT_SDC) PNR_THREADS=$(FAST_THREADS) \
   SCAN_CHAINS=$(FAST_SCAN_DIR)/chains.tsv
-FAST_SCRIPTS := $(FAST_FLOW)/setup.tcl $(FAST_FLOW)/sync_clock.tcl $(LAYOUT_SCRIPTS)
+FAST_SCRIPTS := $(FAST_FLOW)/setup.tcl $(FAST_FLOW)/sync_clock.tcl $(FAST_FLOW)/spares.tcl $(LAYOUT_SCRIPTS)
 FAST_SDC_FILES := $(FAST_FUNC_SDC) $(FAST_SHIFT_SDC) $(wildcard constraints/*.sdc)
 
 .PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route fast-final fast-eco fast-gds
