@@ -50,16 +50,16 @@ primdist-fast,bench_rotation_cycles,9
 primdist-fast,bench_visible_cycles,7
 primdist-fast,bench_window_from_ns,582
 primdist-fast,bench_window_to_ns,2804
-primdist-fast,cell_area_um2,5528.58
+primdist-fast,cell_area_um2,5540.92
 primdist-fast,core_area_um2,19254
 primdist-fast,die_area_um2,19895.3
 primdist-fast,excepted_endpoints,19
 primdist-fast,exceptions,5
-primdist-fast,hold_slack_ns,0.007787
+primdist-fast,hold_slack_ns,0.008947
 primdist-fast,max_delays_ns,0.5
 primdist-fast,period_ns,0.888885
-primdist-fast,power_mw,49.4875
-primdist-fast,setup_slack_ns,0.035349
-primdist-fast,synth_cells,26137
-primdist-fast,timed_endpoints,40432
-primdist-fast,wire_length_um,311792
+primdist-fast,power_mw,49.3082
+primdist-fast,setup_slack_ns,0.035508
+primdist-fast,synth_cells,26035
+primdist-fast,timed_endpoints,40496
+primdist-fast,wire_length_um,303416
