@@ -384,3 +384,60 @@ cases marked G.
        (``make fast-check-layout``, 45.93%); its SLVT share, checked on the
        netlist at synthesis and on the final layout
        (``make fast-vt-share``, 4.2%)
+   * - H1
+     - Spare cells and revision 3: the grade's only step on a routed
+       database removes fill, repairs timing, legalizes, reroutes every
+       touched net and refills, and the router also moves neighbouring
+       wires and clock trunks. Revision 3 made that way changes the base
+       layers (fill included) and M5 to M9. The reset value of 1 needs a
+       branch of the synchronized core reset, and the synchronizer's
+       output also drives the AXI readies (+35.4 ps at sign-off), where
+       7.6 fF more cost 55 ps in release 1.2 and the clock trim that closed
+       them cannot be redone with the tree frozen.
+     - high
+     - Revision 3 has a layout script of its own
+       (``flow/primdist-fast-eco``). It keeps every cell and fill cell,
+       routes only the changed nets on M1 to M4 in a session read from the
+       grade's DEF with every other net held as special wiring, and splices
+       their wires into a copy of the DEF. The reset branch comes from an
+       inverter of the reset tree beside the register, never from the
+       synchronizer's output net.
+     - sign-off ``frozen`` on revision 3 (base layers, clock tree, pins,
+       pin order, outline, M5 to M9 and V4 to V8), the mask list from the
+       two GDS files, and the readies' slack on revision 3
+   * - H2
+     - Spare cells and revision 3: the revision's rule applies every
+       ``eco/*.patch`` and the grade's every ``fast/*.patch``, so a
+       revision 3 patch in either folder makes the run-retirement revision
+       or the grade reset the bit to 1 and read revision 3. Their locked
+       benches then fail, and releases 1.1 and 1.2 no longer rebuild as
+       recorded.
+     - high
+     - Revision 3's patches stand in ``eco/revision3/``, which neither list
+       reads, and only its own rule (``make fast-eco-src``) applies them to
+       a copy of the grade's patched sources in ``build/fast-eco/src``.
+     - ``make signoff`` rebuilds the base, the revision and the grade with
+       their recorded figures beside revision 3
+   * - H3
+     - Spare cells and revision 3: the locked bench fails on revision 3 by
+       design (its model resets the bit to 0 and reads revision 2, and
+       ``single_owner`` gives 9.0 against the goal of 6.0). A bench patch
+       built from the bit-set run would hold ordered work until ``CONTROL``
+       is written, so no ordered primitive would meet the reset value.
+     - medium-high
+     - Revision 3's bench patch is written from the specification by
+       someone other than the author of its RTL and gate patches, and lands
+       before the gate patch. Its runs send ordered work and read
+       ``CONTROL`` from the first cycle after each core reset with no
+       write, against the base's rules of the model, and measure
+       ``single_owner`` after a write of 0.
+     - revision 3's bench on its RTL and final netlist (sign-off bench and
+       gatesim), and the faults that set the reset value back to 0 and the
+       revision back to 2, which the bench must catch
+   * - H4
+     - Spare cells and revision 3: both grade layouts read revision 2, and
+       revision 3's metal masks fit only the layout with spares.
+     - low
+     - Release 1.3 withdraws the grade's views of release 1.2 in the
+       integration notes.
+     - none (a hand-off statement)

@@ -448,7 +448,8 @@ Resets and other requests in the same window:
 
 - A core reset clears ``RUN_RETIRE_OFF`` with the rest of the core state, so
   run retirement is on again after it. The driver must write ``CONTROL``
-  again after every core reset, before any ordered work.
+  again after every core reset, before any ordered work. Revision 3 of the
+  speed grade is the exception: there a core reset sets the bit (see below).
 - A write whose core step falls in a core reset is dropped and answered
   SLVERR, as for every register, and the bit keeps its reset value 0.
 - An AXI reset alone leaves the bit as it is. A write whose core step came
@@ -481,9 +482,11 @@ domain, so it is reset by ``core_rst_n`` alone.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5044_01xx (base), 0x5044_02xx (run-retirement revision)
+     - 0x5044_01xx (base), 0x5044_02xx (run-retirement revision and speed
+       grade), 0x5044_03xx (revision 3 of the speed grade)
      - bits 31:16 0x5044, bits 15:8 revision (1 in the base, 2 in the
-       run-retirement revision), bits 7:0 ``ORQ_DEPTH``
+       run-retirement revision and the speed grade, 3 in revision 3 of the
+       speed grade), bits 7:0 ``ORQ_DEPTH``
    * - 0x004
      - ``ENABLE``
      - RW
@@ -514,7 +517,7 @@ domain, so it is reset by ``core_rst_n`` alone.
    * - 0x018
      - ``CONTROL``
      - RW
-     - 0
+     - 0 (1 in revision 3 of the speed grade)
      - run-retirement revision only: bit 0 ``RUN_RETIRE_OFF``, bits 31:1 read
        0. In the base the address is free.
    * - 0x040 + 4r
@@ -681,3 +684,54 @@ The testbench runs unchanged on the grade's RTL with a ``core_clk`` of
    * - ``cycles_per_retired``, single-owner stream
      - 4.5 (7.8 with random owners)
      - at most 6.0
+
+Revision 3 of the speed grade
+-----------------------------
+
+Revision 3 (``primdist-fast-eco``) is the speed grade with two changes, made
+in metal on the grade's layout of release 1.3:
+
+- ``RUN_RETIRE_OFF`` is 1 after a core reset, so the grade orders exactly as
+  the base until the driver turns run retirement on.
+- ``ID`` reads revision 3 (0x5044_03xx).
+
+Everything else is as in the speed grade. The bit is written as before, and
+a write of 0 or 1 takes effect at the edges given under Turning run
+retirement off, in mid-stream too. A core reset now sets the bit with the
+rest of the core state, a write whose core step falls in a core reset is
+dropped and answered SLVERR with the bit left at 1, and an AXI reset alone
+still leaves the bit as it is.
+
+From the end of a core reset until the first write of 0 that executes,
+every port of revision 3 gives the base's trace for the same stimulus,
+cycle for cycle, whatever ordered work arrives from the first cycle after
+the reset. Only reads of ``ID`` (3 against 1) and ``CONTROL`` (1 against 0)
+differ. A read of ``CONTROL`` that executes in the first ``axi_clk`` cycle
+whose core step is out of reset returns 1.
+
+To turn run retirement on, the driver writes 0 to ``CONTROL`` with ``wstrb``
+0b1111 after every core reset and waits for the response before it counts
+on paired retirement. Ordered work may flow before and during the write.
+From edge A+2 of the write (see Turning run retirement off) the master can
+mark pairs again, and from then on revision 3 behaves as the speed grade
+with the bit cleared. The single-owner stream then retires a primitive in
+about 4.5 cycles again (at most 6.0 required). A later core reset sets the
+bit again, so the base's ordering is back after every core reset until the
+driver writes 0 once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After a core reset, no write
+     - After a write of 0
+   * - ``ID`` bits 15:8
+     - 3
+     - 3
+   * - ``CONTROL``
+     - 0x0000_0001
+     - 0x0000_0000
+   * - ``cycles_per_retired``, single-owner stream
+     - 9.0 (base)
+     - about 4.5, at most 6.0
+

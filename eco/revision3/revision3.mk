@@ -1,0 +1,29 @@
+# Revision 3 of the speed grade: the grade's patched sources with its own patches
+
+REVISION3_DIR     ?= build/fast-eco
+REVISION3_SRC     := $(REVISION3_DIR)/src
+REVISION3_PATCHES := $(sort $(wildcard eco/revision3/*.patch))
+REVISION3_DESIGN  := eco/revision3/design.json
+
+.PHONY: fast-eco-src bench-fast-eco
+
+fast-eco-src: $(REVISION3_SRC)/applied.sum
+
+# Copy the grade's patched sources and apply the patches of eco/revision3 in
+# name order. The copy is redone whenever a source or a patch changes its content.
+$(REVISION3_SRC)/applied.sum: fast-src FORCE
+	@mkdir -p $(REVISION3_SRC)
+	@md5sum $(FAST_SRC)/applied.sum $(FAST_SRC)/rtl/*.sv $(FAST_SRC)/tb/*.sv $(REVISION3_PATCHES) /dev/null > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else \
+	  echo "revision 3: applying $(notdir $(REVISION3_PATCHES)) to a copy of the grade's sources"; \
+	  rm -rf $(REVISION3_SRC)/rtl $(REVISION3_SRC)/tb $(REVISION3_SRC)/models; \
+	  cp -r $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/models $(REVISION3_SRC)/; \
+	  for patch in $(REVISION3_PATCHES); do \
+	    patch -s -p1 -d $(REVISION3_SRC) < $$patch || { rm -f $@.new; exit 1; }; \
+	  done; \
+	  mv -f $@.new $@; \
+	fi
+
+# Run revision 3's bench on its patched copies at the grade's clock
+bench-fast-eco: fast-eco-src
+	$(MAKE) bench BENCH_DESIGN=$(REVISION3_DESIGN) BENCH_DIR=build/bench-fast-eco BENCH_PERIOD=+period_ns=0.88889
