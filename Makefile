@@ -6,14 +6,15 @@ THREADS ?= 8
 
 # Load stage rules
 include $(wildcard tools/*.mk)
-include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk)
+include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk eco/revision3/revision3.mk flow/check/mask_list.mk)
 
 SIGNOFF_CONFIG := signoff/primdist.toml
 ECO_CONFIG := signoff/primdist-eco.toml
 FAST_CONFIG := signoff/primdist-fast.toml
+FAST_ECO_CONFIG := signoff/primdist-fast-eco.toml
 
 .PHONY: help ci check-function check-function-eco check-early signoff signoff-base signoff-eco
-.PHONY: check-function-fast check-early-fast signoff-fast
+.PHONY: check-function-fast check-early-fast signoff-fast check-function-fast-eco signoff-fast-eco ci-mask-selftest
 .PHONY: signoff-scripts signoff-scripts-eco readme-picture eco-picture
 
 help:
@@ -27,7 +28,7 @@ $(PNR_DIR)/stamps/report.sum: $(PNR_DIR)/3_place.odb
 
 # Run what CI runs
 ci: check-function check-function-eco place equiv check-early check-targets \
-	check-function-fast fast-place check-early-fast check-targets-fast
+	check-function-fast fast-place check-early-fast check-targets-fast check-function-fast-eco ci-mask-selftest
 
 check-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
@@ -40,21 +41,36 @@ check-function-eco: views eco-src
 check-function-fast: views fast-src
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/ci-function-fast -j 4
 
+# Revision 3's function checks, on its patched copy of the grade
+check-function-fast-eco: views fast-eco-src
+	signoff run $(FAST_ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-function-fast-eco -j 4
+
+# The mask list's self-test on a small layout of the kit's cells
+ci-mask-selftest:
+	@mkdir -p build/mask-sample
+	$(KLAYOUT) -zz -rd cells_gds=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	  -rd out_gds=build/mask-sample/sample.gds -r flow/check/mask_sample.py
+	$(MAKE) mask-list-selftest MASK_BEFORE=build/mask-sample/sample.gds MASK_DIR=build/mask-sample
+
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff/ci-early -j $(THREADS)
 
 check-early-fast: fast-place
 	signoff run $(FAST_CONFIG) --early $(FAST_PNR_DIR)/3_place.def --out build/signoff/ci-early-fast -j 4
 
-# Rebuild both revisions and the speed grade to GDS, sign each off, then run the
-# project's own checks on all three. One sign-off run at a time, since each takes
-# most of the memory.
-signoff: final views eco-synth eco-layout fast-gds
+# Rebuild both revisions, the speed grade and its revision 3 to GDS, sign each
+# off, then run the project's own checks on all four. One sign-off run at a
+# time, since each takes most of the memory.
+signoff: final views eco-synth eco-layout fast-gds fast-eco-synth fast-eco-layout fast-eco-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); base=$$?; \
 	signoff run $(ECO_CONFIG) -j $(THREADS); eco=$$?; \
 	signoff run $(FAST_CONFIG) -j $(THREADS); fast=$$?; \
-	$(MAKE) signoff-scripts signoff-scripts-eco signoff-scripts-fast || exit 1; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ]
+	signoff run $(FAST_ECO_CONFIG) -j $(THREADS); fast_eco=$$?; \
+	$(MAKE) signoff-scripts signoff-scripts-eco signoff-scripts-fast signoff-scripts-fast-eco || exit 1; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$fast_eco -eq 0 ]
+
+signoff-fast-eco: fast-gds fast-eco-synth fast-eco-layout fast-eco-gds views
+	signoff run $(FAST_ECO_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-fast-eco && exit $$status
 
 signoff-fast: fast-gds views
 	signoff run $(FAST_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-fast && exit $$status

@@ -32,8 +32,8 @@ the floorplan page.
 Revisions
 ---------
 
-Two revisions and a speed grade are delivered, and the driver tells the
-revisions apart by ``ID`` bits 15:8:
+Two revisions of the block and two of its speed grade are delivered, and
+the driver tells the revisions apart by ``ID`` bits 15:8:
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,14 @@ revisions apart by ``ID`` bits 15:8:
      - two per rotation where one engine owns consecutive ordered
        primitives, unless ``CONTROL.RUN_RETIRE_OFF`` is 1
    * - 2
-     - speed grade ``primdist-fast`` of release 1.2, at 1.125 GHz
+     - speed grade ``primdist-fast``, at 1.125 GHz, laid out again with
+       spare cells in release 1.3
      - as the run-retirement revision of release 1.1
+   * - 3
+     - revision 3 of the speed grade (``primdist-fast-eco``), a metal
+       change of release 1.3 on the grade's layout
+     - as the base until the driver writes 0 to ``CONTROL.RUN_RETIRE_OFF``,
+       which is 1 after a core reset; then as the grade
 
 The speed grade is the run-retirement revision of release 1.1, built again
 from RTL to GDS for a ``core_clk`` of 1.125 GHz. Every port and register
@@ -59,6 +65,22 @@ alike and needs no way to tell them apart. The grade fills the same tile
 with the same pins, pin order, bumps and macros, so a chip built for
 36 Gb/s GDDR7 takes it in place of the revision without a change around
 the block.
+
+Release 1.3 withdraws the views of the speed grade of release 1.2. That
+layout has no spare cells, and revision 3's metal masks fit only the
+grade's layout of release 1.3, so a part built from the 1.2 views cannot
+take revision 3. Both grade layouts read revision 2 and behave alike at
+every port.
+
+Revision 3 differs from the grade in the metal layers M2 to M4 and the vias
+V1 to V3 alone (section Views gives the mask list). A part built with
+revision 3 orders as the base after every core reset, whatever the driver,
+until the driver writes 0 to ``CONTROL`` (Primitive distributor interface,
+section Revision 3 of the speed grade). A driver qualified for run
+retirement writes 0 after every core reset and waits for the response. A
+driver that never writes ``CONTROL`` gets the base's ordering. The base and
+the run-retirement revision of release 1.1 have no spare cells, so a logic
+change of either needs every mask again.
 
 Release 1.1 withdraws the views of the run-retirement revision of release
 1.0. That revision reads revision 1 in ``ID`` and has no ``CONTROL``

@@ -48,3 +48,15 @@ doc/images/fast_layout.png: build/fast/pnr/reports/7_eco.png
 doc/images/fast_drop.png: $(FAST_SIGNOFF_IR)/VDD.voltage.csv $(FAST_SIGNOFF_IR)/VSS.voltage.csv flow/drop_map.py
 	python3 flow/drop_map.py --vdd $(FAST_SIGNOFF_IR)/VDD.voltage.csv --vss $(FAST_SIGNOFF_IR)/VSS.voltage.csv \
 	  --width 199.152 --height 99.900 --out $@
+
+# Picture of the grade's spare islands on its final layout
+.PHONY: fast-spares-picture
+
+fast-spares-picture: doc/images/fast_spares.png
+
+build/fast/pnr/reports/7_eco_spares.png: build/fast/pnr/7_eco.def flow/primdist-fast/spares_picture.tcl $(PICTURE_SCRIPTS)
+	PNR_DEF=build/fast/pnr/7_eco.def PNR_IMAGE=$@ \
+	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/primdist-fast/spares_picture.tcl
+
+doc/images/fast_spares.png: build/fast/pnr/reports/7_eco_spares.png
+	convert $< -resize 700x -colors 64 $@

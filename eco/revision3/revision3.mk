@@ -27,3 +27,16 @@ $(REVISION3_SRC)/applied.sum: fast-src FORCE
 # Run revision 3's bench on its patched copies at the grade's clock
 bench-fast-eco: fast-eco-src
 	$(MAKE) bench BENCH_DESIGN=$(REVISION3_DESIGN) BENCH_DIR=build/bench-fast-eco BENCH_PERIOD=+period_ns=0.88889
+
+# Picture of revision 3's layout with the spares that the change used
+.PHONY: fast-eco-picture
+
+fast-eco-picture: doc/images/fast_eco_spares.png
+
+build/fast-eco/pnr/reports/8_metal_spares.png: build/fast-eco/pnr/8_metal.def build/fast-eco/pnr/spares_used.txt \
+	  flow/primdist-fast/spares_picture.tcl $(PICTURE_SCRIPTS)
+	PNR_DEF=build/fast-eco/pnr/8_metal.def SPARES_USED=build/fast-eco/pnr/spares_used.txt PNR_IMAGE=$@ \
+	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/primdist-fast/spares_picture.tcl
+
+doc/images/fast_eco_spares.png: build/fast-eco/pnr/reports/8_metal_spares.png
+	convert $< -resize 700x -colors 64 $@
