@@ -7,6 +7,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_BASE    ?= $(PNR_DIR)/6_final
 HANDOFF_ECO     ?= build/eco/pnr/7_eco
 HANDOFF_FAST    ?= build/fast/pnr/7_eco
+HANDOFF_FAST_ECO ?= build/fast-eco/pnr/8_metal
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES   := func shift
 
@@ -17,12 +18,14 @@ HANDOFF_STA      ?= sta -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CHECK    := flow/handoff/check.tcl $(LAYOUT_SCRIPTS)
 HANDOFF_MODE_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-selftest
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-selftest
 
-handoff: handoff-base handoff-eco handoff-fast
+handoff: handoff-base handoff-eco handoff-fast handoff-fast-eco
 handoff-base: $(HANDOFF_DIR)/base/$(DESIGN).sha256
 handoff-eco: $(HANDOFF_DIR)/eco/$(DESIGN).sha256
-handoff-fast: $(HANDOFF_DIR)/fast/$(DESIGN).sha256
+handoff-fast: $(HANDOFF_DIR)/fast/$(DESIGN).sha256 $(HANDOFF_DIR)/fast/$(DESIGN).spares.txt
+handoff-fast-eco: $(HANDOFF_DIR)/fast-eco/$(DESIGN).sha256 $(HANDOFF_DIR)/fast-eco/$(DESIGN).spares.txt \
+  $(HANDOFF_DIR)/fast-eco/$(DESIGN).masks.txt
 
 # Send a step to its log, and show the log's end when it fails
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -150,6 +153,24 @@ endef
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/base,$(abspath $(HANDOFF_BASE))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/eco,$(abspath $(HANDOFF_ECO))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast,$(abspath $(HANDOFF_FAST)),func_fast))
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/fast-eco,$(abspath $(HANDOFF_FAST_ECO)),func_fast))
+
+# The spare list of the grade and of revision 3, and revision 3's mask list,
+# each after its check and the check's self-test have passed
+$(HANDOFF_DIR)/fast/$(DESIGN).spares.txt: $(abspath $(HANDOFF_FAST)).def
+	$(MAKE) fast-spares fast-spares-selftest
+	@mkdir -p $(dir $@)
+	cp $(FAST_REPORTS)/7_eco_spares.txt $@
+
+$(HANDOFF_DIR)/fast-eco/$(DESIGN).spares.txt: $(abspath $(HANDOFF_FAST_ECO)).def
+	$(MAKE) fast-eco-spares
+	@mkdir -p $(dir $@)
+	cp $(REVISION3_REPORTS)/8_metal_spares.txt $@
+
+$(HANDOFF_DIR)/fast-eco/$(DESIGN).masks.txt: $(abspath $(HANDOFF_FAST_ECO)).gds $(abspath $(HANDOFF_FAST)).gds
+	$(MAKE) fast-eco-masks fast-eco-masks-selftest
+	@mkdir -p $(dir $@)
+	cp $(REVISION3_PNR_DIR)/masks/mask_list.txt $@
 
 # Each check must fail on a spoiled copy of a base view: the corners' models
 # of each mode swapped, a scan port taken out of the shift models, a clock
