@@ -63,3 +63,24 @@ primdist-fast,setup_slack_ns,0.035508
 primdist-fast,synth_cells,26035
 primdist-fast,timed_endpoints,40496
 primdist-fast,wire_length_um,303416
+primdist-fast-eco,bench_broadcast_rate_pct,100
+primdist-fast-eco,bench_cycles_per_retired,4.4
+primdist-fast-eco,bench_cycles_per_retired_random_owner,7.9
+primdist-fast-eco,bench_retire_rate_pct,9.9
+primdist-fast-eco,bench_rotation_cycles,9
+primdist-fast-eco,bench_visible_cycles,7
+primdist-fast-eco,bench_window_from_ns,582
+primdist-fast-eco,bench_window_to_ns,2804
+primdist-fast-eco,cell_area_um2,5540.92
+primdist-fast-eco,core_area_um2,19254
+primdist-fast-eco,die_area_um2,19895.3
+primdist-fast-eco,excepted_endpoints,19
+primdist-fast-eco,exceptions,5
+primdist-fast-eco,hold_slack_ns,0.008947
+primdist-fast-eco,max_delays_ns,0.5
+primdist-fast-eco,period_ns,0.888885
+primdist-fast-eco,power_mw,49.3082
+primdist-fast-eco,setup_slack_ns,0.035507
+primdist-fast-eco,synth_cells,26093
+primdist-fast-eco,timed_endpoints,40496
+primdist-fast-eco,wire_length_um,303439
