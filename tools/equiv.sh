@@ -34,6 +34,11 @@ fi
 
 echo "equiv: netlist $netlist, without scan_out"
 python3 tools/drop_output.py primdist scan_out "$netlist" "$work/in/net.v"
+if grep -q "^ *[A-Za-z0-9_]* spare_[0-9]" "$work/in/net.v"; then
+  echo "equiv: netlist without its unused spare cells"
+  python3 tools/drop_spares.py "$work/in/net.v" "$work/in/net_used.v"
+  mv "$work/in/net_used.v" "$work/in/net.v"
+fi
 cp -r "$STAGES" "$work/in/stages"
 
 libs=$(printf "'%s', " $SYNTH_LIBS)
