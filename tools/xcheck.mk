@@ -9,7 +9,7 @@ XCHECK_RUN = poppy sim --top xcheck_tb -nospecify
 # Run the check, which must end in XCHECK PASS
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	$(XCHECK_RUN) $(RTL_FILES) models/fakeregfile_128x64.v $(XCHECK_CELLS) tests/xcheck/xcheck_tb.sv \
+	$(XCHECK_RUN) $(RTL_FILES) models/fakeregfile_128x64.v models/asap7_ties.v $(XCHECK_CELLS) tests/xcheck/xcheck_tb.sv \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; tail -4 $(XCHECK_DIR)/xcheck.log; \
 	  [ $$status -eq 0 ] && tail -1 $(XCHECK_DIR)/xcheck.log | grep -qx "XCHECK PASS"
 
@@ -19,7 +19,7 @@ xcheck-fault:
 	@cp $(RTL_FILES) $(XCHECK_DIR)/fault/
 	@grep -q "credits <= 4'd0;" $(XCHECK_DIR)/fault/work_fifo.sv
 	@sed -i "/credits <= 4'd0;/d" $(XCHECK_DIR)/fault/work_fifo.sv
-	@if $(XCHECK_RUN) $(addprefix $(XCHECK_DIR)/fault/,$(notdir $(RTL_FILES))) models/fakeregfile_128x64.v \
+	@if $(XCHECK_RUN) $(addprefix $(XCHECK_DIR)/fault/,$(notdir $(RTL_FILES))) models/fakeregfile_128x64.v models/asap7_ties.v \
 	  $(XCHECK_CELLS) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/fault.log 2>&1 \
 	  && tail -1 $(XCHECK_DIR)/fault.log | grep -qx "XCHECK PASS"; then \
 	  echo "four-state check passed a design without a credit reset"; exit 1; fi
