@@ -23,7 +23,7 @@ FAST_TARGET_ENV := PNR_FUNC_SDC=$(FAST_FUNC_SDC)
 
 # Run the grade's own checks on its final layout and RTL
 signoff-scripts-fast: check-targets-fast fast-check-final fast-scan-sim fast-xcheck fast-equiv-final \
-	  fast-vt-share fast-assert-fault
+	  fast-vt-share fast-assert-fault fast-spares fast-spares-selftest
 
 # Run the floorplan and placement checks of CI
 check-targets-fast: fast-check-layout fast-check-layout-selftest fast-same-tile fast-same-tile-selftest
