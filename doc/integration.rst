@@ -105,26 +105,29 @@ signed-off layout (``build/pnr/6_final``) into ``build/handoff/base/``,
 ``make handoff-eco`` those of the run-retirement revision from its ECO layout
 (``build/eco/pnr/7_eco``) into ``build/handoff/eco/``, and
 ``make handoff-fast`` those of the speed grade from its ECO layout
-(``build/fast/pnr/7_eco``) into ``build/handoff/fast/``. ``make handoff``
-builds all three. The hand-off reads each layout as it stands and never
+(``build/fast/pnr/7_eco``) into ``build/handoff/fast/``, and ``make
+handoff-fast-eco`` those of revision 3 from its patched layout
+(``build/fast-eco/pnr/8_metal``) into ``build/handoff/fast-eco/``. ``make
+handoff`` builds all four. The grade's folder also holds the spare-cell
+list (``primdist.spares.txt``) for later changes, and revision 3's holds
+its own spare list and the mask list (``primdist.masks.txt``), each
+written after its check and the check's self-test have passed. The hand-off reads each layout as it stands and never
 remakes it, so the views are always those of the layout that was signed off.
 They are built, not committed. A revision takes about a minute with
 ``make -j4``, and each step runs on four threads.
 
-In the table, REV stands for ``base``, ``eco`` or ``fast``, and each file is
-its own make target. The checksums are those of
-``build/handoff/REV/primdist.sha256`` from the release run of release 1.1 (run
-17 in ``runs/``: ``make handoff`` on the layouts that ``make signoff`` rebuilt
-from commit d78c64b); the file is written only after every check below has
-passed. The eco column is the run-retirement revision of release 1.1. The
-fast column is the speed grade of release 1.2, from ``make handoff`` on the
-layouts that ``make signoff`` rebuilt from commit 6391429 (run 23), where
-every base and eco view equalled the file listed here but the GDS, whose
-stream records carry the time it was written. Each
-base view that release 1.0 also had equals its 1.0 file, except the GDS: a
-record-by-record comparison of the two streams found only the BGNLIB record
-and the 225 BGNSTR records different, which carry the time the stream was
-written.
+In the table, REV stands for ``base``, ``eco``, ``fast`` or ``fast-eco``,
+and each file is its own make target. The checksums are those of
+``build/handoff/REV/primdist.sha256`` from ``make handoff`` on the layouts
+that ``make signoff`` rebuilt from commit 1c6153f (runs 27 and 28 in
+``runs/``); the file is written only after every check below has passed.
+The fast column is the grade with spare cells of release 1.3, and the
+fast-eco column its revision 3. Every base and eco view equals the file of
+release 1.1 but the GDS, whose stream records carry the time it was
+written. Revision 3's abstract holds the same pins and shapes as the
+grade's, with the supply pins listed first, since its database is read
+from its DEF. The grade's views of release 1.2 are withdrawn (section
+Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -135,18 +138,21 @@ written.
      - sha256, base
      - sha256, eco
      - sha256, fast
+     - sha256, fast-eco
    * - ``build/handoff/REV/primdist.gds``
      - a copy of the final GDSII stream
      - all
-     - ``078e6fcd1cd24a63ca4af8009701a9ca51b3fd8d3161b004dd39591161341c6a``
-     - ``3fe5408906a7bf74410712e1bcfe64340d3643dda07c2047d8be08d88c5a1ae2``
-     - ``954061c2fd688dc2697a56b880593b95942fa9f3d7a61545935709e5ec3c0384``
+     - ``c1a55a03c4ec5fa12706a8123f72f90c6c486cbe199b2d51edddd595b5f8162e``
+     - ``f7c26618db8c0eff5fd1163660c8a6eb0529e047469c2b0279afa47ae7754a07``
+     - ``321ade8919232ffe77467cb54a2ed3afca1a05e89dc3ab148abcf1fcb42e3cf8``
+     - ``9a941848578ce9cd4aa8cc7a6e2a1de6de735899b646e91723c6c9edd35473a0``
    * - ``build/handoff/REV/primdist.v``
      - a copy of the final netlist
      - all
      - ``f63c642197299897dcd5208eca529b4d448df41a3ecea3a6824a2c93dda01639``
      - ``d92ea73557d15c8e224951372b8ba5198ea858e7c451d7ff0b0cb45afd78e829``
-     - ``dbccade499b2290fbea8d5ccc87ccc83b3b79637f7f10d8fef4bd2ca8d986a1c``
+     - ``20522dd1198b6db9ea21fbf6a8f44259b7cca51402e7de21dd7d742d10e9c55a``
+     - ``5284da121879e3064fe7fa28565721bfd995dcf68aed37bb82bdfeaa0e2adae0``
    * - ``build/handoff/REV/primdist.lef``
      - the abstract of the final database (``flow/handoff/abstract.tcl``),
        with each port as a pin on its own layer, VDD and VSS as their M9
@@ -155,6 +161,7 @@ written.
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
+     - ``3dcd62d2ebf752afeb817de871041ca142197b51aeefcc45ec627cbf6e9061d5``
    * - ``build/handoff/REV/primdist.pins.txt``
      - the pin order read from the final DEF (``flow/handoff/pin_order.tcl``):
        edge, place along the edge, pin, layer and centre in um, in the order
@@ -163,18 +170,21 @@ written.
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
+     - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
    * - ``build/handoff/REV/primdist_SS.spef``
      - the extraction of the final DEF (``flow/handoff/parasitics.tcl``)
      - SS (maximum RC)
      - ``55d7569c7e0e328f7a3d6ec750b27be8ac84e20e4ab334229b8050c50c330a6a``
      - ``cad26869357f70571242e0c12ed3b8fdc0fc661f84ec6c224124743b8c685ae6``
-     - ``59bf8d26978fbc831ddbd85ae4baa128b004bbc764de1a5e27bdbecc2fdaa7c2``
+     - ``6907924bccb91bc329e3f12aa363e806190ee9b598b4afe052d686ddd0229d6e``
+     - ``aa6c74e3573b27d00efd30847010e1220e64f18148ba79470a3fe2e87cc873f8``
    * - ``build/handoff/REV/primdist_FF.spef``
      - the same extraction
      - FF (minimum RC)
      - ``55d7569c7e0e328f7a3d6ec750b27be8ac84e20e4ab334229b8050c50c330a6a``
      - ``cad26869357f70571242e0c12ed3b8fdc0fc661f84ec6c224124743b8c685ae6``
-     - ``59bf8d26978fbc831ddbd85ae4baa128b004bbc764de1a5e27bdbecc2fdaa7c2``
+     - ``6907924bccb91bc329e3f12aa363e806190ee9b598b4afe052d686ddd0229d6e``
+     - ``aa6c74e3573b27d00efd30847010e1220e64f18148ba79470a3fe2e87cc873f8``
    * - ``build/handoff/REV/primdist_SS.lib``
      - the timing model of the final database (``flow/handoff/timing_model.tcl``)
        with the SS libraries, the register file's view, the SS SPEF and
@@ -182,40 +192,81 @@ written.
      - SS, func
      - ``4c342f7fe17d9a2e4894a201c9d498f056b0d4f6285d43e8a871d93cce845b62``
      - ``60c631ad096de50a53624bbdded78883abd3f80ee46e820d71059170fa07dad4``
-     - ``b3976021d50557864ccaf7e941a489a6e0c9cb620b08555ff9f8008b173129dd``
+     - ``e2a26ffdbf024d9b24e8d3d12aa37e36e12e4fa91d075a533f4f1a1fc1778d46``
+     - ``26a3ef1f75707c574c25454faf175e63fb40fd78d911e0e4944afa6c04ab4ce2``
    * - ``build/handoff/REV/primdist_FF.lib``
      - the same at FF, in a session of its own
      - FF, func
      - ``7cd8d9b0aea00f006f1000faaf88060ea6344f5b06149ef6fccb32ae69e9d718``
      - ``2255a2ebb4c3819a3b5cab1666fad69aa543fafcfb6585289ec622528f5d3a6f``
-     - ``c51b811465fd060fbebbe339c4a5537fae12c87bc0f49f33c2908633b3f84fb5``
+     - ``626c4082cec83f4354e78cf0fc459fe94963b16dc524bbda988b79170844e146``
+     - ``0bace813e9f6a8e6b0ccad8a53b9ba272e043a4de7748c84fc5b3bb313480c77``
    * - ``build/handoff/REV/primdist_shift_SS.lib``
      - the timing model as ``primdist_SS.lib``, with
        ``constraints/views/shift.sdc``; library ``primdist_shift_SS``
      - SS, shift
      - ``3d578acb331d429babaec6c49eeff9bdf840097f85d3df8c92b3380c73e65364``
      - ``f00361164a721e9eae4a67147b87d667e61f3e01b61ea1ae1229d757cf9b4c8d``
-     - ``f49d51144eb10d03d70c205714534c49a474fb556cf78a3ba3f753ae31c46337``
+     - ``e0d1359ba4a17c9a1d84ec21a4362dcdca3de7831a74cbbd1480ea5909193be5``
+     - ``789f1fc6a11d26588b9506efe0504e2bd69e1aa3b84d240220723eafff9a2f8f``
    * - ``build/handoff/REV/primdist_shift_FF.lib``
      - the same at FF, in a session of its own; library
        ``primdist_shift_FF``
      - FF, shift
      - ``50b88f05be50d25777a7920ba5c7bbac83ab68956c0a9e9342e8ff02f08d1a74``
      - ``e088199151334fcce48c8e2c9f189c193d5166d7d3dd8d7fa95c595e56eaa3a1``
-     - ``66cc627b05a5fcf3930aebe577fd009de9c005608c656780f44a7ed1f2b8f728``
+     - ``788c98621c2b4598835bb5069576848c74aa8e9e5bd488307c282b51c47040df``
+     - ``43fa98cc9a23baaf5b28d814fc38df331039460970c352de50babf91ed97581c``
    * - ``build/handoff/REV/primdist_func.sdc``
      - ``constraints/func.sdc`` read on the final database at SS and FF with
        the SPEF, and written out (``flow/handoff/constraints.tcl``)
      - func
      - ``60d2b32f3154ef3d29beef2b9dcf99843ab0968518a39b76e02854b11180a811``
      - ``d947601764580e032ce5b099c3c709c3684cb1265b899925cc7760d012fda6ce``
-     - ``ead5b4e1ea303e64657cb2b37cdab6d51b243bb7cf65280230b82fc9593ab57c``
+     - ``37d65a44cdb16cc4f23ab2ecf513fd91d06895424b478e0173900b4f2f42d36c``
+     - ``37d65a44cdb16cc4f23ab2ecf513fd91d06895424b478e0173900b4f2f42d36c``
    * - ``build/handoff/REV/primdist_shift.sdc``
      - ``constraints/shift.sdc``, written the same way
      - shift
      - ``3635b8c35d1690c268f0dda5ac328fd0af7790b8c64d9e92e3744cd2f3497c67``
      - ``7e7346b214125e8ee3b3cbede7361c4275af12bcd5eda7ecbd4fa65f2aaed913``
-     - ``93fe2798879824d1ed61114d2242c254992fce9152811b5b892803b8b0e92e94``
+     - ``44054162a2eda85da3a3621ab75dd81353a19811692f3254c3bf9d274aa1a057``
+     - ``44054162a2eda85da3a3621ab75dd81353a19811692f3254c3bf9d274aa1a057``
+
+
+Revision 3 needs new masks for these layers alone, read from the grade's
+and revision 3's GDS files layer by layer (``primdist.masks.txt``). Every
+other layer, the base layers and everything from V4 up among them, is
+equal in the two files, so revision 3 reuses the grade's masks there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS number)
+     - Polygons changed
+     - Area changed (um2)
+   * - M2 (20/0)
+     - 16
+     - 0.154
+   * - V1 (21/0)
+     - 36
+     - 0.012
+   * - V2 (25/0)
+     - 19
+     - 0.006
+   * - M3 (30/0)
+     - 19
+     - 0.308
+   * - V3 (35/0)
+     - 20
+     - 0.009
+   * - M4 (40/0)
+     - 10
+     - 0.357
+
+The spare list names each of the grade's 352 spare cells with its type,
+island and place. A later metal change of the grade or of revision 3 takes
+its cells from the islands that it lists as free (350 after revision 3).
 
 The speed grade has the same files in ``build/handoff/fast/``. Its
 functional SDC is ``constraints/func_fast.sdc`` written the same way, with

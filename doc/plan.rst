@@ -12,7 +12,9 @@ to the counter unit in API order. The block is one flat level in ASAP7 at
 instances) and ten ``fakeregfile_128x64`` macros (128 words of 64 bits, one
 read and one write port). The run-retirement revision and its speed grade
 at 1.125 GHz are patches on these sources (sections Run-retirement revision
-and Speed grade of 1.125 GHz).
+and Speed grade of 1.125 GHz). The grade carries spare cells, and its
+revision 3 is a change in metal alone on the grade's layout (section
+Spare cells and revision 3 of the grade).
 
 What the ports and registers show is specified in the interface page
 (Primitive distributor interface). This page gives the structure behind it,
@@ -799,3 +801,54 @@ The power grid and the bump map are the base's. At 3.6 mW per macro and the
 sustained workload, sign-off read 1.82% on VDD and 1.40% on VSS (run 20), so
 the grid needed no denser straps. The drop is an estimate, since the macro
 has a typical-only view.
+
+Spare cells and revision 3 of the grade
+---------------------------------------
+
+From release 1.3 the grade's layout carries spare cells and reads ``ID``
+bits 15:8 from kept tie pairs, so that a logic change can be made in metal
+alone while the base layers stay. The islands, their contents and their
+placement rule are in the floorplan page (section Spare cells). The base
+and the run-retirement revision have none, so a change of either needs
+every mask again.
+
+Revision 3 (level ``primdist-fast-eco``) is the first such change: the
+reset value of ``CONTROL.RUN_RETIRE_OFF`` becomes 1 and ``ID`` reads 3
+(interface page, section Revision 3 of the speed grade). It is built from
+these parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Place
+   * - RTL and testbench
+     - the grade's patched copy with ``eco/revision3/rtl.patch`` and
+       ``eco/revision3/bench.patch``, made in ``build/fast-eco/src`` by
+       ``make fast-eco-src`` (``eco/revision3/revision3.mk``); neither the
+       revision's nor the grade's patch list reads that folder
+   * - design description
+     - ``eco/revision3/design.json``
+   * - layout script
+     - ``flow/primdist-fast-eco/``: the connection edits from the grade's
+       final netlist (``edits.py``), the route of the changed nets alone in
+       a session read from the grade's DEF (``metal_route.tcl``) and the
+       splice of their wiring into a copy of that DEF (``splice_def.py``)
+   * - sign-off configuration
+     - ``signoff/primdist-fast-eco.toml``, with the grade's locked limits and
+       a ``[frozen]`` table against the grade's final layout
+   * - build folder
+     - ``build/fast-eco/``
+
+The reset value needs ``core_rst`` ORed into the bit's next state, because
+no scan flop has an asynchronous set. Synthesis has already ANDed
+``!core_rst`` into that next state, so the flop can take ``rst_n NAND
+!next`` from an inverter and a NAND2 of the nearest island, with ``rst_n``
+from the reset tree's inverter beside the flop. The synchronizer's own
+output net is never loaded, because it drives the AXI readies, which have
+no clock trim left once the tree is frozen. The tie swap of bit 8 moves
+one wire of 54 nm. The change keeps every instance and fill cell in place,
+routes seven nets on M1 to M4 and leaves M5 to M9 and their vias as they
+are, so its masks are those of M2 to M4 and V1 to V3 (record Spare cells
+in the grade and revision 3 in metal).
+

@@ -127,3 +127,52 @@ the final DEF):
    * - 2,9, 12,8, 12,9
      - 2, 2, 0
      - 2,934, 3,418, 2,954
+
+Release 1.3: the grade with spare cells and revision 3
+------------------------------------------------------
+
+The grade was laid out again with spare cells (run 25), so the draws were
+repeated on its new GDS, with the same method. Revision 3 changes wires in
+five windows only (8,0, 8,1, 9,0, 9,1 and 10,1, named from the changed
+nets' wire points in its DEF), so its draws were run until each of those
+five had been checked. The clean rebuild of run 27 gave both layouts again,
+equal in DEF and netlist, so the draws hold for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws
+     - Windows covered, of 176 outside the notch
+     - Violations
+     - Never checked
+   * - grade with spare cells (``build/fast/pnr/7_eco.gds``, run 25)
+     - 36: the draw of run 25, seeds 1 to 21, the odd seeds 23 to 39 and
+       seeds 41 to 46
+     - 164
+     - 0 in every draw
+     - 5,0 6,0 6,3 11,6 12,2 12,3 12,7 12,8 12,9 13,7 15,2 15,3
+   * - revision 3 (``build/fast-eco/pnr/8_metal.gds``, run 26)
+     - 4: the draw of run 26 and seeds 3, 4 and 14
+     - 105, all five windows with a changed wire among them
+     - 0 in every draw
+     - the rest (``drc_coverage_fast_eco.txt``)
+
+Every draw passed, with 29,000 to 33,000 markers in the stock rules. On the
+grade, 12,2, 12,3, 15,2 and 15,3 lie inside two FIFO macros, black boxes in
+the GDS. The other windows that no draw reached hold little logic among the
+fill and tap cells (counted by their origin in the final DEF), and no spare
+island:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Logic cells
+     - Fill and tap cells
+   * - 11,6, 6,3, 5,0, 6,0
+     - 72, 28, 10, 10
+     - 2,961, 3,271, 3,145, 3,134
+   * - 12,7, 13,7, 12,8, 12,9
+     - 6, 4, 2, 0
+     - 3,394, 2,843, 3,419, 2,962
