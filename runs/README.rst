@@ -312,3 +312,63 @@ that the stage was not reached.
      - 0 in every draw
      - -
      - DRC coverage of both layouts
+   * - 25
+     - 1c6153f (grade with spares)
+     - 8
+     - routed, timing ECO, GDS, whole sign-off run, then with --record: SIGNOFF PASS
+     - 26,035 / 34,571
+     - +35.5 / 0 (sign-off, extracted)
+     - +470.1 (flow)
+     - +27.6 SS, +8.9 FF
+     - 65 (global), 0 router violations
+     - 0
+     - 19,254, 43.9% (sign-off)
+     - Spare cells in the grade and revision 3 in metal
+   * - 26
+     - 1c6153f (revision 3 on run 25's layout)
+     - 8
+     - metal change, GDS, whole sign-off run with --record: SIGNOFF PASS, frozen 15 of 15
+     - 26,093 / 34,571
+     - +35.5 / 0 (sign-off, extracted)
+     - +470.1 (flow)
+     - +27.6 SS, +8.9 FF
+     - 0 router violations
+     - 0
+     - 19,254, 43.9% (sign-off)
+     - Spare cells in the grade and revision 3 in metal
+   * - 27
+     - 1c6153f
+     - 8
+     - make signoff in a fresh clone with the lock beside it: four levels rebuilt, SIGNOFF PASS for each; own checks of the grade and revision 3 again at ce916de
+     - 33,789 / 33,991 / 34,571 / 34,571
+     - +80.9, +80.2, +35.5 and +35.5 (sign-off, extracted)
+     - as runs 11, 15, 25 and 26
+     - +6.9, +6.9, +8.9 and +8.9 FF
+     - 0 router violations
+     - 0
+     - 19,254
+     - Release 1.3: clean rebuild of four levels, release runs and hand-off views
+   * - 28
+     - ce916de (layouts of run 27)
+     - 8
+     - signoff run --release on each level, and make handoff
+     - as run 27
+     - as run 27
+     - as run 27
+     - as run 27
+     - as run 27
+     - 0
+     - as run 27
+     - Release 1.3: clean rebuild of four levels, release runs and hand-off views
+   * - 29
+     - 1c6153f (layouts of runs 25 and 26)
+     - 8
+     - drc draws with --seed on the grade's and revision 3's layouts
+     - 34,571
+     - -
+     - -
+     - -
+     - -
+     - 0 in every draw
+     - -
+     - DRC coverage of both layouts
