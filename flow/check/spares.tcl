@@ -1,7 +1,9 @@
 # Spare cells and revision ties
 
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../primdist-fast/setup.tcl
+# Read the grade's settings unless a derivative names its own
+set setup_file [expr {[info exists ::env(SPARES_SETUP)] ? $::env(SPARES_SETUP) : "$script_dir/../primdist-fast/setup.tcl"}]
+source $setup_file
 source $script_dir/../lib/layout.tcl
 
 set def_file $::env(PNR_DEF)
