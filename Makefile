@@ -6,16 +6,18 @@ THREADS ?= 8
 
 # Load stage rules
 include $(wildcard tools/*.mk)
-include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk eco/revision3/revision3.mk flow/check/mask_list.mk)
+include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk compact/compact.mk eco/revision3/revision3.mk flow/check/mask_list.mk)
 
 SIGNOFF_CONFIG := signoff/primdist.toml
 ECO_CONFIG := signoff/primdist-eco.toml
 FAST_CONFIG := signoff/primdist-fast.toml
 FAST_ECO_CONFIG := signoff/primdist-fast-eco.toml
+COMPACT_CONFIG := signoff/primdist-compact.toml
 
 .PHONY: help ci check-function check-function-eco check-early signoff signoff-base signoff-eco
 .PHONY: check-function-fast check-early-fast signoff-fast check-function-fast-eco signoff-fast-eco ci-mask-selftest
 .PHONY: signoff-scripts signoff-scripts-eco readme-picture eco-picture
+.PHONY: check-early-compact signoff-compact
 
 help:
 	@echo "targets: bench bench-eco model synth floorplan place picture equiv check-targets ci"
@@ -28,7 +30,8 @@ $(PNR_DIR)/stamps/report.sum: $(PNR_DIR)/3_place.odb
 
 # Run what CI runs
 ci: check-function check-function-eco place equiv check-early check-targets \
-	check-function-fast fast-place check-early-fast check-targets-fast check-function-fast-eco ci-mask-selftest
+	check-function-fast fast-place check-early-fast check-targets-fast check-function-fast-eco ci-mask-selftest \
+	compact-src compact-place check-early-compact check-targets-compact
 
 check-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
@@ -58,16 +61,24 @@ check-early: place
 check-early-fast: fast-place
 	signoff run $(FAST_CONFIG) --early $(FAST_PNR_DIR)/3_place.def --out build/signoff/ci-early-fast -j 4
 
-# Rebuild both revisions, the speed grade and its revision 3 to GDS, sign each
-# off, then run the project's own checks on all four. One sign-off run at a
-# time, since each takes most of the memory.
-signoff: final views eco-synth eco-layout fast-gds fast-eco-synth fast-eco-layout fast-eco-gds
+check-early-compact: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PNR_DIR)/3_place.def --out build/signoff/ci-early-compact -j 4
+
+# Rebuild both revisions, the speed grade, its revision 3 and the compact
+# derivative to GDS, sign each off, then run the project's own checks on all
+# five. One sign-off run at a time, since each takes most of the memory.
+signoff: final views eco-synth eco-layout fast-gds fast-eco-synth fast-eco-layout fast-eco-gds compact-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); base=$$?; \
 	signoff run $(ECO_CONFIG) -j $(THREADS); eco=$$?; \
 	signoff run $(FAST_CONFIG) -j $(THREADS); fast=$$?; \
 	signoff run $(FAST_ECO_CONFIG) -j $(THREADS); fast_eco=$$?; \
-	$(MAKE) signoff-scripts signoff-scripts-eco signoff-scripts-fast signoff-scripts-fast-eco || exit 1; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$fast_eco -eq 0 ]
+	signoff run $(COMPACT_CONFIG) -j $(THREADS); compact=$$?; \
+	$(MAKE) signoff-scripts signoff-scripts-eco signoff-scripts-fast signoff-scripts-fast-eco \
+	  signoff-scripts-compact || exit 1; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$fast_eco -eq 0 ] && [ $$compact -eq 0 ]
+
+signoff-compact: compact-gds views
+	signoff run $(COMPACT_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-compact && exit $$status
 
 signoff-fast-eco: fast-gds fast-eco-synth fast-eco-layout fast-eco-gds views
 	signoff run $(FAST_ECO_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-fast-eco && exit $$status
