@@ -40,3 +40,15 @@ build/fast-eco/pnr/reports/8_metal_spares.png: build/fast-eco/pnr/8_metal.def bu
 
 doc/images/fast_eco_spares.png: build/fast-eco/pnr/reports/8_metal_spares.png
 	convert $< -resize 700x -colors 64 $@
+
+# Revision 3's DEF, netlist and GDS must hold the same instances, the
+# orphaned low tie of ID bit 8 included, at the DEF's places
+.PHONY: fast-eco-same-instances
+
+fast-eco-same-instances: build/fast-eco/pnr/8_metal.def build/fast-eco/pnr/8_metal.v build/fast-eco/pnr/8_metal.gds \
+	  flow/check/same_instances.py
+	python3 flow/check/same_instances.py --def build/fast-eco/pnr/8_metal.def \
+	  --netlist build/fast-eco/pnr/8_metal.v --gds build/fast-eco/pnr/8_metal.gds \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
