@@ -10,7 +10,7 @@ REVISION3_USED       := $(REVISION3_PNR_DIR)/spares_used.txt
 
 # Run revision 3's own checks on its patched layout
 signoff-scripts-fast-eco: fast-eco-equiv-final fast-eco-scan-sim fast-eco-xcheck fast-eco-vt-share \
-	  fast-eco-spares fast-eco-masks fast-eco-masks-selftest
+	  fast-eco-spares fast-eco-masks fast-eco-masks-selftest fast-eco-same-instances
 
 # Prove the patched netlist equal to revision 3's RTL, guided by its synthesis stages
 fast-eco-equiv-final: fast-eco-src $(REVISION3_PNR_DIR)/8_metal.v

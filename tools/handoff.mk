@@ -167,10 +167,17 @@ $(HANDOFF_DIR)/fast-eco/$(DESIGN).spares.txt: $(abspath $(HANDOFF_FAST_ECO)).def
 	@mkdir -p $(dir $@)
 	cp $(REVISION3_REPORTS)/8_metal_spares.txt $@
 
-$(HANDOFF_DIR)/fast-eco/$(DESIGN).masks.txt: $(abspath $(HANDOFF_FAST_ECO)).gds $(abspath $(HANDOFF_FAST)).gds
-	$(MAKE) fast-eco-masks fast-eco-masks-selftest
-	@mkdir -p $(dir $@)
-	cp $(REVISION3_PNR_DIR)/masks/mask_list.txt $@
+# The mask list is made in a folder of the hand-off's own from the two GDS
+# copies above, so that no other rule writes the list that is copied (the
+# mask list rule removes and rewrites its list on every call, as
+# fast-eco-masks does for the own checks), and no layout is remade for it.
+HANDOFF_MASK_DIR := $(HANDOFF_DIR)/fast-eco/masks
+
+$(HANDOFF_DIR)/fast-eco/$(DESIGN).masks.txt: $(HANDOFF_DIR)/fast/$(DESIGN).gds $(HANDOFF_DIR)/fast-eco/$(DESIGN).gds \
+	  flow/check/mask_list.py flow/check/mask_spoil.py
+	$(MAKE) mask-list mask-list-selftest MASK_BEFORE=$(HANDOFF_DIR)/fast/$(DESIGN).gds \
+	  MASK_AFTER=$(HANDOFF_DIR)/fast-eco/$(DESIGN).gds MASK_DIR=$(HANDOFF_MASK_DIR)
+	cp $(HANDOFF_MASK_DIR)/mask_list.txt $@
 
 # Each check must fail on a spoiled copy of a base view: the corners' models
 # of each mode swapped, a scan port taken out of the shift models, a clock
