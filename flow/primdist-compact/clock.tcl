@@ -4,6 +4,7 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/setup.tcl
 source $script_dir/../lib/layout.tcl
 source $script_dir/outline.tcl
+source $script_dir/port_timing.tcl
 set_thread_count $threads
 
 set out_dir $::env(PNR_DIR)
@@ -235,6 +236,13 @@ stage_log [format "balance: %d buffers at axi_clk, mean insertion %.1f ps from c
 # Port delays now count from the registers' mean clock arrival.
 read_sdc $::env(PNR_FUNC_SDC)
 estimate_parasitics -placement
+
+# Time the ports as sign-off does
+# The flow's timer counts an output from the reference register's early
+# arrival for setup and credits the tree it shares with the launch, while
+# sign-off takes the late arrival with no credit, so the delays are eased by
+# the difference before repair sees them.
+align_port_delays $place(setup_corner)
 report_clock_trees $report_dir/4_cts_clocks_built "clock tree before repair"
 
 # Repair setup, then hold at both corners

@@ -4,6 +4,7 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/setup.tcl
 source $script_dir/../lib/layout.tcl
 source $script_dir/outline.tcl
+source $script_dir/port_timing.tcl
 set_thread_count $threads
 
 set report_dir $::env(PNR_REPORTS)
@@ -38,6 +39,9 @@ if {$stage eq "3_place"} {
 # mean, and sign-off picks it on extracted wires. Picked before extraction,
 # it was an AXI register about 30 ps early.
 read_sdc [require_file $::env(PNR_SDC) "$mode constraints"]
+if {$stage ne "3_place"} {
+  align_port_delays $place(setup_corner)
+}
 
 # Report the worst paths and the slack
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

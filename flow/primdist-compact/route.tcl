@@ -4,6 +4,7 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/setup.tcl
 source $script_dir/../lib/layout.tcl
 source $script_dir/outline.tcl
+source $script_dir/port_timing.tcl
 set_thread_count $threads
 
 set out_dir $::env(PNR_DIR)
@@ -63,7 +64,9 @@ stage_log [format "balance on global routes: axi_clk mean insertion %.1f ps from
   $gap $cts(balance_corner)]
 
 # Repair timing on the global routes
+# The port delays are aligned with sign-off's reading on these wires first.
 estimate_parasitics -global_routing
+align_port_delays $place(setup_corner)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
