@@ -22,6 +22,7 @@ COMPACT_ENV := PNR_DIR=$(COMPACT_PNR_DIR) PNR_REPORTS=$(COMPACT_REPORTS) PNR_NET
 COMPACT_SCRIPTS := $(COMPACT_FLOW)/setup.tcl $(COMPACT_FLOW)/outline.tcl $(COMPACT_FLOW)/pins.txt \
   flow/primdist-fast/spares.tcl $(LAYOUT_SCRIPTS)
 COMPACT_SDC_FILES := $(wildcard constraints/*.sdc)
+COMPACT_PORT_TIMING := $(COMPACT_FLOW)/port_timing.tcl
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-gds
 
@@ -63,9 +64,9 @@ $(eval $(call compact_stage,floorplan,2_floorplan,floorplan.tcl,$(COMPACT_FLOW)/
   $(COMPACT_SCRIPTS) $(COMPACT_NETLIST) $(PNR_SCAN_DIR)/swap.tcl))
 $(eval $(call compact_stage,place,3_place,place.tcl,$(COMPACT_FLOW)/place.tcl $(COMPACT_SCRIPTS) \
   $(COMPACT_PNR_DIR)/2_floorplan.odb $(COMPACT_FUNC_SDC) $(PNR_SCAN_DIR)/stitch.tcl))
-$(eval $(call compact_stage,cts,4_cts,clock.tcl,$(COMPACT_FLOW)/clock.tcl $(COMPACT_SCRIPTS) \
+$(eval $(call compact_stage,cts,4_cts,clock.tcl,$(COMPACT_FLOW)/clock.tcl $(COMPACT_SCRIPTS) $(COMPACT_PORT_TIMING) \
   $(COMPACT_PNR_DIR)/3_place.odb $(COMPACT_SDC_FILES)))
-$(eval $(call compact_stage,route,5_route,route.tcl,$(COMPACT_FLOW)/route.tcl $(COMPACT_SCRIPTS) \
+$(eval $(call compact_stage,route,5_route,route.tcl,$(COMPACT_FLOW)/route.tcl $(COMPACT_SCRIPTS) $(COMPACT_PORT_TIMING) \
   $(COMPACT_PNR_DIR)/4_cts.odb $(COMPACT_SDC_FILES)))
 $(eval $(call compact_stage,final,6_final,finish.tcl,$(COMPACT_FLOW)/finish.tcl $(COMPACT_SCRIPTS) \
   $(COMPACT_PNR_DIR)/5_route.odb $(COMPACT_SDC_FILES) $(COMPACT_PNR_DIR)/primdist.bumps.txt))
@@ -86,7 +87,7 @@ $(COMPACT_PNR_DIR)/6_final.def $(COMPACT_PNR_DIR)/6_final.v: $(COMPACT_PNR_DIR)/
 # $(1) stage, $(2) further reports to show
 define compact_timing
 $(COMPACT_REPORTS)/$(1)_timing.txt: $(COMPACT_PNR_DIR)/$(1).odb $(COMPACT_FLOW)/report.tcl $(COMPACT_SCRIPTS) \
-	  $(COMPACT_SDC_FILES)
+	  $(COMPACT_PORT_TIMING) $(COMPACT_SDC_FILES)
 	$(COMPACT_ENV) PNR_STAGE=$(1) PNR_MODE=func PNR_SDC=$(COMPACT_FUNC_SDC) $(COMPACT_TOOL) \
 	  -log $(COMPACT_REPORTS)/$(1)_func.log $(COMPACT_FLOW)/report.tcl
 	$(COMPACT_ENV) PNR_STAGE=$(1) PNR_MODE=shift PNR_SDC=$(COMPACT_SHIFT_SDC) $(COMPACT_TOOL) \

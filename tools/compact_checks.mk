@@ -35,7 +35,7 @@ endef
 
 # Run the derivative's own checks on its final layout and RTL
 signoff-scripts-compact: check-targets-compact compact-check-final compact-scan-sim compact-xcheck \
-	  compact-equiv-final compact-vt-share compact-spares compact-spares-selftest compact-clocks
+	  compact-equiv-final compact-vt-share compact-spares compact-spares-selftest compact-clocks compact-ports-signoff
 
 # Run the floorplan and placement checks of CI
 check-targets-compact: compact-check-layout compact-check-layout-selftest
