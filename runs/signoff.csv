@@ -20,6 +20,27 @@ primdist,setup_slack_ns,0.080888
 primdist,synth_cells,26126
 primdist,timed_endpoints,40260
 primdist,wire_length_um,332598
+primdist-compact,bench_broadcast_rate_pct,100
+primdist-compact,bench_cycles_per_retired,4.5
+primdist-compact,bench_cycles_per_retired_random_owner,7.8
+primdist-compact,bench_retire_rate_pct,9.9
+primdist-compact,bench_rotation_cycles,9
+primdist-compact,bench_visible_cycles,7
+primdist-compact,bench_window_from_ns,699
+primdist-compact,bench_window_to_ns,3365
+primdist-compact,cell_area_um2,5494.55
+primdist-compact,core_area_um2,14197.4
+primdist-compact,die_area_um2,14728.1
+primdist-compact,excepted_endpoints,16
+primdist-compact,exceptions,4
+primdist-compact,hold_slack_ns,0.00716
+primdist-compact,max_delays_ns,0.5
+primdist-compact,period_ns,1.06666
+primdist-compact,power_mw,41.1
+primdist-compact,setup_slack_ns,0.038455
+primdist-compact,synth_cells,26136
+primdist-compact,timed_endpoints,40496
+primdist-compact,wire_length_um,289527
 primdist-eco,bench_broadcast_rate_pct,100
 primdist-eco,bench_cycles_per_retired,4.5
 primdist-eco,bench_cycles_per_retired_random_owner,7.8
