@@ -8,6 +8,7 @@ HANDOFF_BASE    ?= $(PNR_DIR)/6_final
 HANDOFF_ECO     ?= build/eco/pnr/7_eco
 HANDOFF_FAST    ?= build/fast/pnr/7_eco
 HANDOFF_FAST_ECO ?= build/fast-eco/pnr/8_metal
+HANDOFF_COMPACT ?= build/compact/pnr/6_final
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES   := func shift
 
@@ -18,14 +19,16 @@ HANDOFF_STA      ?= sta -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CHECK    := flow/handoff/check.tcl $(LAYOUT_SCRIPTS)
 HANDOFF_MODE_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-selftest
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact handoff-selftest
 
-handoff: handoff-base handoff-eco handoff-fast handoff-fast-eco
+handoff: handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact
 handoff-base: $(HANDOFF_DIR)/base/$(DESIGN).sha256
 handoff-eco: $(HANDOFF_DIR)/eco/$(DESIGN).sha256
 handoff-fast: $(HANDOFF_DIR)/fast/$(DESIGN).sha256 $(HANDOFF_DIR)/fast/$(DESIGN).spares.txt
 handoff-fast-eco: $(HANDOFF_DIR)/fast-eco/$(DESIGN).sha256 $(HANDOFF_DIR)/fast-eco/$(DESIGN).spares.txt \
   $(HANDOFF_DIR)/fast-eco/$(DESIGN).masks.txt
+handoff-compact: $(HANDOFF_DIR)/compact/$(DESIGN).sha256 $(HANDOFF_DIR)/compact/$(DESIGN).spares.txt \
+  $(HANDOFF_DIR)/compact/$(DESIGN).bumps.toml
 
 # Send a step to its log, and show the log's end when it fails
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -154,6 +157,18 @@ $(eval $(call handoff_revision,$(HANDOFF_DIR)/base,$(abspath $(HANDOFF_BASE))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/eco,$(abspath $(HANDOFF_ECO))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast,$(abspath $(HANDOFF_FAST)),func_fast))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast-eco,$(abspath $(HANDOFF_FAST_ECO)),func_fast))
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/compact,$(abspath $(HANDOFF_COMPACT))))
+
+# The derivative's spare list after its check and the check's self-test,
+# and its bump map, which the chip must provide
+$(HANDOFF_DIR)/compact/$(DESIGN).spares.txt: $(abspath $(HANDOFF_COMPACT)).def
+	$(MAKE) compact-spares compact-spares-selftest
+	@mkdir -p $(dir $@)
+	cp $(COMPACT_CHECK_DIR)/6_final_spares.txt $@
+
+$(HANDOFF_DIR)/compact/$(DESIGN).bumps.toml: signoff/primdist-compact.power.toml
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # The spare list of the grade and of revision 3, and revision 3's mask list,
 # each after its check and the check's self-test have passed
