@@ -372,3 +372,27 @@ that the stage was not reached.
      - 0 in every draw
      - -
      - DRC coverage of both layouts
+   * - 30
+     - 47ed1b1 (compact derivative)
+     - 8
+     - routed, GDS, whole sign-off run: all checks pass but record (no row yet)
+     - 26,136 / 34,260
+     - +70.0 / 0 (sign-off, extracted)
+     - +476.6 (flow)
+     - +29.5 SS, +6.2 FF
+     - 84 (global), 0 router violations
+     - 0
+     - 14,197, 54.70% at the floorplan
+     - The compact derivative in a rectangular tile
+   * - 31
+     - dd2f1ad (ports timed as sign-off times them)
+     - 8
+     - clock tree to GDS again, whole sign-off run with --record: SIGNOFF PASS
+     - 26,136 / 34,197
+     - +38.5 / 0 (sign-off, extracted)
+     - +476.7 (flow)
+     - +29.4 SS, +7.2 FF
+     - 87 (global), 0 router violations
+     - 0
+     - 14,197, 54.70% at the floorplan
+     - The compact derivative in a rectangular tile; Port timing of the compact derivative
