@@ -11,6 +11,7 @@ the run-retirement revision's plan added the cases marked E, a reading
 of the driver controls of release 1.1 added the cases marked D, and a
 reading of the plan of the 1.125 GHz speed grade of release 1.2 added the
 cases marked G.
+A reading of the plan of the compact derivative added the cases marked J.
 
 .. list-table::
    :header-rows: 1
@@ -441,3 +442,87 @@ cases marked G.
      - Release 1.3 withdraws the grade's views of release 1.2 in the
        integration notes.
      - none (a hand-off statement)
+   * - J1
+     - Compact derivative: the first plan fixed a die of at most
+       14,750 um2 and sized it by the base's method, with H in steps of
+       0.54 um and W the aspect times H rounded to 0.432 um. With
+       7,790 um2 of cells, macros, spares and taps at 1.5:1, H = 98.82 um
+       gives 55.19%, so the method steps on to H = 99.36 um and
+       W = 149.04 um, a die of 14,808.6 um2. At 1.75:1 it gives
+       14,752.6 um2, and 36 of the 51 aspects from 1.50 to 2.00 land above
+       14,750 um2. The plan's own example of 148.5 um by 99.0 um lies on
+       neither grid.
+     - high
+     - H and W are each chosen on their own grid for the smallest die that
+       meets 55% within 0.5 points inside the aspect range. The goal is
+       14,900 um2, and the sizing stops when the die exceeds it.
+     - the floorplan target check on the derivative (``make
+       check-targets-compact``) and on its routed layout (``make
+       compact-check-final``), and sign-off's ``die_area_um2`` goal
+       (``signoff/primdist-compact.toml``): 149.040 um by 98.820 um,
+       14,728.1 um2 at 54.70% after the scan swap with spares and taps,
+       both checks pass (runs 30 and 31)
+   * - J2
+     - Compact derivative: the plan allowed no detailed route while global
+       routing showed overflow. The base at 46% had 208 gcell edges over
+       the adjusted capacity in its route stage's global route, and the
+       grade 102 and then 65 (runs 20 and 25), and each routed in detail
+       with no violation, so the gate was stricter than any run of this
+       design has met. The macros and their halos take a fixed 3,592 um2,
+       so the cell density in the rows outside them rises from about 37%
+       to about 47%, which is 27% more and not the fifth that the plan
+       gave. The plan's fallback of a lower utilization does not fit the
+       goal, because 54% needs about 14,960 um2.
+     - high
+     - Global routing is judged against the base's 208 edges with the same
+       layer adjustments and by where its hot spots lie, and the detailed
+       router's violations decide. The demand figures are corrected, and
+       no utilization fallback is kept. If the route still fails after
+       three attempts, the miss stays listed.
+     - the route stage's global-route count (``5_route_congestion.rpt``)
+       and congestion map (``make compact-congestion-picture``) on the
+       derivative beside the base's (record Closure findings on the
+       signed-off base layout), and the detailed router's violation count
+       (``5_route_drc_check.rpt``): 84 and 87 edges with hot spots over the
+       counter unit and at the inner FIFO macros' pin edges, routed with 0
+       violations (runs 30 and 31, record The compact derivative in a
+       rectangular tile)
+   * - J3
+     - Compact derivative: bumps "at most 40 um apart per rail" allow a
+       map that fails the drop limit. The M9 straps of a net stand 10.8 um
+       apart and a pad is 12 um wide, so with 40 um between the pads of a
+       row about 1.7 of every 3.7 straps of the row's net have no pad. A
+       macro has one strap of each net over it and no M8 strap, so it is
+       fed along that strap from its ends alone. Each slice band still
+       holds four macros and four slices, in about 16% less area (about
+       4.8 W/mm2), which the base's estimate of finding R7 puts at about
+       2.4%. The base's first map, at 36 um, read 6.58% on VDD at a macro
+       whose strap had no pad.
+     - high
+     - The base's bump rules carry over. Every M9 strap of a row's net has
+       a pad over it, every macro has a pad row of each net over it, and
+       the pad rows of each net stand at most 28 um apart over both slice
+       bands. With 12 um pads 2 um apart and the two nets' pads 5.4 um
+       apart in x, the rows stand 14.0 um apart, 28.0 um per net. The map
+       is a stated requirement on the chip (integration notes, section
+       Compact derivative).
+     - sign-off ``ir`` on the derivative with its committed map
+       (``signoff/primdist-compact.power.toml``) and its drop map (``make
+       compact-drop-map``): seven rows 14.0 um apart with 28 VDD and 21
+       VSS pads, 1.66% on VDD and 1.36% on VSS (run 31)
+   * - J4
+     - Compact derivative: the grade clocks the core reset synchronizer
+       about 33 ps (up to 40 ps) ahead of the registers' mean arrival, and
+       sign-off counts it as a port register, 30.2 ps and 42.8 ps from the
+       mean in the grade's runs 20 and 25, outside the 30 ps window. At
+       1066.67 ps the readies have about 285 ps after the 750 ps port
+       budget and the uncertainty. The revision's layout on the base's
+       tree read +111.8 ps on them at that clock with no early clock,
+       while the early clock costs hold at FF.
+     - low
+     - The derivative is built without the synchronizer's early clock,
+       with the base's window for port registers.
+     - sign-off ``clocks`` (port skew of ``core_clk``) and ``slack`` (the
+       readies' setup at SS and hold at FF) on the derivative
+       (``signoff/primdist-compact.toml``): port skew 9.6 ps, readies
+       +161.5 ps at SS and +41.7 ps at FF (run 31)

@@ -538,3 +538,321 @@ The placement stage writes the islands and the tie pairs, with their
 places, to ``build/fast/pnr/spares.tsv``. ``make fast-spares`` checks the
 final layout against it and lists every spare with its type, island and
 place.
+
+Compact derivative
+------------------
+
+The compact derivative ``primdist-compact`` is for a chip on the same
+30 Gb/s memory that has no command processor tile beside the distributor,
+so the block takes a plain rectangle there. It synthesizes the grade's
+patched sources unchanged (run retirement with the driver controls and
+``ID`` revision 2 from the kept tie pairs) at the base's clocks,
+``core_clk`` at 1066.67 ps and ``axi_clk`` at 2133.33 ps, and its flow adds
+the grade's spare islands. The uncertainty, port budgets, modes and port
+names are those of the base. The base was sized at 46% because it is
+limited by its wiring, and the derivative lays the same function out at 55%
+starting utilization to recover that area.
+
+You build its layout with ``make compact-floorplan``, ``compact-place``,
+``compact-cts``, ``compact-route`` and ``compact-final``, into
+``build/compact/pnr/``. The settings are in
+``flow/primdist-compact/setup.tcl``, which sources the base's settings and
+changes what differs, and the pin order is in
+``flow/primdist-compact/pins.txt``. Layout figures in this section come from
+the derivative's first floorplan run (``make compact-floorplan``, log
+``build/compact/pnr/reports/2_floorplan.log``) unless another stage is
+named.
+
+Outline
+~~~~~~~
+
+The die is a rectangle W wide and H tall, with its origin at the lower-left
+corner and an aspect W/H from 1.5 to 2. The cross-die hops of the ring
+(station 3 to 4 along the south, and 7 through the master to 0 along the
+north) grow with W. Each side edge must carry the pins of four slices, and
+the base's west edge already carries four slices' pins in 99.9 um. A height
+near the base's is therefore enough, and the lowest aspect gives the
+shortest hops. With W near 149 um the hops cross about 105 um between the
+two slice bands, against about 140 um in the base. The sizing searches
+aspects from 1.50 to 1.55 only (``floorplan(aspect_sizing)``), which leaves
+the two grids room to meet the target near the lowest aspect.
+
+The core is inset by 1.08 um on every side, as in the base, so its area is
+(W - 2.16 um) (H - 2.16 um). The die is sized for 55% of the core after the
+scan swap, counting the standard cells, the spare cells, the taps and the
+macros, and the target check (``make check-targets-compact``) holds the
+floorplan to 55% within 0.5 points. H is a multiple of the 0.54 um rail
+pair and W of the 0.432 um site grid. The script tries each H over a range
+around the estimate, takes for it the narrowest W that keeps the fill at or
+below 55%, and keeps the pair with the smallest die. W is not derived from
+H by the aspect as in the base, because that rounding steps over the goal
+at many aspects (design review, finding J1). The script stops with an error
+when the smallest die exceeds 14,900 um2, the specification's goal, or when
+its fill falls more than 0.5 points below the target.
+
+A first outline is sized from the synthesized netlist (142.560 um by
+93.960 um), and the outline is sized again after the scan swap and the
+spare cells. The floorplan run gave these figures.
+
+=============================================  ==============
+Item                                           Area (um2)
+=============================================  ==============
+Standard cells with scan flops and spares      4,861.9
+Taps and end caps                              94.9
+Ten macros, 8.36 um by 33.6 um                 2,809.0
+Total                                          7,765.8
+Core, 146.880 um by 96.660 um                  14,197.4
+Utilization at the floorplan                   54.70%
+Die, 149.040 um by 98.820 um                   14,728.1
+=============================================  ==============
+
+H is 183 rail pairs and W is 345 steps of 0.432 um, which gives an aspect
+of 1.508. The die is 15.9% smaller than the base's L (17,508 um2) and
+171.9 um2 under the goal. The sizing estimates the taps before they are
+placed and put the fill at 54.91%. The placed taps gave 54.70%.
+
+The macros and their halos take a fixed 3,592 um2, so the cell density in
+the rows outside them rises from about 37% in the base to 46.7%. That is
+about 27% more local demand, against an estimated 14% more global demand.
+Congestion, not timing, is therefore the expected limit. It is judged at
+the route stage's global route against the base's 208 gcell edges over the
+adjusted capacity, with the same layer adjustments, and by where the hot
+spots lie, and the violations of detailed routing decide (design review,
+finding J2). No lower utilization is kept as a fallback, because 54% would
+need about 14,960 um2.
+
+Macros
+~~~~~~
+
+Only R0 (pins west) and MY (pins east) are used, as in the base. Each slice
+band holds two columns of two FIFO macros. The inner column holds the
+band's north pair and the outer column its south pair, flush with the core
+edge, and the two columns face their pin edges toward each other across a
+channel inside the band. The table banks face each other across a channel
+at the top of the core, near the centre.
+
+=======================  ===========  ==================  ============================
+Macros                   Orientation  Lower left (um)     Place
+=======================  ===========  ==================  ============================
+FIFOs of slices 0 and 1  R0           (23.598, 62.640),   west band, inner column,
+                                      (23.598, 25.920)    slice 0 at the top
+FIFOs of slices 2 and 3  MY           (2.052, 38.880),    west band, outer column at
+                                      (2.052, 2.160)      the core edge, slice 3 at
+                                                          the bottom
+FIFOs of slices 7 and 6  MY           (110.052, 62.640),  east band, inner column,
+                                      (110.052, 25.920)   slice 7 at the top
+FIFOs of slices 5 and 4  R0           (131.598, 38.880),  east band, outer column,
+                                      (131.598, 2.160)    slice 4 at the bottom
+Table banks 0 and 1      MY, R0       (56.052, 62.640),   top of the core, facing
+                                      (77.598, 62.640)    each other near 0.48 W
+=======================  ===========  ==================  ============================
+
+Each macro's x is moved onto the M9 strap pitch and its y onto the 2.16 um
+macro grid, with the base's halos. The west outer column therefore stands
+0.97 um inside the core edge, the bottom macros 1.08 um above the core's
+bottom edge and the top macros 1.50 um under its top edge. The two macros
+of a column stand 3.12 um apart. The east outer column cannot stand at the
+core edge, because its nearest place on the strap pitch lies past the
+edge, and the script steps it back by one pitch. It stands 8.0 um inside
+the edge and leaves about 6.9 um of rows between its halo and the east
+pins.
+
+The inner columns span y = 25.92 to 96.24 um and the outer ones y = 2.16
+to 72.48 um, so the pin edges face each other from y = 25.92 to 72.48 um.
+Each band therefore has open rows at its outer top corner and its inner
+bottom corner, in the stripes of its end slices. A channel between two
+facing pin edges is 2 x 10.8 - 8.36 - 0.054 = 13.19 um wide, as in the
+base (x = 10.41 to 23.60 um in the west band, 118.41 to 131.60 um in the
+east band and 64.41 to 77.60 um between the table banks), and about 11 um
+of it has rows. That holds about five hold buffers for each of the 80 timed
+inputs of the macros on both sides.
+
+As in the base's west band, the stacked pairs do not line up with the
+slices' stripes. The FIFO of slice 1 spans y = 25.92 to 59.52 um and that
+of slice 2 y = 38.88 to 72.48 um, so each lies mostly beside the other
+slice's stripe, and slices 6 and 5 in the east band are placed the same
+way.
+
+Regions
+~~~~~~~
+
+The regions work as in the base and are released before repair. Each slice
+region takes one quarter of H on its band. The north, centre and south
+regions keep the base's heights and are centred between the bands. The
+fill is that of the floorplan run (``2_floorplan_regions.txt``), in which
+15,201 unnamed cells joined a region.
+
+==============  ==========================  ===============================  =============
+Region          Box (fractions of W, H)     Members                          Fill
+==============  ==========================  ===============================  =============
+slice0..slice3  x 0 to 0.28, one quarter    ``g_slice[N].u_slice``, north    51.3%, 69.7%,
+                of H each                   to south                         71.2%, 50.5%
+slice4..slice7  x 0.72 to 1, one quarter    ``g_slice[N].u_slice``, south    50.7%, 71.7%,
+                of H each                   to north                         70.2%, 52.2%
+north           x 0.31 to 0.69, y 0.76      ``u_intake``, ``u_spine_west``,  67.3%
+                to 1                        ``u_spine_east``, ``u_master``,
+                                            ``u_table``
+centre          x 0.36 to 0.64, y 0.20      ``u_counter``                    50.2%
+                to 0.55
+south           x 0.30 to 0.70, y 0 to      ``u_regs``                       25.6%
+                0.16
+==============  ==========================  ===============================  =============
+
+The east stripes are equal here, because no row of macros cuts the east
+band as in the base. The middle stripes (slices 1, 2, 5 and 6) lie beside
+both macro columns and have about 510 to 520 um2 of rows, so they fill to
+about 70%, against about 51% in the end stripes with about 710 um2. Every
+region is under the 85% stop. The south region holds the register block
+alone. In the grade it also holds the reset synchronizers, to keep them at
+the AXI pins for the early synchronizer clock, which the derivative does not
+use (see Clock tree and placement below).
+
+Pins
+~~~~
+
+The pins follow the base's pattern, with the east engines spread over the
+whole east edge. Each engine's 149 pins take 0.23 H (22.7 um), against
+23.0 um on the base's west edge and 13.0 um under its notch. West and east
+pins alternate between M4 and M6, north and south pins between M5 and M7.
+The floorplan run placed all 1,471 pins from the table.
+
+======  ==============================  ==============  ================
+Edge    Pins                            Span            Span (um)
+======  ==============================  ==============  ================
+West    engine 0                        0.99 to 0.76 H  97.83 to 75.10
+West    engine 1                        0.74 to 0.51 H  73.13 to 50.40
+West    engine 2                        0.49 to 0.26 H  48.42 to 25.69
+West    engine 3                        0.24 to 0.01 H  23.72 to 0.99
+East    engine 4                        0.01 to 0.24 H  0.99 to 23.72
+East    engine 5                        0.26 to 0.49 H  25.69 to 48.42
+East    engine 6                        0.51 to 0.74 H  50.40 to 73.13
+East    engine 7                        0.76 to 0.99 H  75.10 to 97.83
+North   ``pa_valid``, ``pa_desc``,      0.30 to 0.60 W  44.71 to 89.42
+        ``pa_ready``
+South   ``scan_in``                     0.30 to 0.34 W  44.71 to 50.67
+South   AXI4-Lite write channels        0.35 to 0.48 W  52.16 to 71.54
+South   ``core_clk``                    0.49 to 0.50 W  73.03 to 74.52
+South   ``axi_clk``                     0.51 W          76.01
+South   ``core_rst_n``, ``axi_rst_n``,  0.52 to 0.53 W  77.50 to 78.99
+        ``scan_en``
+South   AXI4-Lite read channels         0.54 to 0.67 W  80.48 to 99.86
+South   ``scan_out``                    0.68 to 0.72 W  101.35 to 107.31
+======  ==============================  ==============  ================
+
+Each engine group holds its wk, rq and of pins in that order. The pins of
+a row are placed in table order from the first fraction to the second, so
+the west edge runs north to south and the east edge south to north.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries the grade's spare cells by the grade's rule
+(section Spare cells). It has 32 islands of eleven cells, 352 cells or
+about 1% of the placed instances, and reads ``ID`` bits 15:8 from eight
+kept tie pairs (``u_regs.u_revision``), which give revision 2. The
+floorplan stage creates the cells right after the scan swap, so they count
+in the 54.70%. The placement stage places them after the first global
+placement with the grade's settings (bins of 25 um, a quarter of the mean
+bin's logic, at least 6 um from every macro) and writes them with the tie
+pairs to ``build/compact/pnr/spares.tsv``. In the first placement run no
+island stands in a macro channel, and the tie pairs stand in the register
+block's region.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the base's. The floorplan run drew 114 M8 straps on VDD
+and 110 on VSS. On M9 it has 14 VDD straps (x = 2.7 to 143.1 um) and 13
+VSS straps (x = 8.1 to 137.7 um), 10.8 um apart per net, and a short VSS
+strap at x = 145.716 um from y = 1.04 to 73.48 um beside the east edge.
+
+The derivative is expected to draw about 41.5 mW at the sustained workload
+(3 mW per macro), as the run-retirement revision did at sign-off (41.48 mW,
+run 15), in a die about 16% smaller than the L. Scaled by the power density, the
+base's grid would read about 1.9% on VDD, where the base read 1.60%. Each
+slice band holds four macros and four slices at about 4.8 W/mm2, more than
+the base's east band, so the bump map keeps the base's rules over both
+bands.
+
+1. In each pad row, every M9 strap of the row's net has a pad over it. A
+   pad stands midway between two straps of its net, over a strap of the
+   other net, and the pads of a net stand 21.6 um apart in x (two strap
+   pitches).
+2. Every macro has a pad row of each net over it.
+3. The pad rows of each net stand at most 28 um apart over both slice
+   bands.
+
+The row pitch follows from these rules. Pads are 12 um square and must
+stand at least 2 um apart. A VSS pad stands 5.4 um in x from the nearest
+VDD pad, so the pads of two neighbouring rows overlap in x, and the rows
+must stand at least 14 um apart. The rows alternate VDD and VSS, so each
+net's rows stand two row pitches apart, and rule 3 allows at most 14 um
+between rows. The rows are therefore exactly 14.0 um apart, 28.0 um per
+net, and run over the whole core, since both bands need them
+(``bumps(row_pitch)``).
+
+The floorplan run centred seven rows in the core, each with seven pads.
+No strap needed an edge pad of its own, and no bump centre lies within a
+quarter pad (3 um) of the core edge.
+
+========  ================================  ==================================
+Rail      Row y (um)                        Pad x (um)
+========  ================================  ==================================
+VDD       7.41, 35.41, 63.41, 91.41         8.1, 29.7, 51.3, 72.9, 94.5,
+                                            116.1, 137.7
+VSS       21.41, 49.41, 77.41               13.5, 35.1, 56.7, 78.3, 99.9,
+                                            121.5, 143.1
+========  ================================  ==================================
+
+This gives 28 VDD and 21 VSS bumps with 392 and 288 feed points, seven on
+every strap of the net under a pad, as in the base. The VSS pads at
+x = 143.1 um also cover the short edge strap, which ends at y = 73.48 um
+under the pads of the top VSS row and takes fewer points there. Every macro
+has a row of each net over it.
+
+==================================  ==============  ================  ================
+Macros                              y span (um)     VDD rows (y, um)  VSS rows (y, um)
+==================================  ==============  ================  ================
+FIFOs of slices 3 and 4             2.16 to 35.76   7.41, 35.41       21.41
+FIFOs of slices 1 and 6             25.92 to 59.52  35.41             49.41
+FIFOs of slices 2 and 5             38.88 to 72.48  63.41             49.41
+FIFOs of slices 0 and 7, table      62.64 to 96.24  63.41, 91.41      77.41
+==================================  ==============  ================  ================
+
+The floorplan stage writes the map to
+``build/compact/pnr/primdist.bumps.toml``, ``primdist.bumps.txt`` and
+``2_floorplan_bumps.txt``. You copy it into
+``signoff/primdist-compact.power.toml`` with ``make compact-power-map``
+after a floorplan change, because sign-off checks that the committed copy
+equals the built one. On this map sign-off reads a static drop of 1.66%
+on VDD and 1.36% on VSS at TT (run 31, ``doc/images/compact_drop.png``
+from ``make compact-drop-map``).
+
+Clock tree and placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built as in the base, as one bounded-skew tree from each
+port with every gated net listed and the port registers on ungated leaves
+within the 30 ps window around their mean arrival. The grade clocks the
+core reset synchronizer early to close the AXI readies. The derivative does
+not, because at 1066.67 ps the readies have about 285 ps after the 750 ps
+port budget and the uncertainty. The early clock would put the synchronizer
+33 to 40 ps ahead of the mean, outside that window, and cost hold at FF
+(design review, finding J4).
+
+The first placement (``3_place_timing.txt``) reads a setup WNS at SS of
++20.2 ps in func and +485.0 ps in shift, with no negative slack and a hold
+WNS of +8.9 ps, on estimated parasitics. That is inside the placement
+target of -53 ps. The record The compact derivative in a rectangular tile
+gives the timing after routing, the congestion of the route stage's global
+route and the router's violations.
+
+The clock, route and report stages time the ports as sign-off does. The
+flow's timer counts an output from the reference register's early clock
+arrival for setup and credits the clock tree that the launching register
+shares with it, where sign-off takes the late arrival with no credit.
+``align_port_delays`` (``flow/primdist-compact/port_timing.tcl``) sets each
+port delay again on its reference pin, eased by that difference for each
+port, so that repair sees the port slacks that sign-off will read (record
+Port timing of the compact derivative). The setting stays in the
+derivative's flow folder, so the released levels rebuild unchanged.

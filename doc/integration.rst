@@ -570,3 +570,118 @@ Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with
 ``scan_en`` high, at 100 MHz on both clocks. Chains are balanced within a
 clock domain and never mix clocks. The scan flops have an inverting output,
 so a chain may invert.
+
+Compact derivative
+------------------
+
+``primdist-compact`` is a fifth level beside the base, the run-retirement
+revision, the speed grade and the grade's revision 3. It is meant for a
+chip on the base's 30 Gb/s memory that has no command processor tile beside
+the distributor, and fills a plain rectangle instead of the base's L. Its
+function is that of the grade's revision 2 (run retirement with the driver
+controls) at the base's clocks, 937.5 MHz on ``core_clk`` and 468.75 MHz on
+``axi_clk``. The port names, modes, port budgets and uncertainties are the
+base's, and the rules of the sections Clocks, Resets, Port budgets, Hold
+margin and Scan above apply to it. Its clock tree is its own, so take its
+insertion delays from its own views. Those views are not built yet, and
+their files and checksums will be listed when its hand-off is built.
+
+The derivative cannot take the place of the base or the grade in their
+tile, because its outline, pin places and bump map differ.
+
+Outline
+~~~~~~~
+
+The block is a rectangle 149.040 um wide and 98.820 um tall, with its
+origin at the lower-left corner and no notch. The core is inset by 1.08 um
+on every side. The floorplan page derives the size (section Compact
+derivative).
+
+Pins
+~~~~
+
+The pin order view of the derivative's hand-off is its pin order file,
+``flow/primdist-compact/pins.txt``. It lists each edge's groups in order,
+with the share of the edge that each takes. West and east pins alternate
+between M4 and M6, north and south pins between M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - engines 0 (north) to 3 (south), one quarter of the edge each
+   * - east, the whole edge
+     - engines 4 (south) to 7 (north), one quarter of the edge each
+   * - north
+     - ``pa_valid``, ``pa_desc``, ``pa_ready``, from 0.30 W to 0.60 W
+   * - south
+     - AXI4-Lite, ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``
+       and scan, from 0.30 W to 0.72 W
+
+Bump map
+~~~~~~~~
+
+The block takes its supply on M9 from the chip's bump map above it, on the
+base's grid. The chip must place a VDD and a VSS pad at each position below,
+or feed both rails at least as densely, because the M9 straps between the
+pads are the only path to the block's grid. About 4.8 W/mm2 is expected
+over the two slice bands, so the map is held to the three rules below over
+the whole core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - Pad
+     - 12 um square on M9, at least 2 um from any other pad
+   * - Place in a row
+     - midway between two M9 straps of the pad's net, over a strap of the
+       other net, 21.6 um apart in x, so that every M9 strap of the row's
+       net has a pad over it
+   * - Rows
+     - VDD and VSS alternate, 14.0 um apart over the whole core (28.0 um
+       per net). The rows of each net stand at most 28 um apart over both
+       slice bands.
+   * - Macros
+     - every macro has a pad row of each net over it
+
+The pad centres below are given from the block's lower-left corner. There
+are 28 VDD and 21 VSS pads. The pads at x = 143.1 um reach 0.06 um past the
+block's east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Row y (um)
+     - Pad x (um)
+   * - VDD
+     - 7.41, 35.41, 63.41, 91.41
+     - 8.1, 29.7, 51.3, 72.9, 94.5, 116.1, 137.7
+   * - VSS
+     - 21.41, 49.41, 77.41
+     - 13.5, 35.1, 56.7, 78.3, 99.9, 121.5, 143.1
+
+The positions are those of the derivative's first floorplan run. The
+floorplan stage generates the map, and sign-off reads it from the committed
+copy ``signoff/primdist-compact.power.toml``, which it holds equal to the
+built one. With this map sign-off reads a static drop of 1.66% on VDD and
+1.36% on VSS at TT (run 31).
+
+Revision and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` bits 15:8 read revision 2, as on the grade, from the kept tie pairs,
+and ``CONTROL.RUN_RETIRE_OFF`` is 0 after a core reset, as in the
+run-retirement revision of release 1.1. The driver therefore treats the
+derivative like that revision and the grade, whose ports and registers
+behave the same cycle for cycle, and needs no way to tell them apart.
+
+The derivative carries 32 islands of eleven spare cells, as the grade does,
+and its hand-off will hold a spare-cell list in the grade's form, with each
+spare's type, island and place. A later change of the derivative in metal
+alone takes its cells from that list. Revision 3's masks fit only the
+grade's layout, so they cannot be used on the derivative.
