@@ -396,3 +396,39 @@ that the stage was not reached.
      - 0
      - 14,197, 54.70% at the floorplan
      - The compact derivative in a rectangular tile; Port timing of the compact derivative
+   * - 32
+     - abf8e85
+     - 8
+     - make signoff in a fresh clone with the lock beside it: five levels rebuilt, SIGNOFF PASS for each, every level's own checks, exit 0
+     - 33,789 / 33,991 / 34,571 / 34,571 / 34,197
+     - +80.9, +80.2, +35.5, +35.5 and +38.5 (sign-off, extracted)
+     - as runs 11, 15, 25, 26 and 31
+     - +6.9, +6.9, +8.9, +8.9 and +7.2 FF
+     - 0 router violations
+     - 0
+     - 19,254 (L levels), 14,197 (derivative)
+     - Release 1.4: clean rebuild of five levels, release runs and hand-off views
+   * - 33
+     - abf8e85 (layouts of run 32)
+     - 8
+     - signoff run --release on each level, and make handoff
+     - as run 32
+     - as run 32
+     - as run 32
+     - as run 32
+     - as run 32
+     - 0
+     - as run 32
+     - Release 1.4: clean rebuild of five levels, release runs and hand-off views
+   * - 34
+     - abf8e85 (layout of runs 31 and 32)
+     - 8
+     - drc draws with --seed on the derivative's layout
+     - 34,197
+     - -
+     - -
+     - -
+     - -
+     - 0 in every draw
+     - -
+     - DRC coverage of both layouts, section Release 1.4
