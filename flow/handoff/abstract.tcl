@@ -3,6 +3,10 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../primdist/setup.tcl
 source $script_dir/../lib/layout.tcl
+# Take a derivative's own outline where the hand-off names one
+if {[info exists ::env(HANDOFF_OUTLINE)] && $::env(HANDOFF_OUTLINE) ne ""} {
+  source [require_file $::env(HANDOFF_OUTLINE) "outline procedures"]
+}
 set_thread_count $threads
 
 set db_file [require_file $::env(HANDOFF_DB) "final database"]
@@ -29,7 +33,9 @@ set obstructions "  OBS\n"
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
   append obstructions "    LAYER $layer ;\n"
   append obstructions [format "      RECT 0 0 %.3f %.3f ;\n" $width $notch_y]
-  append obstructions [format "      RECT 0 %.3f %.3f %.3f ;\n" $notch_y $notch_x $height]
+  if {$notch_y < $height} {
+    append obstructions [format "      RECT 0 %.3f %.3f %.3f ;\n" $notch_y $notch_x $height]
+  }
 }
 append obstructions "  END\n"
 if {[regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text] != 1} {

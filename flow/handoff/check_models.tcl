@@ -168,7 +168,10 @@ set fast [model_tables $fast_file]
 # compared at every index point that both cover. A setup requirement that
 # is negative at SS (a short path behind a long clock tree) may grow less
 # negative at FF, so setup is compared by its largest value on the arcs
-# where that is positive at SS.
+# where that is at least setup_floor ps at SS. One near zero at SS can pass
+# zero at FF the same way (scan_in[11] of the compact derivative, 0.09 ps
+# at SS and 1.02 ps at FF).
+set setup_floor 5.0
 set output_arcs 0
 set output_slower {}
 set setup_arcs 0
@@ -195,7 +198,7 @@ dict for {key table} $slow {
         }
       }
     }
-  } elseif {$type in {setup_rising setup_falling} && [tcl::mathfunc::max {*}[dict get $table values]] > 0} {
+  } elseif {$type in {setup_rising setup_falling} && [tcl::mathfunc::max {*}[dict get $table values]] >= $setup_floor} {
     incr setup_arcs
     set ss [tcl::mathfunc::max {*}[dict get $table values]]
     set ff [tcl::mathfunc::max {*}[dict get $fast_table values]]

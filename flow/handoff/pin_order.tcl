@@ -3,6 +3,10 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../primdist/setup.tcl
 source $script_dir/../lib/layout.tcl
+# Take a derivative's own outline where the hand-off names one
+if {[info exists ::env(HANDOFF_OUTLINE)] && $::env(HANDOFF_OUTLINE) ne ""} {
+  source [require_file $::env(HANDOFF_OUTLINE) "outline procedures"]
+}
 
 set def_file [require_file $::env(HANDOFF_DEF) "final DEF"]
 set out_file $::env(HANDOFF_PINS)
