@@ -78,7 +78,8 @@ endef
 
 # Views and checks of one revision
 # $(1) folder of the views, $(2) the final layout's path without suffix,
-# $(3) name of the functional mode's constraints, func unless given
+# $(3) name of the functional mode's constraints, func unless given,
+# $(4) the outline procedures of a level that is not the base's L
 define handoff_revision
 $(1)/$(DESIGN).gds: $(2).gds
 	@mkdir -p $(1)
@@ -90,13 +91,13 @@ $(1)/$(DESIGN).v: $(2).v
 
 $(1)/$(DESIGN).lef: $(2).odb flow/handoff/abstract.tcl $(LAYOUT_SCRIPTS)
 	@mkdir -p $(1)/logs
-	HANDOFF_DB=$(2).odb HANDOFF_LEF=$$@ \
+	HANDOFF_DB=$(2).odb HANDOFF_LEF=$$@ HANDOFF_OUTLINE=$(4) \
 	  $(HANDOFF_LAYPNR) flow/handoff/abstract.tcl $(call handoff_log,$(1)/logs/abstract.log)
 	$(call handoff_show,$(1)/logs/abstract.log)
 
 $(1)/$(DESIGN).pins.txt: $(2).def flow/handoff/pin_order.tcl $(LAYOUT_SCRIPTS)
 	@mkdir -p $(1)/logs
-	HANDOFF_DEF=$(2).def HANDOFF_PINS=$$@ \
+	HANDOFF_DEF=$(2).def HANDOFF_PINS=$$@ HANDOFF_OUTLINE=$(4) \
 	  $(HANDOFF_OPENROAD) flow/handoff/pin_order.tcl $(call handoff_log,$(1)/logs/pin_order.log)
 	$(call handoff_show,$(1)/logs/pin_order.log)
 
@@ -157,7 +158,7 @@ $(eval $(call handoff_revision,$(HANDOFF_DIR)/base,$(abspath $(HANDOFF_BASE))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/eco,$(abspath $(HANDOFF_ECO))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast,$(abspath $(HANDOFF_FAST)),func_fast))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast-eco,$(abspath $(HANDOFF_FAST_ECO)),func_fast))
-$(eval $(call handoff_revision,$(HANDOFF_DIR)/compact,$(abspath $(HANDOFF_COMPACT))))
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/compact,$(abspath $(HANDOFF_COMPACT)),func,flow/primdist-compact/outline.tcl))
 
 # The derivative's spare list after its check and the check's self-test,
 # and its bump map, which the chip must provide
