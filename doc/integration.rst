@@ -107,8 +107,10 @@ signed-off layout (``build/pnr/6_final``) into ``build/handoff/base/``,
 ``make handoff-fast`` those of the speed grade from its ECO layout
 (``build/fast/pnr/7_eco``) into ``build/handoff/fast/``, and ``make
 handoff-fast-eco`` those of revision 3 from its patched layout
-(``build/fast-eco/pnr/8_metal``) into ``build/handoff/fast-eco/``. ``make
-handoff`` builds all four. The grade's folder also holds the spare-cell
+(``build/fast-eco/pnr/8_metal``) into ``build/handoff/fast-eco/``, and
+``make handoff-compact`` those of the compact derivative from its final
+layout (``build/compact/pnr/6_final``) into ``build/handoff/compact/``.
+``make handoff`` builds all five. The grade's folder also holds the spare-cell
 list (``primdist.spares.txt``) for later changes, and revision 3's holds
 its own spare list and the mask list (``primdist.masks.txt``), each
 written after its check and the check's self-test have passed. The hand-off reads each layout as it stands and never
@@ -116,13 +118,17 @@ remakes it, so the views are always those of the layout that was signed off.
 They are built, not committed. A revision takes about a minute with
 ``make -j4``, and each step runs on four threads.
 
-In the table, REV stands for ``base``, ``eco``, ``fast`` or ``fast-eco``,
+In the table, REV stands for ``base``, ``eco``, ``fast``, ``fast-eco`` or
+``compact``,
 and each file is its own make target. The checksums are those of
 ``build/handoff/REV/primdist.sha256`` from ``make handoff`` on the layouts
-that ``make signoff`` rebuilt from commit 1c6153f (runs 27 and 28 in
-``runs/``); the file is written only after every check below has passed.
-The fast column is the grade with spare cells of release 1.3, and the
-fast-eco column its revision 3. Every base and eco view equals the file of
+that ``make signoff`` rebuilt from commit abf8e85, built with the hand-off
+scripts of commit c6a9137 (runs 32 and 33 in ``runs/``); the file is
+written only after every check below has passed.
+The fast column is the grade with spare cells of release 1.3, the
+fast-eco column its revision 3, and the compact column the derivative of
+release 1.4. Every view of the four earlier levels but the GDS equals the
+file of release 1.3. Every base and eco view equals the file of
 release 1.1 but the GDS, whose stream records carry the time it was
 written. Revision 3's abstract holds the same pins and shapes as the
 grade's, with the supply pins listed first, since its database is read
@@ -139,13 +145,15 @@ Revisions).
      - sha256, eco
      - sha256, fast
      - sha256, fast-eco
+     - sha256, compact
    * - ``build/handoff/REV/primdist.gds``
      - a copy of the final GDSII stream
      - all
-     - ``c1a55a03c4ec5fa12706a8123f72f90c6c486cbe199b2d51edddd595b5f8162e``
-     - ``f7c26618db8c0eff5fd1163660c8a6eb0529e047469c2b0279afa47ae7754a07``
-     - ``321ade8919232ffe77467cb54a2ed3afca1a05e89dc3ab148abcf1fcb42e3cf8``
-     - ``9a941848578ce9cd4aa8cc7a6e2a1de6de735899b646e91723c6c9edd35473a0``
+     - ``5a6b9db3fe6be4b84bb140de6e9ab0bb9ad4118f095b6eb7f38ac223102cc92b``
+     - ``8e3ebc99ad195b2504afc4165d627a2fc711bd76b688763fb9a6ae9661a0419b``
+     - ``9f80dc7b9ebf64aaa49f4ef015ec04716df429e17f3c2d2db76283168991096f``
+     - ``d9b97af50bd0ba7b9105bce700761b76aa01efd2fb766f90cbd88ee3b04ca9a5``
+     - ``bf7ea2c0268dcf24bd180bb5f5f2fce12230eb60b2f80d6dbe44f7081e12c0e3``
    * - ``build/handoff/REV/primdist.v``
      - a copy of the final netlist
      - all
@@ -153,6 +161,7 @@ Revisions).
      - ``d92ea73557d15c8e224951372b8ba5198ea858e7c451d7ff0b0cb45afd78e829``
      - ``20522dd1198b6db9ea21fbf6a8f44259b7cca51402e7de21dd7d742d10e9c55a``
      - ``5284da121879e3064fe7fa28565721bfd995dcf68aed37bb82bdfeaa0e2adae0``
+     - ``7871ea730f7edf8d164bd3b50846b7c583114db6eb31bd209cedecc5133ec59c``
    * - ``build/handoff/REV/primdist.lef``
      - the abstract of the final database (``flow/handoff/abstract.tcl``),
        with each port as a pin on its own layer, VDD and VSS as their M9
@@ -162,6 +171,7 @@ Revisions).
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
      - ``3dcd62d2ebf752afeb817de871041ca142197b51aeefcc45ec627cbf6e9061d5``
+     - ``ad992322b4548f34e6a8a2663c121f628e55329e1bcc309a7b3cdae340d9f0f5``
    * - ``build/handoff/REV/primdist.pins.txt``
      - the pin order read from the final DEF (``flow/handoff/pin_order.tcl``):
        edge, place along the edge, pin, layer and centre in um, in the order
@@ -171,6 +181,7 @@ Revisions).
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
+     - ``28c44be53ffb4fa450dd2785113cfd0010ee4fac7869694803ab77bd7c88b77c``
    * - ``build/handoff/REV/primdist_SS.spef``
      - the extraction of the final DEF (``flow/handoff/parasitics.tcl``)
      - SS (maximum RC)
@@ -178,6 +189,7 @@ Revisions).
      - ``cad26869357f70571242e0c12ed3b8fdc0fc661f84ec6c224124743b8c685ae6``
      - ``6907924bccb91bc329e3f12aa363e806190ee9b598b4afe052d686ddd0229d6e``
      - ``aa6c74e3573b27d00efd30847010e1220e64f18148ba79470a3fe2e87cc873f8``
+     - ``03f786dce1a5012a144943af79d3ce82a6a4315a97537d86cb63ad8f749a1bd2``
    * - ``build/handoff/REV/primdist_FF.spef``
      - the same extraction
      - FF (minimum RC)
@@ -185,6 +197,7 @@ Revisions).
      - ``cad26869357f70571242e0c12ed3b8fdc0fc661f84ec6c224124743b8c685ae6``
      - ``6907924bccb91bc329e3f12aa363e806190ee9b598b4afe052d686ddd0229d6e``
      - ``aa6c74e3573b27d00efd30847010e1220e64f18148ba79470a3fe2e87cc873f8``
+     - ``03f786dce1a5012a144943af79d3ce82a6a4315a97537d86cb63ad8f749a1bd2``
    * - ``build/handoff/REV/primdist_SS.lib``
      - the timing model of the final database (``flow/handoff/timing_model.tcl``)
        with the SS libraries, the register file's view, the SS SPEF and
@@ -194,6 +207,7 @@ Revisions).
      - ``60c631ad096de50a53624bbdded78883abd3f80ee46e820d71059170fa07dad4``
      - ``e2a26ffdbf024d9b24e8d3d12aa37e36e12e4fa91d075a533f4f1a1fc1778d46``
      - ``26a3ef1f75707c574c25454faf175e63fb40fd78d911e0e4944afa6c04ab4ce2``
+     - ``50f8bf8d0902cae93514b3dadadeb1c96924caaa967220af9b1075bcd922238e``
    * - ``build/handoff/REV/primdist_FF.lib``
      - the same at FF, in a session of its own
      - FF, func
@@ -201,6 +215,7 @@ Revisions).
      - ``2255a2ebb4c3819a3b5cab1666fad69aa543fafcfb6585289ec622528f5d3a6f``
      - ``626c4082cec83f4354e78cf0fc459fe94963b16dc524bbda988b79170844e146``
      - ``0bace813e9f6a8e6b0ccad8a53b9ba272e043a4de7748c84fc5b3bb313480c77``
+     - ``ff438f47cd4eccd252848e2626c73bae39bf1b1e00f3d033d4a353d04b0013dd``
    * - ``build/handoff/REV/primdist_shift_SS.lib``
      - the timing model as ``primdist_SS.lib``, with
        ``constraints/views/shift.sdc``; library ``primdist_shift_SS``
@@ -209,6 +224,7 @@ Revisions).
      - ``f00361164a721e9eae4a67147b87d667e61f3e01b61ea1ae1229d757cf9b4c8d``
      - ``e0d1359ba4a17c9a1d84ec21a4362dcdca3de7831a74cbbd1480ea5909193be5``
      - ``789f1fc6a11d26588b9506efe0504e2bd69e1aa3b84d240220723eafff9a2f8f``
+     - ``2283e5daccbcc81aa86ea489c2728792fcd5f4e133bafbcbbe70be0a9c3a8992``
    * - ``build/handoff/REV/primdist_shift_FF.lib``
      - the same at FF, in a session of its own; library
        ``primdist_shift_FF``
@@ -217,6 +233,7 @@ Revisions).
      - ``e088199151334fcce48c8e2c9f189c193d5166d7d3dd8d7fa95c595e56eaa3a1``
      - ``788c98621c2b4598835bb5069576848c74aa8e9e5bd488307c282b51c47040df``
      - ``43fa98cc9a23baaf5b28d814fc38df331039460970c352de50babf91ed97581c``
+     - ``ff9719f49aa85b14a55f086dc06c2214c89e9374b75b60d4f3f7b24c060bd6d4``
    * - ``build/handoff/REV/primdist_func.sdc``
      - ``constraints/func.sdc`` read on the final database at SS and FF with
        the SPEF, and written out (``flow/handoff/constraints.tcl``)
@@ -225,6 +242,7 @@ Revisions).
      - ``d947601764580e032ce5b099c3c709c3684cb1265b899925cc7760d012fda6ce``
      - ``37d65a44cdb16cc4f23ab2ecf513fd91d06895424b478e0173900b4f2f42d36c``
      - ``37d65a44cdb16cc4f23ab2ecf513fd91d06895424b478e0173900b4f2f42d36c``
+     - ``1c9586452044847e7aef0f6eab7b822a3d099e31d0771dfbda9d7ef10abf1903``
    * - ``build/handoff/REV/primdist_shift.sdc``
      - ``constraints/shift.sdc``, written the same way
      - shift
@@ -232,6 +250,7 @@ Revisions).
      - ``7e7346b214125e8ee3b3cbede7361c4275af12bcd5eda7ecbd4fa65f2aaed913``
      - ``44054162a2eda85da3a3621ab75dd81353a19811692f3254c3bf9d274aa1a057``
      - ``44054162a2eda85da3a3621ab75dd81353a19811692f3254c3bf9d274aa1a057``
+     - ``787dce350f0098b81570bb72ff7fbd6382e738c722885127504e16249e59eccc``
 
 
 Revision 3 needs new masks for these layers alone, read from the grade's
@@ -583,8 +602,9 @@ controls) at the base's clocks, 937.5 MHz on ``core_clk`` and 468.75 MHz on
 ``axi_clk``. The port names, modes, port budgets and uncertainties are the
 base's, and the rules of the sections Clocks, Resets, Port budgets, Hold
 margin and Scan above apply to it. Its clock tree is its own, so take its
-insertion delays from its own views. Those views are not built yet, and
-their files and checksums will be listed when its hand-off is built.
+insertion delays from its own views, which the section Views lists with
+their checksums. Its folder also holds the spare list
+(``primdist.spares.txt``) and the bump map (``primdist.bumps.toml``).
 
 The derivative cannot take the place of the base or the grade in their
 tile, because its outline, pin places and bump map differ.
