@@ -52,7 +52,7 @@ orientation):
 
 The hand-off netlist is a copy of ``8_metal.v`` (equal checksums below),
 and sign-off's own final netlist holds the low tie too.
-``tools/drop_spares.py`` works on eqcheck's copy alone and takes only
+``tools/drop_spares.py`` works on the equivalence run's copy alone and takes only
 ``spare_*`` cells. The grade's three files pass the same comparison, with
 no instance unconnected. The script failed, as it must, on a copy of
 ``8_metal.v`` without the low tie's line (``missing
