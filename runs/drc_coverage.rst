@@ -197,21 +197,19 @@ netlist, so the draws hold for the released layout. The tally is in
      - Violations
      - Never checked
    * - compact derivative (``build/compact/pnr/6_final.gds``, run 31)
-     - 26: the draw of run 31, seeds 1 to 13, the odd seeds 15 to 29 and
-       seeds 31 to 34
-     - 134
+     - 30: the draw of run 31, seeds 1 to 13, the odd seeds 15 to 29 and
+       seeds 31 to 38
+     - 136
      - 0 in every draw
-     - 0,1 0,2 0,4 0,5 4,6 5,0 5,1 6,6 7,6 11,5 13,0 13,1 13,2 13,4 13,5
-       13,6
+     - 0,1 0,2 0,4 0,5 4,6 5,0 5,1 7,6 13,0 13,1 13,2 13,4 13,5 13,6
 
 Every draw passed, with 28,550 to 32,894 markers in the stock rules. The
 windows 0,1, 0,2, 0,4 and 0,5 lie inside the FIFO macros of slices 2 and 3
 at the west edge, and 13,0 to 13,6 mostly inside those of slices 4 and 5 at
-the east edge, with 0 to 53 logic cells in the strips beside them. Window
-11,5 is mostly the FIFO macro of slice 6, with 71 logic cells. The rest
-hold logic that no draw reached: 4,6 (174 logic cells, at the west end of
-the table banks), 5,0 and 5,1 (25 and 17, at the west end of the register
-block's region), 6,6 and 7,6 (3 and 4, over the table banks and the channel
-between them). New windows came
+the east edge, with 0 to 53 logic cells in the strips beside them. The
+rest hold logic that no draw reached: 4,6 (174 logic cells, at the west
+end of the table banks), 5,0 and 5,1 (25 and 17, at the west end of the
+register block's region) and 7,6 (4, over the channel between the table
+banks). New windows came
 at one or none a draw after the tenth, and the draws were stopped there for
 the release runs.
