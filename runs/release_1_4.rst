@@ -122,7 +122,9 @@ equal those built in the working tree from the layout of run 31 but the
 GDS.
 
 ``.ci/run`` passed in a fresh clone of commit 9230c2b: 16 of 16 steps in
-32 minutes, run at a low priority beside the sign-off runs.
+32 minutes, run at a low priority beside the sign-off runs. It passed again
+in a fresh clone of commit 571805c, after the hand-off fixes, in 24 minutes
+on an otherwise idle machine.
 
 Not checked
 -----------
