@@ -1,0 +1,94 @@
+Building
+========
+
+You need the machine's EDA image (the sign-off command ``signoff``, OpenROAD,
+Verilator, and the synthesis, place-and-route, simulation and equivalence
+tools listed in ``tools/README.rst``). Every result is rebuilt from the
+committed files by make, into ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``.ci/run``
+     - the test command: the checks below, with a pass/fail count
+   * - ``make check-function``
+     - ``signoff run signoff/primdist.toml --only lock,design,bench,mutants,coverage``
+   * - ``make bench``
+     - every testbench run in Verilator
+   * - ``make model``
+     - the Murphi models of the ordering protocol (outside CI)
+   * - ``make synth``
+     - synthesis, with the SLVT share check
+   * - ``make place``
+     - floorplan, scan swap, global placement, scan stitch and timing reports
+   * - ``make equiv``
+     - equivalence of the placed netlist with the RTL
+   * - ``make check-early``
+     - ``signoff run --early`` on the placed DEF
+   * - ``make check-targets``
+     - the floorplan and scan target check, and its self-test
+   * - ``make check-function-eco``
+     - the same for the run-retirement revision (``signoff/primdist-eco.toml``)
+   * - ``make bench-eco``
+     - every testbench run of the revision, on the patched copy
+   * - ``make final``
+     - the base to GDS: clock trees, routing, fill and the final reports
+   * - ``make eco-synth eco-layout``
+     - the revision: synthesis of the patched RTL, the gate patch and the
+       ECO layout on the routed base
+   * - ``make eco-check``
+     - the ECO against its base: moved and resized cells, clock leaves,
+       scan chains and the SLVT share
+   * - ``make check-function-fast``, ``bench-fast``
+     - the grade's design and testbench checks (``signoff/primdist-fast.toml``),
+       and every testbench run of the grade
+   * - ``make fast-place``, ``fast-eco``, ``fast-gds``
+     - the grade from synthesis at 1.125 GHz to placement, to its timing ECO
+       on the routed layout, and to GDS (``build/fast/``)
+   * - ``make check-early-fast``, ``check-targets-fast``
+     - ``signoff run --early`` on the grade's placement, and its target and
+       same-tile checks with their self-tests
+   * - ``make fast-spares``, ``fast-spares-selftest``
+     - the grade's spare-cell list and check, and its self-test
+   * - ``make check-function-fast-eco``, ``bench-fast-eco``
+     - revision 3's design and testbench checks
+       (``signoff/primdist-fast-eco.toml``), and every testbench run of it
+   * - ``make fast-eco-synth fast-eco-layout fast-eco-gds``
+     - revision 3: synthesis of its RTL, the metal change on the grade's
+       routed layout (``build/fast-eco/``) and its GDS
+   * - ``make fast-eco-masks``, ``ci-mask-selftest``
+     - the mask list of revision 3 against the grade, and the mask list's
+       self-test on a small layout of kit cells
+   * - ``make compact-src``, ``compact-place``, ``compact-gds``
+     - the derivative's copied sources with their byte comparison and its
+       self-test, and its layout to placement and to GDS
+       (``build/compact/``)
+   * - ``make check-early-compact``, ``check-targets-compact``
+     - ``signoff run --early`` on the derivative's placement, and the
+       rectangle's target check with its self-test
+   * - ``make compact-ports-signoff``
+     - the flow's port slacks on the derivative's final layout against a
+       sign-off timing run, and the comparison's self-test
+   * - ``make signoff``
+     - both revisions, the grade, revision 3 and the compact derivative
+       rebuilt, each signed off by the whole sign-off run, then the
+       project's own checks on all five (``signoff-scripts``,
+       ``signoff-scripts-eco``, ``signoff-scripts-fast``,
+       ``signoff-scripts-fast-eco``, ``signoff-scripts-compact``);
+       ``signoff-base``, ``signoff-eco``, ``signoff-fast``,
+       ``signoff-fast-eco`` and ``signoff-compact`` do one
+   * - ``make handoff``
+     - the hand-off views of all five levels, with their checks and
+       checksums, the spare lists, the mask list and the derivative's bump
+       map (Integration notes, section Views)
+
+Kit facts
+---------
+
+The LEF abstract carries no antenna data, because the kit has no antenna
+rules: the antenna check of every sign-off run is not applicable ("the kit
+has no antenna rules"). The chip's antenna check therefore has nothing from
+the block to use. This is a property of the kit, not an open defect of the
+block.
