@@ -1,7 +1,8 @@
 # Compact floorplan and scan targets
 
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../primdist-compact/setup.tcl
+# TARGETS_SETUP names another level's settings in the compact's tile
+source [expr {[info exists ::env(TARGETS_SETUP)] ? $::env(TARGETS_SETUP) : "$script_dir/../primdist-compact/setup.tcl"}]
 source $script_dir/../lib/layout.tcl
 source $script_dir/../primdist-compact/outline.tcl
 source $script_dir/../lib/pins.tcl
@@ -103,7 +104,13 @@ result die_area [expr {$die_area <= $floorplan(die_max) + 1e-6}] \
 # counts them. The limit is on the starting utilization, so the later
 # stages give the figure as a note.
 set utilization [expr {100.0 * [instance_area] / [core_area]}]
-if {$stage eq "floorplan"} {
+if {[info exists ::env(TARGETS_UTILIZATION_MAX)]} {
+  set floorplan(utilization_max) $::env(TARGETS_UTILIZATION_MAX)
+}
+if {$stage eq "floorplan" && [info exists floorplan(utilization_max)]} {
+  result utilization [expr {$utilization <= $floorplan(utilization_max) + 1e-9}] \
+    [format "%.2f%% after the scan swap with spares and taps, at most %.1f%%" $utilization $floorplan(utilization_max)]
+} elseif {$stage eq "floorplan"} {
   set low [expr {$floorplan(utilization) - $floorplan(utilization_tolerance)}]
   set passed [expr {$utilization >= $low - 1e-9 && $utilization <= $floorplan(utilization) + 1e-9}]
   result utilization $passed [format "%.2f%% after the scan swap with spares and taps, allowed %.1f%% to %.1f%%" \

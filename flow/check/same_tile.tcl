@@ -83,6 +83,17 @@ proc pin_side {box sides} {
   return {none 0}
 }
 
+# List the shapes of a pin as layer and rectangle in DBU
+proc shapes_of {bterm} {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
 # Collect the outline, core and pins of the loaded layout
 proc tile_of {} {
   set points [die_points]
@@ -91,11 +102,15 @@ proc tile_of {} {
   set names {}
   set sides_of {}
   set placed {}
+  set places {}
+  set supplies {}
   foreach bterm [[block] getBTerms] {
     lappend names [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
+      dict lappend supplies [[$bterm getNet] getName] {*}[shapes_of $bterm]
       continue
     }
+    dict set places [$bterm getName] [shapes_of $bterm]
     set bpins [$bterm getBPins]
     if {[llength $bpins] == 0} {
       dict set sides_of [$bterm getName] unplaced
@@ -110,7 +125,18 @@ proc tile_of {} {
     dict set order $side [lmap pin [lsort -integer -index 0 $pins] {lindex $pin 1}]
   }
   return [dict create points $points core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
-    names [lsort $names] sides $sides_of order $order]
+    names [lsort $names] sides $sides_of order $order places $places \
+    supplies [dict map {net shapes} $supplies {lsort $shapes}]]
+}
+
+proc shape_text {shapes} {
+  if {$shapes eq "absent"} {
+    return absent
+  }
+  if {![llength $shapes]} {
+    return unplaced
+  }
+  return [join [lmap shape $shapes {join $shape " "}] "; "]
 }
 
 proc micron_list {values} {
@@ -185,6 +211,61 @@ foreach side [lsort -unique [concat [dict keys $order] [dict keys $base_order]]]
 }
 result pin_order [expr {[llength $counts] > 0 && ![llength $differing]}] \
   "pins by edge {[join $counts {, }]}, [llength $differing] edges in another order: [join $differing {; }]"
+
+# Compare each pin's layer and rectangle
+# Every shape of the pin is compared, so a second shape added to a pin
+# fails as well as a moved one.
+set places [dict get $tile places]
+set base_places [dict get $base places]
+set misplaced {}
+set layer_use {}
+set checked 0
+foreach name [lsort -unique [concat [dict keys $places] [dict keys $base_places]]] {
+  set shapes [expr {[dict exists $places $name] ? [dict get $places $name] : "absent"}]
+  set base_shapes [expr {[dict exists $base_places $name] ? [dict get $base_places $name] : "absent"}]
+  if {$shapes ne $base_shapes || ![llength $shapes]} {
+    lappend misplaced "$name at {[shape_text $shapes]}, base {[shape_text $base_shapes]}"
+  }
+  if {$shapes ne "absent" && [llength $shapes]} {
+    dict incr layer_use [lindex $shapes 0 0]
+  }
+  incr checked
+}
+set layer_counts [lmap layer [lsort [dict keys $layer_use]] {format "%s %d" $layer [dict get $layer_use $layer]}]
+result pin_places [expr {$checked > 0 && ![llength $misplaced]}] \
+  "$checked signal pins on layers {[join $layer_counts {, }]}, [llength $misplaced] in another place, layer or size: [join [lrange $misplaced 0 4] {; }]"
+
+# Compare the supply pins
+set supplies [dict get $tile supplies]
+set base_supplies [dict get $base supplies]
+set nets [lsort -unique [concat [dict keys $supplies] [dict keys $base_supplies]]]
+set shape_count [llength [concat {*}[dict values $supplies] {*}[dict values $base_supplies]]]
+if {$shape_count == 0} {
+  result supply_pins 1 \
+    "supply nets {$nets} have no pin shapes in either layout, so the bumps are held by the bump map alone"
+} else {
+  set counts {}
+  set differing {}
+  foreach net $nets {
+    set shapes [expr {[dict exists $supplies $net] ? [dict get $supplies $net] : {}}]
+    set base_shapes [expr {[dict exists $base_supplies $net] ? [dict get $base_supplies $net] : {}}]
+    lappend counts "$net [llength $shapes], base [llength $base_shapes]"
+    set extra [lmap shape $shapes {expr {$shape in $base_shapes ? [continue] : $shape}}]
+    set missing [lmap shape $base_shapes {expr {$shape in $shapes ? [continue] : $shape}}]
+    if {[llength $extra] || [llength $missing]} {
+      set text "$net [llength $extra] not in the base, [llength $missing] of the base missing"
+      if {[llength $extra]} {
+        append text ", first found {[shape_text [lrange $extra 0 0]]}"
+      }
+      if {[llength $missing]} {
+        append text ", first missing {[shape_text [lrange $missing 0 0]]}"
+      }
+      lappend differing $text
+    }
+  }
+  result supply_pins [expr {![llength $differing]}] \
+    "pin shapes by net {[join $counts {; }]}, [llength $differing] nets differ: [join $differing {; }]"
+}
 
 # Write the report
 set stream [open $report_file w]

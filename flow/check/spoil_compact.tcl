@@ -1,7 +1,8 @@
 # Faulty layout for the compact target check
 
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../primdist-compact/setup.tcl
+# TARGETS_SETUP names another level's settings in the compact's tile
+source [expr {[info exists ::env(TARGETS_SETUP)] ? $::env(TARGETS_SETUP) : "$script_dir/../primdist-compact/setup.tcl"}]
 source $script_dir/../lib/layout.tcl
 
 set spoil_stage [expr {[info exists ::env(PNR_SPOIL_STAGE)] ? $::env(PNR_SPOIL_STAGE) : "floorplan"}]
