@@ -37,7 +37,7 @@ define port_slacks
 endef
 
 define port_compare
-	python3 $(PORTS_FLOW)/port_compare.py --flow $(1).tsv --signoff $(2)/timing/func --ports "$(PORTS_NAMES)" \
+	python3 flow/primdist-compact/port_compare.py --flow $(1).tsv --signoff $(2)/timing/func --ports "$(PORTS_NAMES)" \
 	  --tolerance $(PORTS_TOLERANCE) --report $(1).compare.txt
 endef
 
@@ -83,3 +83,16 @@ $(eval $(call port_checks,compact-ports-base,base,$(PORTS_BASE_PNR),$(PORTS_BASE
 compact-ports-signoff: $(PORTS_COMPACT_PNR)/6_final.def
 	signoff run signoff/primdist-compact.toml --only timing --out $(PORTS_COMPACT_SIGNOFF) -j $(PORTS_THREADS)
 	$(MAKE) compact-ports compact-ports-selftest
+
+# The same for the compact derivative's speed grade, on its timing ECO
+PORTS_COMPACT_FAST_PNR     ?= build/compact-fast/pnr
+PORTS_COMPACT_FAST_SIGNOFF ?= build/signoff/ports-compact-fast
+PORTS_COMPACT_FAST_VARS := PORTS_SDC=constraints/func_fast.sdc PORTS_STAGE=7_eco PORTS_FLOW=flow/primdist-compact-fast
+
+$(eval $(call port_checks,compact-fast-ports,compact-fast,$(PORTS_COMPACT_FAST_PNR),$(PORTS_COMPACT_FAST_SIGNOFF)))
+
+.PHONY: compact-fast-ports-signoff
+
+compact-fast-ports-signoff: $(PORTS_COMPACT_FAST_PNR)/7_eco.def
+	signoff run signoff/primdist-compact-fast.toml --only timing --out $(PORTS_COMPACT_FAST_SIGNOFF) -j $(PORTS_THREADS)
+	$(MAKE) compact-fast-ports compact-fast-ports-selftest $(PORTS_COMPACT_FAST_VARS)

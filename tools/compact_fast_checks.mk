@@ -1,0 +1,198 @@
+# Checks of the compact derivative's speed grade
+
+include flow/flow.mk
+
+COMPACT_FAST_CHECK_THREADS ?= 4
+COMPACT_FAST_CHECK_TOOL := $(OPENROAD) -threads $(COMPACT_FAST_CHECK_THREADS) -no_splash -exit
+COMPACT_FAST_CHECK_DIR ?= build/compact-fast/checks
+COMPACT_FAST_SELFTEST_DIR := $(COMPACT_FAST_CHECK_DIR)/selftest
+COMPACT_FAST_CHAINS := $(COMPACT_FAST_SCAN_DIR)/chains.tsv
+COMPACT_FAST_EQUIV_DIR ?= build/compact-fast/equiv-final
+COMPACT_FAST_XCHECK_DIR ?= build/compact-fast/xcheck
+COMPACT_FAST_SPARES_SELFTEST_DIR ?= build/compact-fast/spares-selftest
+
+# ID revision that the tie pairs must give, as on the grade
+COMPACT_FAST_REVISION := 2
+
+COMPACT_FAST_CHECK_SCRIPTS := flow/check/compact_targets.tcl $(COMPACT_FAST_FLOW)/setup.tcl $(COMPACT_FAST_SCRIPTS)
+COMPACT_FAST_TARGET_ENV := PNR_FUNC_SDC=$(COMPACT_FAST_FUNC_SDC) SCAN_CHAINS=$(COMPACT_FAST_CHAINS) TARGETS_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl
+
+# Find a FAIL line of the named check, holding the planted word, for every
+# fault in a spoil's list
+# $(1) list of planted faults, $(2) report of the check
+define compact_fast_caught
+while read check word; do \
+  grep "^FAIL $$check " $(2) | grep -qF -- "$$word" \
+    || { echo "compact-fast selftest: $$check on $$word not caught"; exit 1; }; \
+  echo "compact-fast selftest: caught $$check on $$word"; \
+done < $(1)
+endef
+
+.PHONY: signoff-scripts-compact check-targets-compact compact-fast-check-layout compact-fast-check-layout-selftest
+.PHONY: compact-fast-check-final compact-fast-check-final-selftest compact-fast-scan-sim compact-fast-xcheck compact-fast-equiv-final
+.PHONY: compact-fast-vt-share compact-fast-spares compact-fast-spares-selftest compact-fast-clocks
+.PHONY: compact-fast-utilization-selftest compact-fast-same-tile compact-fast-same-tile-selftest
+
+# Run the level's own checks on its final layout and RTL
+signoff-scripts-compact-fast: check-targets-compact-fast compact-fast-check-final compact-fast-scan-sim compact-fast-xcheck \
+	  compact-fast-equiv-final compact-fast-vt-share compact-fast-spares compact-fast-spares-selftest compact-fast-clocks \
+	  compact-fast-port-skew compact-fast-port-skew-selftest compact-fast-ports-signoff
+
+# Run the floorplan and placement checks of CI
+check-targets-compact-fast: compact-fast-check-layout compact-fast-check-layout-selftest compact-fast-utilization-selftest \
+	  compact-fast-same-tile compact-fast-same-tile-selftest
+
+# Check the targets of the floorplan and the placement
+compact-fast-check-layout: $(COMPACT_FAST_CHECK_DIR)/3_place_targets.txt
+
+$(COMPACT_FAST_CHECK_DIR)/3_place_targets.txt: $(COMPACT_FAST_PNR_DIR)/2_floorplan.def $(COMPACT_FAST_PNR_DIR)/3_place.def \
+	  $(COMPACT_FAST_CHECK_SCRIPTS)
+	@mkdir -p $(dir $@)
+	TARGETS_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl PNR_CHECK_STAGE=floorplan PNR_DEF=$(COMPACT_FAST_PNR_DIR)/2_floorplan.def \
+	  PNR_CHECK_REPORT=$(COMPACT_FAST_CHECK_DIR)/2_floorplan_targets.txt \
+	  $(COMPACT_FAST_CHECK_TOOL) flow/check/compact_targets.tcl
+	$(COMPACT_FAST_TARGET_ENV) PNR_CHECK_STAGE=place PNR_DEF=$(COMPACT_FAST_PNR_DIR)/3_place.def PNR_CHECK_REPORT=$@.new \
+	  $(COMPACT_FAST_CHECK_TOOL) flow/check/compact_targets.tcl
+	mv -f $@.new $@
+
+# The target check must fail on the floorplan with a macro turned R180, a
+# macro off the tracks, two pins swapped on the west edge and a pin moved
+# from the north edge to the south edge
+compact-fast-check-layout-selftest: $(COMPACT_FAST_PNR_DIR)/2_floorplan.def $(COMPACT_FAST_CHECK_SCRIPTS) flow/check/spoil_compact.tcl
+	@mkdir -p $(COMPACT_FAST_SELFTEST_DIR)
+	@rm -f $(COMPACT_FAST_SELFTEST_DIR)/planted.txt $(COMPACT_FAST_SELFTEST_DIR)/targets.txt
+	TARGETS_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl PNR_DEF=$(COMPACT_FAST_PNR_DIR)/2_floorplan.def PNR_SPOILED_DEF=$(COMPACT_FAST_SELFTEST_DIR)/spoiled.def \
+	  PNR_SPOILED_FAULTS=$(COMPACT_FAST_SELFTEST_DIR)/planted.txt $(COMPACT_FAST_CHECK_TOOL) flow/check/spoil_compact.tcl
+	@test -s $(COMPACT_FAST_SELFTEST_DIR)/planted.txt || { echo "compact-fast selftest: no faults were planted"; exit 1; }
+	@if TARGETS_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl PNR_CHECK_STAGE=floorplan PNR_DEF=$(COMPACT_FAST_SELFTEST_DIR)/spoiled.def \
+	    PNR_CHECK_REPORT=$(COMPACT_FAST_SELFTEST_DIR)/targets.txt \
+	    $(COMPACT_FAST_CHECK_TOOL) flow/check/compact_targets.tcl; then \
+	  echo "compact-fast selftest: the target check passed a spoiled floorplan"; exit 1; fi
+	@test -s $(COMPACT_FAST_SELFTEST_DIR)/targets.txt || { echo "compact-fast selftest: the check stopped without its report"; exit 1; }
+	@$(call compact_fast_caught,$(COMPACT_FAST_SELFTEST_DIR)/planted.txt,$(COMPACT_FAST_SELFTEST_DIR)/targets.txt)
+	@echo "compact-fast target check failed on the spoiled floorplan, as it must"
+
+# The utilization limit must fail at a limit half a point below the figure
+compact-fast-utilization-selftest: $(COMPACT_FAST_CHECK_DIR)/3_place_targets.txt
+	@mkdir -p $(COMPACT_FAST_SELFTEST_DIR)
+	@figure=$$(awk '$$1 == "PASS" && $$2 == "utilization" {sub("%", "", $$3); print $$3}' $(COMPACT_FAST_CHECK_DIR)/2_floorplan_targets.txt); \
+	  test -n "$$figure" || { echo "compact-fast selftest: no utilization line in the floorplan's report"; exit 1; }; \
+	  limit=$$(python3 -c "print(round($$figure - 0.5, 2))"); \
+	  if TARGETS_UTILIZATION_MAX=$$limit TARGETS_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl PNR_CHECK_STAGE=floorplan \
+	      PNR_DEF=$(COMPACT_FAST_PNR_DIR)/2_floorplan.def PNR_CHECK_REPORT=$(COMPACT_FAST_SELFTEST_DIR)/utilization.txt \
+	      $(COMPACT_FAST_CHECK_TOOL) flow/check/compact_targets.tcl > /dev/null; then \
+	    echo "compact-fast selftest: the target check passed $$figure% against a limit of $$limit%"; exit 1; fi; \
+	  grep "^FAIL utilization" $(COMPACT_FAST_SELFTEST_DIR)/utilization.txt \
+	    || { echo "compact-fast selftest: no FAIL utilization line"; exit 1; }
+	@echo "compact-fast target check failed on the lowered utilization limit, as it must"
+
+# Compare the outline, core, pins and bump map with the compact's
+# Pins do not move after the floorplan, so the placement is held to the
+# compact's floorplan too.
+COMPACT_FAST_BASE_FLOORPLAN := $(COMPACT_PNR_DIR)/2_floorplan.def
+COMPACT_FAST_BASE_BUMPS := signoff/primdist-compact.power.toml
+
+compact-fast-same-tile: $(COMPACT_FAST_CHECK_DIR)/3_place_same_tile.txt
+
+$(COMPACT_FAST_CHECK_DIR)/3_place_same_tile.txt: $(COMPACT_FAST_PNR_DIR)/2_floorplan.def $(COMPACT_FAST_PNR_DIR)/3_place.def \
+	  $(COMPACT_FAST_PNR_DIR)/primdist.bumps.toml $(COMPACT_FAST_BASE_FLOORPLAN) flow/check/same_tile.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(dir $@)
+	cmp $(COMPACT_FAST_PNR_DIR)/primdist.bumps.toml $(COMPACT_FAST_BASE_BUMPS)
+	PNR_DEF=$(COMPACT_FAST_PNR_DIR)/2_floorplan.def PNR_BASE_DEF=$(COMPACT_FAST_BASE_FLOORPLAN) \
+	  PNR_CHECK_REPORT=$(COMPACT_FAST_CHECK_DIR)/2_floorplan_same_tile.txt $(COMPACT_FAST_CHECK_TOOL) flow/check/same_tile.tcl
+	PNR_DEF=$(COMPACT_FAST_PNR_DIR)/3_place.def PNR_BASE_DEF=$(COMPACT_FAST_BASE_FLOORPLAN) \
+	  PNR_CHECK_REPORT=$@.new $(COMPACT_FAST_CHECK_TOOL) flow/check/same_tile.tcl
+	mv -f $@.new $@
+
+# The tile check must fail on a pin moved four tracks along its own edge,
+# which keeps its edge and its place in the order, and the bump map
+# comparison on one source moved
+compact-fast-same-tile-selftest: $(COMPACT_FAST_PNR_DIR)/2_floorplan.def $(COMPACT_FAST_BASE_FLOORPLAN) \
+	  flow/check/same_tile.tcl flow/check/spoil_pins.tcl
+	@mkdir -p $(COMPACT_FAST_SELFTEST_DIR)
+	PNR_SPOIL_MODE=move PNR_DEF=$(COMPACT_FAST_PNR_DIR)/2_floorplan.def \
+	  PNR_SPOILED_DEF=$(COMPACT_FAST_SELFTEST_DIR)/moved_pin.def $(COMPACT_FAST_CHECK_TOOL) flow/check/spoil_pins.tcl
+	@if PNR_DEF=$(COMPACT_FAST_SELFTEST_DIR)/moved_pin.def PNR_BASE_DEF=$(COMPACT_FAST_BASE_FLOORPLAN) \
+	    PNR_CHECK_REPORT=$(COMPACT_FAST_SELFTEST_DIR)/same_tile.txt $(COMPACT_FAST_CHECK_TOOL) flow/check/same_tile.tcl; then \
+	  echo "tile check passed a moved pin"; exit 1; fi
+	@grep -q "^FAIL pin_places .*, 1 in another place" $(COMPACT_FAST_SELFTEST_DIR)/same_tile.txt \
+	  || { echo "moved pin not caught"; exit 1; }
+	@grep -q "^PASS pin_edges" $(COMPACT_FAST_SELFTEST_DIR)/same_tile.txt \
+	  && grep -q "^PASS pin_order" $(COMPACT_FAST_SELFTEST_DIR)/same_tile.txt \
+	  || { echo "spoil changed a pin's edge or the order, not only its place"; exit 1; }
+	@sed '0,/^  \["M9", /s//  ["M9", 1/' $(COMPACT_FAST_BASE_BUMPS) > $(COMPACT_FAST_SELFTEST_DIR)/moved_source.bumps.toml
+	@if cmp $(COMPACT_FAST_SELFTEST_DIR)/moved_source.bumps.toml $(COMPACT_FAST_BASE_BUMPS); then \
+	  echo "bump map comparison passed a moved source"; exit 1; fi
+	@echo "tile check failed on the moved pin and the bump map comparison on the moved source, as they must"
+
+# Check the targets of the final layout, and see the check fail on a cut
+# chain and a signal wire on M8
+compact-fast-check-final: $(COMPACT_FAST_CHECK_DIR)/7_eco_targets.txt compact-fast-check-final-selftest
+
+$(COMPACT_FAST_CHECK_DIR)/7_eco_targets.txt: $(COMPACT_FAST_PNR_DIR)/7_eco.def $(COMPACT_FAST_CHECK_SCRIPTS)
+	@mkdir -p $(dir $@)
+	$(COMPACT_FAST_TARGET_ENV) PNR_CHECK_STAGE=final PNR_DEF=$(COMPACT_FAST_PNR_DIR)/7_eco.def PNR_CHECK_REPORT=$@.new \
+	  $(COMPACT_FAST_CHECK_TOOL) flow/check/compact_targets.tcl
+	mv -f $@.new $@
+
+compact-fast-check-final-selftest: $(COMPACT_FAST_PNR_DIR)/7_eco.def $(COMPACT_FAST_CHECK_SCRIPTS) flow/check/spoil_compact.tcl
+	@mkdir -p $(COMPACT_FAST_SELFTEST_DIR)
+	@rm -f $(COMPACT_FAST_SELFTEST_DIR)/planted_final.txt $(COMPACT_FAST_SELFTEST_DIR)/final_targets.txt
+	TARGETS_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl PNR_SPOIL_STAGE=final PNR_DEF=$(COMPACT_FAST_PNR_DIR)/7_eco.def PNR_SPOILED_DEF=$(COMPACT_FAST_SELFTEST_DIR)/spoiled_final.def \
+	  PNR_SPOILED_FAULTS=$(COMPACT_FAST_SELFTEST_DIR)/planted_final.txt $(COMPACT_FAST_CHECK_TOOL) flow/check/spoil_compact.tcl
+	@test -s $(COMPACT_FAST_SELFTEST_DIR)/planted_final.txt || { echo "compact-fast selftest: no faults were planted"; exit 1; }
+	@if $(COMPACT_FAST_TARGET_ENV) PNR_CHECK_STAGE=final PNR_DEF=$(COMPACT_FAST_SELFTEST_DIR)/spoiled_final.def \
+	    PNR_CHECK_REPORT=$(COMPACT_FAST_SELFTEST_DIR)/final_targets.txt \
+	    $(COMPACT_FAST_CHECK_TOOL) flow/check/compact_targets.tcl; then \
+	  echo "compact-fast selftest: the target check passed a spoiled route"; exit 1; fi
+	@test -s $(COMPACT_FAST_SELFTEST_DIR)/final_targets.txt || { echo "compact-fast selftest: the check stopped without its report"; exit 1; }
+	@$(call compact_fast_caught,$(COMPACT_FAST_SELFTEST_DIR)/planted_final.txt,$(COMPACT_FAST_SELFTEST_DIR)/final_targets.txt)
+	@echo "compact-fast target check failed on the spoiled route, as it must"
+
+# Shift through every chain of the final netlist, and cut one chain
+compact-fast-scan-sim: $(COMPACT_FAST_PNR_DIR)/7_eco.v
+	$(MAKE) scan-sim scan-sim-cut FLOW_NETLIST=$(COMPACT_FAST_PNR_DIR)/7_eco.v SCAN_CHAINS=$(COMPACT_FAST_CHAINS) \
+	  SCAN_DIR=$(COMPACT_FAST_SCAN_DIR)
+
+# Run the four-state check on the level's RTL
+compact-fast-xcheck: compact-fast-src
+	$(MAKE) xcheck xcheck-fault RTL_FILES="$(COMPACT_FAST_RTL_FILES)" XCHECK_DIR=$(COMPACT_FAST_XCHECK_DIR)
+
+# Prove the final netlist equal to the level's RTL, guided by its synthesis stages
+compact-fast-equiv-final: compact-fast-src $(COMPACT_FAST_PNR_DIR)/7_eco.v
+	@test -d $(COMPACT_FAST_SYNTH_DIR)/stages || { echo "compact-fast-equiv-final: FAIL no stages in $(COMPACT_FAST_SYNTH_DIR)"; exit 1; }
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_FILES="$(COMPACT_FAST_RTL_FILES)" \
+	  SYNTH_INCLUDES="" ORQ_DEPTH=$(ORQ_DEPTH) STAGES=$(COMPACT_FAST_SYNTH_DIR)/stages THREADS=$(SYNTH_THREADS) \
+	  tools/equiv.sh $(COMPACT_FAST_PNR_DIR)/7_eco.v $(COMPACT_FAST_EQUIV_DIR)
+
+# Count the SLVT share of the final layout
+compact-fast-vt-share: $(COMPACT_FAST_PNR_DIR)/7_eco.def flow/vt_share.py
+	@mkdir -p $(COMPACT_FAST_CHECK_DIR)
+	python3 flow/vt_share.py $< > $(COMPACT_FAST_CHECK_DIR)/7_eco_vt_share.txt; status=$$?; \
+	  cat $(COMPACT_FAST_CHECK_DIR)/7_eco_vt_share.txt; exit $$status
+
+# Check the spares and the revision ties on the final layout
+# The grade's spare rules run in a sub-make with the level's settings.
+# They get absolute paths, so that the sub-make takes the layout that this
+# rule has brought up to date as a plain file and does not walk the layout
+# stages again.
+COMPACT_FAST_SPARES_VARS = SPARES_DEF=$(abspath $(COMPACT_FAST_PNR_DIR)/7_eco.def) \
+  SPARES_RECORD=$(abspath $(COMPACT_FAST_PNR_DIR)/spares.tsv) SPARES_CHAINS=$(abspath $(COMPACT_FAST_CHAINS)) \
+  SPARES_USED= SPARES_REVISION=$(COMPACT_FAST_REVISION) SPARES_SELFTEST_DIR=$(COMPACT_FAST_SPARES_SELFTEST_DIR)
+
+compact-fast-spares: $(COMPACT_FAST_CHECK_DIR)/7_eco_spares.txt
+
+$(COMPACT_FAST_CHECK_DIR)/7_eco_spares.txt: $(COMPACT_FAST_PNR_DIR)/7_eco.def $(COMPACT_FAST_PNR_DIR)/spares.tsv $(COMPACT_FAST_CHAINS) \
+	  flow/check/spares.tcl $(COMPACT_FAST_FLOW)/setup.tcl
+	@rm -f $@
+	SPARES_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl $(MAKE) fast-spares $(COMPACT_FAST_SPARES_VARS) SPARES_REPORT=$(abspath $@)
+
+compact-fast-spares-selftest: $(COMPACT_FAST_PNR_DIR)/7_eco.def $(COMPACT_FAST_PNR_DIR)/spares.tsv $(COMPACT_FAST_CHAINS)
+	SPARES_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl $(MAKE) fast-spares-selftest $(COMPACT_FAST_SPARES_VARS)
+
+# Show the clock trees of the final layout
+# The timing ECO after it moves only the reset synchronizer's clock buffer.
+compact-fast-clocks: $(COMPACT_FAST_PNR_DIR)/7_eco.odb
+	@test -s $(COMPACT_FAST_REPORTS)/6_final_clocks.txt \
+	  || { echo "compact-fast-clocks: FAIL no $(COMPACT_FAST_REPORTS)/6_final_clocks.txt"; exit 1; }
+	cat $(COMPACT_FAST_REPORTS)/6_final_clocks.txt
