@@ -13,11 +13,12 @@ ECO_CONFIG := signoff/primdist-eco.toml
 FAST_CONFIG := signoff/primdist-fast.toml
 FAST_ECO_CONFIG := signoff/primdist-fast-eco.toml
 COMPACT_CONFIG := signoff/primdist-compact.toml
+COMPACT_FAST_CONFIG := signoff/primdist-compact-fast.toml
 
 .PHONY: help ci check-function check-function-eco check-early signoff signoff-base signoff-eco
 .PHONY: check-function-fast check-early-fast signoff-fast check-function-fast-eco signoff-fast-eco ci-mask-selftest
 .PHONY: signoff-scripts signoff-scripts-eco readme-picture eco-picture
-.PHONY: check-early-compact signoff-compact
+.PHONY: check-early-compact signoff-compact check-early-compact-fast signoff-compact-fast
 
 help:
 	@echo "targets: bench bench-eco model synth floorplan place picture equiv check-targets ci"
@@ -31,7 +32,8 @@ $(PNR_DIR)/stamps/report.sum: $(PNR_DIR)/3_place.odb
 # Run what CI runs
 ci: check-function check-function-eco place equiv check-early check-targets \
 	check-function-fast fast-place check-early-fast check-targets-fast check-function-fast-eco ci-mask-selftest \
-	compact-src compact-place check-early-compact check-targets-compact
+	compact-src compact-place check-early-compact check-targets-compact \
+	compact-fast-src compact-fast-place check-early-compact-fast check-targets-compact-fast
 
 check-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
@@ -64,18 +66,28 @@ check-early-fast: fast-place
 check-early-compact: compact-place
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PNR_DIR)/3_place.def --out build/signoff/ci-early-compact -j 4
 
-# Rebuild both revisions, the speed grade, its revision 3 and the compact
-# derivative to GDS, sign each off, then run the project's own checks on all
-# five. One sign-off run at a time, since each takes most of the memory.
-signoff: final views eco-synth eco-layout fast-gds fast-eco-synth fast-eco-layout fast-eco-gds compact-gds
+check-early-compact-fast: compact-fast-place
+	signoff run $(COMPACT_FAST_CONFIG) --early $(COMPACT_FAST_PNR_DIR)/3_place.def --out build/signoff/ci-early-compact-fast -j 4
+
+# Rebuild both revisions, the speed grade, its revision 3, the compact
+# derivative and its speed grade to GDS, sign each off, then run the
+# project's own checks on all six. One sign-off run at a time, since each
+# takes most of the memory.
+signoff: final views eco-synth eco-layout fast-gds fast-eco-synth fast-eco-layout fast-eco-gds compact-gds \
+	  compact-fast-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); base=$$?; \
 	signoff run $(ECO_CONFIG) -j $(THREADS); eco=$$?; \
 	signoff run $(FAST_CONFIG) -j $(THREADS); fast=$$?; \
 	signoff run $(FAST_ECO_CONFIG) -j $(THREADS); fast_eco=$$?; \
 	signoff run $(COMPACT_CONFIG) -j $(THREADS); compact=$$?; \
+	signoff run $(COMPACT_FAST_CONFIG) -j $(THREADS); compact_fast=$$?; \
 	$(MAKE) signoff-scripts signoff-scripts-eco signoff-scripts-fast signoff-scripts-fast-eco \
-	  signoff-scripts-compact || exit 1; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$fast_eco -eq 0 ] && [ $$compact -eq 0 ]
+	  signoff-scripts-compact signoff-scripts-compact-fast || exit 1; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$fast_eco -eq 0 ] && [ $$compact -eq 0 ] && \
+	  [ $$compact_fast -eq 0 ]
+
+signoff-compact-fast: compact-fast-gds views
+	signoff run $(COMPACT_FAST_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-compact-fast && exit $$status
 
 signoff-compact: compact-gds views
 	signoff run $(COMPACT_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-compact && exit $$status

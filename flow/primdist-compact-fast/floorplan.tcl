@@ -258,6 +258,152 @@ add_pdn_connect -grid macros -layers {M4 M9} -max_columns $grid(stack_cuts) -max
   -cut_pitch $grid(stack_cut_pitch)
 pdngen
 
+# Write the supply bump map
+# The map is laid out on the compact's straps, before they widen.
+source $script_dir/../primdist-compact/bumps.tcl
+
+# Widen the M9 straps about their centres
+# Each strap gets a second, wider shape over it, so that the centres from
+# which the bump map is laid out stay. Straps at the core's edges, and those
+# that would come closer than the mesh's spacing to the other net's edge
+# straps, keep their width.
+set m9 [[[ord::get_db] getTech] findLayer M9]
+set widened 0
+set m9_boxes [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        dict lappend m9_boxes $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set grow [dbu [expr {($grid(m9_drawn) - $grid(m9_width)) / 2}]]
+set m9_clearance [dbu [expr {$grid(m9_pitch) / 2 - $grid(m9_drawn)}]]
+foreach net_name {VDD VSS} other {VSS VDD} {
+  set swire [odb::dbSWire_create [[block] findNet $net_name] ROUTED]
+  foreach box [dict get $m9_boxes $net_name] {
+    lassign $box bx0 by0 bx1 by1
+    set wx0 [expr {$bx0 - $grow}]
+    set wx1 [expr {$bx1 + $grow}]
+    if {$wx0 < [dbu $left] || $wx1 > [dbu $right]} {
+      continue
+    }
+    set clear 1
+    foreach neighbour [dict get $m9_boxes $other] {
+      lassign $neighbour nx0 ny0 nx1 ny1
+      if {$wx0 < $nx1 + $m9_clearance && $wx1 > $nx0 - $m9_clearance && $by0 < $ny1 && $by1 > $ny0} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      odb::dbSBox_create $swire $m9 $wx0 $by0 $wx1 $by1 STRIPE
+      incr widened
+    }
+  }
+}
+stage_log "grid: $widened M9 straps widened to $grid(m9_drawn) um"
+
+# Collect a net's wires on one layer, in microns
+proc net_boxes {net_name layer} {
+  set boxes {}
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} {
+        lappend boxes [list [microns [$wire xMin]] [microns [$wire yMin]] [microns [$wire xMax]] [microns [$wire yMax]]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Feed the rail ends beside the macros
+# Over each macro lie one M9 strap of each net, so at each of its sides the
+# rails of one net end up to 9 um from the next strap of their net, while
+# the macro's clock buffer and the hold buffers of its pins crowd there.
+# Each such rail end gets a short M8 strap out to the net's M9 strap over
+# the macro, and a via stack down to the rail, amid the feed_overlap by
+# which the strap reaches over the rail's end.
+set m8 [[[ord::get_db] getTech] findLayer M8]
+set feed_zones {}
+set feeders 0
+foreach net_name {VDD VSS} {
+  set rails [net_boxes $net_name M2]
+  set m9_straps [net_boxes $net_name M9]
+  set swire [odb::dbSWire_create [[block] findNet $net_name] ROUTED]
+  foreach inst $placed {
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set x1 [microns [$box xMax]]
+    set y0 [expr {[microns [$box yMin]] - $halo_top - $row_height}]
+    set y1 [expr {[microns [$box yMax]] + $halo_top + $row_height}]
+    set over [lsort -real -index 0 [lmap strap $m9_straps {
+      set centre [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]
+      expr {$centre >= $x0 && $centre <= $x1 ? $strap : [continue]}
+    }]]
+    if {![llength $over]} {
+      continue
+    }
+    foreach side {west east} {
+      # The feeder stops feed_clear short of the compact's strap width,
+      # whose middle holds the macro's own pin stacks, and meets the M9
+      # strap where it is widened.
+      if {$side eq "west"} {
+        set centre [expr {([lindex $over 0 0] + [lindex $over 0 2]) / 2}]
+        set inner [expr {$centre - $grid(m9_width) / 2 - $grid(feed_clear)}]
+        set outside [lmap strap $m9_straps {expr {[lindex $strap 2] < [lindex $over 0 0] ? [lindex $strap 2] : [continue]}}]
+        set gap [expr {[llength $outside] ? $x0 - [tcl::mathfunc::max {*}$outside] : 1e9}]
+      } else {
+        set centre [expr {([lindex $over end 0] + [lindex $over end 2]) / 2}]
+        set inner [expr {$centre + $grid(m9_width) / 2 + $grid(feed_clear)}]
+        set outside [lmap strap $m9_straps {expr {[lindex $strap 0] > [lindex $over end 2] ? [lindex $strap 0] : [continue]}}]
+        set gap [expr {[llength $outside] ? [tcl::mathfunc::min {*}$outside] - $x1 : 1e9}]
+      }
+      if {$gap < $grid(feed_gap)} {
+        continue
+      }
+      set zone_x0 1e9
+      set zone_x1 -1e9
+      foreach rail $rails {
+        lassign $rail rx0 ry0 rx1 ry1
+        set ry [expr {($ry0 + $ry1) / 2}]
+        if {$ry < $y0 || $ry > $y1} {
+          continue
+        }
+        if {$side eq "west" && $rx1 <= $x0 + 1e-6 && $rx1 >= $x0 - $grid(feed_reach)} {
+          set fx0 [expr {$rx1 - $grid(feed_overlap)}]
+          set fx1 $inner
+        } elseif {$side eq "east" && $rx0 >= $x1 - 1e-6 && $rx0 <= $x1 + $grid(feed_reach)} {
+          set fx0 $inner
+          set fx1 [expr {$rx0 + $grid(feed_overlap)}]
+        } else {
+          continue
+        }
+        set fx0 [snap_near $fx0 0.002]
+        set fx1 [snap_near $fx1 0.002]
+        set fy0 [expr {$ry - $grid(feed_width) / 2}]
+        set fy1 [expr {$ry + $grid(feed_width) / 2}]
+        odb::dbSBox_create $swire $m8 [dbu $fx0] [dbu $fy0] [dbu $fx1] [dbu $fy1] STRIPE
+        incr feeders
+        set zone_x0 [expr {min($zone_x0, $fx0)}]
+        set zone_x1 [expr {max($zone_x1, $fx1)}]
+      }
+      if {$zone_x1 > $zone_x0} {
+        lappend feed_zones [list $net_name $zone_x0 $y0 $zone_x1 $y1]
+      }
+    }
+  }
+}
+stage_log "grid: $feeders rail ends beside macros fed by M8, in [llength $feed_zones] zones"
+
+# Join the feeders to their rails
+# Only the feeders carry M8 here, so the stacks land at the rail ends alone.
+pdngen -reset
+define_pdn_grid -name feed -existing
+add_pdn_connect -grid feed -layers {M2 M8} -max_columns $grid(feed_cuts) -max_rows 1 -cut_pitch $grid(stack_cut_pitch)
+pdngen
+
 # Draw the M8 straps over rails of their own net
 # pdngen takes a horizontal strap layer above the rails for the one that
 # must feed them, and fails on every row between macros (PDN-0179), so the
@@ -293,6 +439,12 @@ foreach net_name {VDD VSS} first $grid(m8_first_rail) {
         lappend cuts [list [expr {[microns [$box xMin]] - $keep_clear}] [expr {[microns [$box xMax]] + $keep_clear}]]
       }
     }
+    foreach zone $feed_zones {
+      lassign $zone zone_net zx0 zy0 zx1 zy1
+      if {$zone_net ne $net_name && $y1 > $zy0 - $keep_clear && $y0 < $zy1 + $keep_clear} {
+        lappend cuts [list [expr {$zx0 - $keep_clear}] [expr {$zx1 + $keep_clear}]]
+      }
+    }
     lappend cuts [list $x_end $right]
     set x $left
     foreach cut [lsort -real -index 0 $cuts] {
@@ -317,8 +469,5 @@ pdngen
 report_utilization $report_dir/2_floorplan_utilization.txt floorplan
 check_power_grid -net VDD
 check_power_grid -net VSS
-
-# Write the supply bump map
-source $script_dir/../primdist-compact/bumps.tcl
 
 write_stage $out_dir 2_floorplan
