@@ -196,3 +196,33 @@ compact-fast-clocks: $(COMPACT_FAST_PNR_DIR)/7_eco.odb
 	@test -s $(COMPACT_FAST_REPORTS)/6_final_clocks.txt \
 	  || { echo "compact-fast-clocks: FAIL no $(COMPACT_FAST_REPORTS)/6_final_clocks.txt"; exit 1; }
 	cat $(COMPACT_FAST_REPORTS)/6_final_clocks.txt
+
+# Port-register skew
+COMPACT_FAST_SKEW_SCRIPTS := flow/check/port_skew.tcl $(COMPACT_FAST_PORT_TIMING) $(COMPACT_FAST_SCRIPTS)
+COMPACT_FAST_SKEW_ENV := PNR_DIR=$(COMPACT_FAST_PNR_DIR) PNR_STAGE=7_eco PNR_SDC=$(COMPACT_FAST_FUNC_SDC) \
+  SKEW_SETUP=$(COMPACT_FAST_FLOW)/setup.tcl
+
+.PHONY: compact-fast-port-skew compact-fast-port-skew-selftest
+
+# Hold the clock arrival of every port register within 5% of the period
+# from its clock's mean, at SS, TT and FF
+compact-fast-port-skew: $(COMPACT_FAST_CHECK_DIR)/7_eco_port_skew.txt
+
+$(COMPACT_FAST_CHECK_DIR)/7_eco_port_skew.txt: $(COMPACT_FAST_PNR_DIR)/7_eco.def $(COMPACT_FAST_SDC_FILES) \
+	  $(COMPACT_FAST_SKEW_SCRIPTS)
+	@mkdir -p $(dir $@)
+	$(COMPACT_FAST_SKEW_ENV) SKEW_WINDOW_PERCENT=5.0 SKEW_REPORT=$@.new $(COMPACT_FAST_CHECK_TOOL) flow/check/port_skew.tcl
+	mv -f $@.new $@
+
+# The skew check must fail with a window of 0.5% of the period
+compact-fast-port-skew-selftest: $(COMPACT_FAST_PNR_DIR)/7_eco.def $(COMPACT_FAST_SDC_FILES) $(COMPACT_FAST_SKEW_SCRIPTS)
+	@mkdir -p $(COMPACT_FAST_SELFTEST_DIR)
+	@rm -f $(COMPACT_FAST_SELFTEST_DIR)/port_skew.txt
+	@if $(COMPACT_FAST_SKEW_ENV) SKEW_WINDOW_PERCENT=0.5 SKEW_REPORT=$(COMPACT_FAST_SELFTEST_DIR)/port_skew.txt \
+	    $(COMPACT_FAST_CHECK_TOOL) flow/check/port_skew.tcl; then \
+	  echo "compact-fast selftest: the skew check passed a 0.5% window"; exit 1; fi
+	@test -s $(COMPACT_FAST_SELFTEST_DIR)/port_skew.txt \
+	  || { echo "compact-fast selftest: the skew check stopped without its report"; exit 1; }
+	@grep "^FAIL port_skew_" $(COMPACT_FAST_SELFTEST_DIR)/port_skew.txt \
+	  || { echo "compact-fast selftest: the report holds no port skew FAIL line"; exit 1; }
+	@echo "compact-fast port skew check failed on a 0.5% window, as it must"

@@ -9,6 +9,7 @@ HANDOFF_ECO     ?= build/eco/pnr/7_eco
 HANDOFF_FAST    ?= build/fast/pnr/7_eco
 HANDOFF_FAST_ECO ?= build/fast-eco/pnr/8_metal
 HANDOFF_COMPACT ?= build/compact/pnr/6_final
+HANDOFF_COMPACT_FAST ?= build/compact-fast/pnr/7_eco
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES   := func shift
 
@@ -19,9 +20,9 @@ HANDOFF_STA      ?= sta -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CHECK    := flow/handoff/check.tcl $(LAYOUT_SCRIPTS)
 HANDOFF_MODE_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact handoff-selftest
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact handoff-compact-fast handoff-selftest
 
-handoff: handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact
+handoff: handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact handoff-compact-fast
 handoff-base: $(HANDOFF_DIR)/base/$(DESIGN).sha256
 handoff-eco: $(HANDOFF_DIR)/eco/$(DESIGN).sha256
 handoff-fast: $(HANDOFF_DIR)/fast/$(DESIGN).sha256 $(HANDOFF_DIR)/fast/$(DESIGN).spares.txt
@@ -29,6 +30,8 @@ handoff-fast-eco: $(HANDOFF_DIR)/fast-eco/$(DESIGN).sha256 $(HANDOFF_DIR)/fast-e
   $(HANDOFF_DIR)/fast-eco/$(DESIGN).masks.txt
 handoff-compact: $(HANDOFF_DIR)/compact/$(DESIGN).sha256 $(HANDOFF_DIR)/compact/$(DESIGN).spares.txt \
   $(HANDOFF_DIR)/compact/$(DESIGN).bumps.toml
+handoff-compact-fast: $(HANDOFF_DIR)/compact-fast/$(DESIGN).sha256 $(HANDOFF_DIR)/compact-fast/$(DESIGN).spares.txt \
+  $(HANDOFF_DIR)/compact-fast/$(DESIGN).bumps.toml
 
 # Send a step to its log, and show the log's end when it fails
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -159,6 +162,7 @@ $(eval $(call handoff_revision,$(HANDOFF_DIR)/eco,$(abspath $(HANDOFF_ECO))))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast,$(abspath $(HANDOFF_FAST)),func_fast))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast-eco,$(abspath $(HANDOFF_FAST_ECO)),func_fast))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/compact,$(abspath $(HANDOFF_COMPACT)),func,flow/primdist-compact/outline.tcl))
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/compact-fast,$(abspath $(HANDOFF_COMPACT_FAST)),func_fast,flow/primdist-compact/outline.tcl))
 
 # The derivative's spare list after its check and the check's self-test,
 # and its bump map, which the chip must provide
@@ -168,6 +172,17 @@ $(HANDOFF_DIR)/compact/$(DESIGN).spares.txt: $(abspath $(HANDOFF_COMPACT)).def
 	cp $(COMPACT_CHECK_DIR)/6_final_spares.txt $@
 
 $(HANDOFF_DIR)/compact/$(DESIGN).bumps.toml: signoff/primdist-compact.power.toml
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The same for the compact derivative's speed grade, whose bump map is the
+# compact's
+$(HANDOFF_DIR)/compact-fast/$(DESIGN).spares.txt: $(abspath $(HANDOFF_COMPACT_FAST)).def
+	$(MAKE) compact-fast-spares compact-fast-spares-selftest
+	@mkdir -p $(dir $@)
+	cp $(COMPACT_FAST_CHECK_DIR)/7_eco_spares.txt $@
+
+$(HANDOFF_DIR)/compact-fast/$(DESIGN).bumps.toml: signoff/primdist-compact.power.toml
 	@mkdir -p $(dir $@)
 	cp $< $@
 
