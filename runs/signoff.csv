@@ -41,6 +41,27 @@ primdist-compact,setup_slack_ns,0.038455
 primdist-compact,synth_cells,26136
 primdist-compact,timed_endpoints,40496
 primdist-compact,wire_length_um,289527
+primdist-compact-fast,bench_broadcast_rate_pct,100
+primdist-compact-fast,bench_cycles_per_retired,4.5
+primdist-compact-fast,bench_cycles_per_retired_random_owner,7.8
+primdist-compact-fast,bench_retire_rate_pct,9.9
+primdist-compact-fast,bench_rotation_cycles,9
+primdist-compact-fast,bench_visible_cycles,7
+primdist-compact-fast,bench_window_from_ns,582
+primdist-compact-fast,bench_window_to_ns,2804
+primdist-compact-fast,cell_area_um2,5736.17
+primdist-compact-fast,core_area_um2,14197.4
+primdist-compact-fast,die_area_um2,14728.1
+primdist-compact-fast,excepted_endpoints,19
+primdist-compact-fast,exceptions,5
+primdist-compact-fast,hold_slack_ns,0.007375
+primdist-compact-fast,max_delays_ns,0.5
+primdist-compact-fast,period_ns,0.888885
+primdist-compact-fast,power_mw,49.3638
+primdist-compact-fast,setup_slack_ns,0.015932
+primdist-compact-fast,synth_cells,26035
+primdist-compact-fast,timed_endpoints,40496
+primdist-compact-fast,wire_length_um,276355
 primdist-eco,bench_broadcast_rate_pct,100
 primdist-eco,bench_cycles_per_retired,4.5
 primdist-eco,bench_cycles_per_retired_random_owner,7.8
