@@ -11,7 +11,8 @@ the run-retirement revision's plan added the cases marked E, a reading
 of the driver controls of release 1.1 added the cases marked D, and a
 reading of the plan of the 1.125 GHz speed grade of release 1.2 added the
 cases marked G.
-A reading of the plan of the compact derivative added the cases marked J.
+A reading of the plan of the compact derivative added the cases marked J,
+and a reading of the plan of its speed grade the cases marked K.
 
 .. list-table::
    :header-rows: 1
@@ -526,3 +527,60 @@ A reading of the plan of the compact derivative added the cases marked J.
        readies' setup at SS and hold at FF) on the derivative
        (``signoff/primdist-compact.toml``): port skew 9.6 ps, readies
        +161.5 ps at SS and +41.7 ps at FF (run 31)
+   * - K1
+     - Compact derivative's speed grade: the plan started detailed routing
+       only with no overflow. No run of this design had zero gcell edges
+       over the adjusted capacity at adjustment 0.25 (base 208, grade 102
+       then 65, compact 87), each routed with no violation, and this level
+       places denser and adds via stacks in the hot rows, so the gate would
+       stop the flow before any routed database.
+     - high
+     - Global routing is judged against the compact's 87 edges by count and
+       by where the hot spots lie, with the via stacks in, and the detailed
+       router's violations decide.
+     - the route stage's global-route count (``5_route_congestion.txt``) and
+       congestion map (``make compact-fast-congestion-picture``) beside the
+       compact's, and the router's violation count: 59 edges with the
+       compact's hot spots, smaller, and 0 router violations (run 39)
+   * - K2
+     - Compact derivative's speed grade: the grade's synchronizer lead of
+       33 to 40 ps gave 42.8 ps of port skew against sign-off's 44.4 ps (5%
+       of the period) and costs hold at FF, where the compact has +7.2 ps,
+       while the plan held the level to the compact's 30 ps window.
+     - medium
+     - The window is sign-off's 44.4 ps in the project's own check too. The
+       timing ECO takes the latest synchronizer clock that leaves the
+       readies 10 ps of setup at SS and 10 ps of hold at FF, from a tree
+       started at 20 ps. The readies' flop with an asynchronous clear was
+       not needed.
+     - sign-off's port skew, the readies' setup at SS and hold at FF, and
+       the locked reset runs (``signoff/primdist-compact-fast.toml``), and
+       ``make compact-fast-port-skew`` with its self-test: lead 24.4 ps,
+       readies +15.9 ps at SS and +29.7 ps at FF, hold +7.4 ps at FF, the
+       reset runs pass (run 39)
+   * - K3
+     - Compact derivative's speed grade: a drop of about 1.99% (1.66% x
+       49.3/41.1) must come down under a bump map that the same-tile rule
+       fixes. M9 straps can only widen in place (J3), the grade's grid work
+       gained only 0.07 points, and the plan's fallback of a denser bump map
+       contradicted the same tile.
+     - medium
+     - The compact's bump map stays. Rails that end at a macro's halo far
+       from a strap of their net get an M8 feeder and a via stack to the
+       net's M9 strap over the macro, and the M9 straps are widened to
+       2.4 um about their centres, both at the floorplan, before the global
+       route that judges congestion.
+     - sign-off ``ir`` and the drop map (``make compact-fast-drop-map``):
+       1.94% on VDD and 2.04% on VSS on the compact's grid (run 35), 0.70%
+       and 0.84% with the changes (run 39)
+   * - K4
+     - Compact derivative's speed grade: a restructure as the level's own
+       patch would fail the byte comparison that shows that the locked bench
+       applies.
+     - low
+     - The comparison reads the level's sources before any patch of its
+       own, and a patch is listed with its reason and its run of the locked
+       bench. The level needed no patch.
+     - the comparison and its self-test (``make compact-fast-src``), which
+       pass on the unpatched copy and fail on a copy with one character
+       changed, and sign-off's ``bench`` on the copy (run 39)

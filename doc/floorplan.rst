@@ -856,3 +856,136 @@ port delay again on its reference pin, eased by that difference for each
 port, so that repair sees the port slacks that sign-off will read (record
 Port timing of the compact derivative). The setting stays in the
 derivative's flow folder, so the released levels rebuild unchanged.
+
+Speed grade of the compact derivative
+-------------------------------------
+
+``primdist-compact-fast`` runs the grade's revision 2 at the grade's clocks
+(``core_clk`` at 888.89 ps, ``axi_clk`` at 1777.78 ps) in the compact
+derivative's slot. Its tile is the compact's: the outline of 149.040 um by
+98.820 um, the 1.08 um core inset, the pins with their edges, places and
+order from ``flow/primdist-compact/pins.txt``, the layers and the bump map.
+The macros keep the compact's places and orientations. You build its layout
+with ``make compact-fast-floorplan``, ``compact-fast-place``,
+``compact-fast-cts``, ``compact-fast-route``, ``compact-fast-final`` and
+``compact-fast-eco``, into ``build/compact-fast/pnr/``. The settings are in
+``flow/primdist-compact-fast/setup.tcl``, which sources the compact's
+settings and adds the grade's (3.6 mW per macro, the south region with the
+reset synchronizers, the synchronizer clock and the timing ECO) and the grid
+below. Figures in this section come from run 39, the level's signed-off
+layout.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script takes the outline from the settings, as the grade's
+does, and stops when the starting utilization exceeds 55.5%. The grade's
+netlist carries the restructuring of release 1.2 and has almost the same
+area as the compact's.
+
+=============================================  ==============
+Item                                           Area (um2)
+=============================================  ==============
+Standard cells with scan flops and spares      4,871.4
+Taps and end caps                              94.9
+Ten macros                                     2,809.0
+Core                                           14,197.4
+Utilization at the floorplan                   54.77%
+=============================================  ==============
+
+That is 0.07 points above the compact's 54.70% and 0.73 points under the
+limit. The target check (``make check-targets-compact-fast``) holds it to
+55.5% at most, and ``make compact-fast-same-tile`` holds the outline, the
+core, every pin's edge, rectangle and order, the supply pins and the bump
+map to the compact's floorplan. Placed, the level reads 56.81% (compact
+56.89%) and, with the tree, repair and hold buffers of the final layout,
+60.86%.
+
+Hold room in the channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at FF is the second limit of the faster clock in the denser rows. The
+final layout holds 4,164 hold buffers, against 3,164 in the compact and
+3,417 in the grade. The three macro channels (x = 10.41 to 23.60 um and
+118.41 to 131.60 um beside the facing FIFO macros, and 64.41 to 77.60 um
+between the table banks) hold 1,231 of them, against 929 in the compact.
+Each channel keeps about 11 um of rows, and no spare island stands in a
+channel, so the macro inputs still find room for their five hold buffers.
+Sign-off reads +7.4 ps of hold at FF, on a scan path inside a request
+queue.
+
+Power grid
+~~~~~~~~~~
+
+The level draws 49.36 mW at the workload, of which 37.45 mW are the ten
+macros at 3.6 mW each plus their pins. On the compact's grid, run 35 read
+1.94% on VDD and 2.04% on VSS, over the 2% limit. Its drop map put every
+peak beside a macro. Over each macro lie one M9 strap of each net, so at
+its west side the VDD rails end about 9 um from the next VDD strap, and at
+its east side the VSS rails end about 7.4 um from the next VSS strap. The
+macro's clock buffer and the hold buffers of its pins crowd exactly there
+(for example ``clkbuf_leaf_0_core_clk`` at 13.6 mV beside the FIFO of
+slice 1, and ``hold12915`` at 14.3 mV beside table bank 0).
+
+Two changes strengthen the grid there, and neither moves a bump.
+
+- Every rail that ends at a macro's halo more than 6 um from the next
+  strap of its net gets an M8 feeder, 0.36 um wide, from 1.2 um over the
+  rail's end to the widened edge of the net's M9 strap over the macro, and
+  a via stack of two cuts from the feeder down to the rail. The floorplan
+  run drew 1,030 feeders in 16 zones. The feeder stops 0.1 um short of the
+  compact's strap width, whose middle holds the macro's own pin stacks, and
+  the other net's long M8 straps are cut across each zone. The long straps
+  therefore fall from 114 and 110 to 69 on VDD and 75 on VSS.
+- Every M9 strap gets a second shape, 2.4 um wide, about the centre of
+  its 1.6 um strap, so the bump map, which is laid out from the centres
+  before the widening, equals the compact's. The straps at the core edges,
+  and the VDD strap beside the short VSS strap at the east edge, keep
+  1.6 um, so 26 of the 28 are widened.
+
+The stacks go in at the floorplan, before the global route that judges
+congestion. On this grid sign-off reads 0.70% on VDD and 0.84% on VSS
+(run 39, an estimate on the macro's typical-only view, drop map
+``doc/images/compact_fast_drop.png`` from ``make compact-fast-drop-map``),
+under the aim of 1.9%. The worst points are now a FIFO macro of slice 2 on
+VDD and a clock buffer beside table bank 0 on VSS.
+
+.. image:: images/compact_fast_drop.png
+   :alt: static drop of VDD and VSS over the core of primdist-compact-fast
+
+Clock tree and synchronizer lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is the grade's, with the compact's port alignment in the clock,
+route, ECO and report stages. The grade clocked the core reset synchronizer
+33 ps ahead of the mean, which left the readies 24 ps of setup at sign-off
+here and put the synchronizer 32.8 ps from the mean, with 11.6 ps left of
+sign-off's 44.4 ps window (run 35). The level starts the tree at 20 ps,
+and its timing ECO (``flow/primdist-compact-fast/eco.tcl``) takes the latest
+clock among the candidate sources and sizes that still leaves the readies
+10 ps of setup at SS and 10 ps of hold at FF, as foreseen on the global
+routes.
+
+=============================  ============  ==================
+Item                           Run 35        Run 39
+=============================  ============  ==================
+Lead at SS                     32.8 ps       24.4 ps
+Margin to the 44.4 ps window   11.6 ps       20.0 ps
+Readies' setup at SS           +24.1 ps      +15.9 ps
+Readies' hold at FF            +22.5 ps      +29.7 ps
+=============================  ============  ==================
+
+The project's port-register skew check
+(``make compact-fast-port-skew``) holds every port register to the same
+44.4 ps at SS, TT and FF and reads the same 24.4 ps at SS.
+
+Congestion
+~~~~~~~~~~
+
+Global routing is judged at the route stage's global route with the
+compact's layer adjustments. Run 39 had 59 gcell edges over the adjusted
+capacity, against the compact's 87, with the via stacks in. Its congestion
+map (``doc/images/compact_fast_congestion.png``) shows the compact's spots
+over the counter unit and at the pin edges of the inner FIFO macros of
+slices 0 and 7, smaller than the compact's, and no new spot at the feeders.
+Detailed routing finished with 0 router violations.

@@ -705,3 +705,51 @@ and its hand-off will hold a spare-cell list in the grade's form, with each
 spare's type, island and place. A later change of the derivative in metal
 alone takes its cells from that list. Revision 3's masks fit only the
 grade's layout, so they cannot be used on the derivative.
+
+Speed grade of the compact derivative
+-------------------------------------
+
+``primdist-compact-fast`` is the sixth level. It is meant for the chip of
+the compact derivative built with 36 Gb/s GDDR7, and it takes the compact
+derivative's slot in that chip. Its function is that of the grade's
+revision 2 (run retirement with the driver controls) at the grade's clocks,
+1.125 GHz on ``core_clk`` (888.89 ps) and 562.5 MHz on ``axi_clk``
+(1777.78 ps). Port names and modes are the base's, and the port budgets,
+uncertainty and hold margin are the grade's (sections Clocks, Port budgets
+and Hold margin above, and the interface page, section Speed grade of
+1.125 GHz). Take its insertion delays from its own views, since its clock
+tree is its own.
+
+=========================  ==================================================
+Item                       Speed grade of the compact derivative
+=========================  ==================================================
+Place among the levels     the compact derivative's function and tile at the
+                           grade's clocks
+Outline                    the compact's rectangle, 149.040 um by 98.820 um,
+                           core inset 1.08 um (section Compact derivative)
+Pins and their order       the compact's, every pin on the same edge, at the
+                           same place and in the same order
+                           (``flow/primdist-compact/pins.txt``)
+Bump map                   the compact's, pad for pad (section Compact
+                           derivative, Bump map)
+``ID`` bits 15:8           revision 2, from the kept tie pairs
+Spare cells                32 islands of eleven cells by the grade's rule,
+                           listed in ``primdist.spares.txt``
+Power at the workload      49.36 mW, of which the ten macros take 37.45 mW
+                           at 3.6 mW each (run 39, an estimate on the
+                           macro's typical-only view)
+Static drop                0.70% on VDD and 0.84% on VSS at TT (run 39)
+=========================  ==================================================
+
+The level can take the compact derivative's place in its slot without any
+change to the chip's floorplan, bumps or pin routes, because ``make
+compact-fast-same-tile`` holds the outline, the core, every pin's edge,
+rectangle and order, the supply pins and the bump map to the compact's
+floorplan. It cannot take the place of the base or the grade. Its grid is
+stronger than the compact's inside the block (floorplan page, section Speed
+grade of the compact derivative), which the chip does not see.
+
+``make handoff-compact-fast`` builds its views from its ECO layout
+(``build/compact-fast/pnr/7_eco``) into ``build/handoff/compact-fast/``:
+the GDS, netlist, LEF, Liberty of both modes at SS and FF, SPEF at SS and
+FF, the SDC of both modes, the pin order, the bump map and the spare list.

@@ -735,3 +735,15 @@ driver writes 0 once more.
      - 9.0 (base)
      - about 4.5, at most 6.0
 
+
+Speed grade of the compact derivative
+-------------------------------------
+
+``primdist-compact-fast`` of release 1.5 synthesizes the grade's sources
+unchanged and takes the grade's constraints, so every port and register
+behaves as in the speed grade above, cycle for cycle, with the same clocks
+and port budgets, and ``ID`` reads revision 2. Only its tile differs, and
+the tile is not seen at the ports. The testbench runs unchanged on its
+sources at 0.88889 ns and gives the grade's figures: 9 rotation cycles,
+7 visible cycles, a broadcast rate of 100% and 4.5 cycles per retired
+primitive on the single-owner stream (run 39).

@@ -852,3 +852,54 @@ routes seven nets on M1 to M4 and leaves M5 to M9 and their vias as they
 are, so its masks are those of M2 to M4 and V1 to V3 (record Spare cells
 in the grade and revision 3 in metal).
 
+
+Speed grade of the compact derivative
+-------------------------------------
+
+The chip of the compact derivative is also built with 36 Gb/s GDDR7, and
+its distributor then runs at the grade's clocks in the compact's slot. The
+level ``primdist-compact-fast`` holds that combination: the grade's
+revision 2 at 888.89 ps and 1777.78 ps, in the compact's tile, with the
+grade's limits (3.6 mW per macro, port budgets in picoseconds, 2% drop,
+SLVT at most 35%) and the compact's die goal of 14,900 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Place
+   * - RTL and testbench
+     - the grade's patched copy, copied into ``build/compact-fast/src`` and
+       compared byte for byte with the grade's before any use
+       (``make compact-fast-src``, ``compact-fast/compact_fast.mk``); the
+       level has no patch of its own
+   * - design description
+     - ``compact-fast/design.json``, the grade's with the copy's paths
+   * - constraints and synthesis
+     - the grade's, ``constraints/func_fast.sdc`` and the grade's synthesis
+       settings
+   * - layout scripts
+     - ``flow/primdist-compact-fast/``: the compact's stages with the
+       grade's synchronizer clock and timing ECO, the outline fixed to the
+       compact's, and the grid changes of the floorplan page (section Speed
+       grade of the compact derivative)
+   * - sign-off configuration
+     - ``signoff/primdist-compact-fast.toml``, with the locked
+       ``primdist-compact-fast.limits.toml`` and the compact's bump map
+   * - build folder
+     - ``build/compact-fast/``
+
+The tile is the compact's, so the outline, core inset, every pin's edge,
+place and order, the layers and the bump map are the compact's, and
+``make compact-fast-same-tile`` compares them with the compact's
+floorplan. The starting utilization after the scan swap, with the spares and
+taps, may reach 55.5%. The clock tree is the grade's, with the core reset
+synchronizer clocked ahead of the registers' mean by the smallest lead
+that closes the AXI readies, inside sign-off's port-register window of 5%
+of the period (44.4 ps). The flow times the ports as sign-off does, with
+the compact's alignment. The grid is strengthened where the drop map peaks,
+at the rail ends beside the macros, without moving a pad.
+
+No RTL change was needed. The first placement missed only on the three AXI
+readies, which the synchronizer's clock closes, and every other group had
+at least 90 ps at placement (record Speed grade of the compact derivative).
