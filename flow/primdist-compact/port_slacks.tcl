@@ -30,6 +30,14 @@ if {$sdc_first} {
 source $platform/setRC.tcl
 if {[info exists ::env(PORT_SPEF)] && $::env(PORT_SPEF) ne ""} {
   read_spef [require_file $::env(PORT_SPEF) "parasitics"]
+
+  # Time the gates as sign-off's timer does
+  # PORT_TIMER_HOOK holds the layout tool's settings for that, since its
+  # own delay model reads some gates' hold differently (record Speed grade
+  # of the compact derivative, run 40).
+  if {[info exists ::env(PORT_TIMER_HOOK)] && $::env(PORT_TIMER_HOOK) ne ""} {
+    source [require_file $::env(PORT_TIMER_HOOK) "timer settings"]
+  }
 } elseif {$stage eq "4_cts"} {
   set_wire_rc -clock -layer $cts(wire_layer)
   estimate_parasitics -placement
