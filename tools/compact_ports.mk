@@ -31,7 +31,7 @@ define port_slacks
 	  { echo "no timing of sign-off in $(2): run signoff with --only timing --out $(2) first"; exit 1; }
 	PNR_DIR=$(1) PNR_STAGE=$(PORTS_STAGE) PNR_SDC=$(PORTS_SDC) PNR_THREADS=$(PORTS_THREADS) \
 	  PORT_SLACKS=$(3).tsv PORT_REPORT=$(3).rpt PORT_NAMES="$(PORTS_NAMES)" PORT_ALIGN=$(4) \
-	  PORT_SPEF=$(if $(filter 1,$(5)),$(2)/parasitics/SS.spef) \
+	  PORT_SPEF=$(if $(filter 1,$(5)),$(2)/parasitics/SS.spef) PORT_TIMER_HOOK=$(if $(filter 1,$(5)),tools/port_timer.tcl) \
 	  $(PORTS_TOOL) -log $(3).log $(PORTS_FLOW)/port_slacks.tcl > /dev/null || { tail -20 $(3).log; exit 1; }
 	@grep "\[layout\]" $(3).log
 endef
