@@ -432,3 +432,75 @@ that the stage was not reached.
      - 0 in every draw
      - -
      - DRC coverage of both layouts, section Release 1.4
+   * - 35
+     - 4839fa4
+     - 8
+     - sign-off of primdist-compact-fast's first layout
+     - 36,425
+     - +19.9 / 0 (sign-off)
+     - +470.5 (sign-off)
+     - +6.5 FF (sign-off)
+     - 55
+     - 0 router violations, drop 2.04% on VSS (fails)
+     - 14,197, 54.77% at the floorplan
+     - Speed grade of the compact derivative
+   * - 36
+     - working tree before c2ee4b4
+     - 8
+     - route stage's final layout, sign-off's ir alone
+     - -
+     - -
+     - -
+     - -
+     - 69
+     - drop 1.91% VDD, 1.05% VSS
+     - as run 35
+     - Speed grade of the compact derivative
+   * - 37
+     - working tree before c2ee4b4
+     - 8
+     - timing ECO
+     - 37,315
+     - +15.8 / 0 (flow)
+     - +472.2 (flow)
+     - +7.6 FF (flow)
+     - 59
+     - 305 router violations (M8)
+     - as run 35
+     - Speed grade of the compact derivative
+   * - 38
+     - working tree before c2ee4b4
+     - 8
+     - timing ECO
+     - 37,202
+     - +15.6 / 0 (flow)
+     - +472.2 (flow)
+     - +7.7 FF (flow)
+     - 59
+     - 1 router violation (M9)
+     - as run 35
+     - Speed grade of the compact derivative
+   * - 39
+     - c2ee4b4
+     - 8
+     - signoff --record, own checks
+     - 37,202
+     - +15.9 / 0 (sign-off)
+     - +472.7 (sign-off)
+     - +7.4 FF (sign-off)
+     - 59
+     - 0 router violations, drc pass, drop 0.70% / 0.84%
+     - 14,197, 54.77% at the floorplan
+     - Speed grade of the compact derivative
+   * - 40
+     - 928ced9 (layout of run 39)
+     - 8
+     - port comparison with sign-off
+     - as run 39
+     - as run 39
+     - -
+     - -
+     - -
+     - -
+     - as run 39
+     - Speed grade of the compact derivative
