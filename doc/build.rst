@@ -71,18 +71,30 @@ committed files by make, into ``build/``.
    * - ``make compact-ports-signoff``
      - the flow's port slacks on the derivative's final layout against a
        sign-off timing run, and the comparison's self-test
+   * - ``make compact-fast-src``, ``compact-fast-place``, ``compact-fast-gds``
+     - the compact derivative's speed grade: its copy of the grade's
+       sources with the byte comparison and its self-test, and its layout
+       to placement and to GDS (``build/compact-fast/``)
+   * - ``make check-early-compact-fast``, ``check-targets-compact-fast``
+     - ``signoff run --early`` on its placement, and the target check,
+       the utilization limit's self-test and the same-tile check against
+       the compact's floorplan, each with its self-test
+   * - ``make compact-fast-port-skew``, ``compact-fast-ports-signoff``
+     - its port-register skew check at SS, TT and FF with a self-test, and
+       the port comparison with a sign-off timing run
    * - ``make signoff``
-     - both revisions, the grade, revision 3 and the compact derivative
-       rebuilt, each signed off by the whole sign-off run, then the
-       project's own checks on all five (``signoff-scripts``,
+     - both revisions, the grade, revision 3, the compact derivative and
+       its speed grade rebuilt, each signed off by the whole sign-off run,
+       then the project's own checks on all six (``signoff-scripts``,
        ``signoff-scripts-eco``, ``signoff-scripts-fast``,
-       ``signoff-scripts-fast-eco``, ``signoff-scripts-compact``);
-       ``signoff-base``, ``signoff-eco``, ``signoff-fast``,
-       ``signoff-fast-eco`` and ``signoff-compact`` do one
+       ``signoff-scripts-fast-eco``, ``signoff-scripts-compact``,
+       ``signoff-scripts-compact-fast``); ``signoff-base``,
+       ``signoff-eco``, ``signoff-fast``, ``signoff-fast-eco``,
+       ``signoff-compact`` and ``signoff-compact-fast`` do one
    * - ``make handoff``
-     - the hand-off views of all five levels, with their checks and
-       checksums, the spare lists, the mask list and the derivative's bump
-       map (Integration notes, section Views)
+     - the hand-off views of all six levels, with their checks and
+       checksums, the spare lists, the mask list and the bump map of both
+       compact levels (Integration notes, section Views)
 
 Kit facts
 ---------
