@@ -506,11 +506,23 @@ Open items
   (record Spare cells in the grade and revision 3 in metal).
 - The base and the run-retirement revision of release 1.1 have no spare
   cells, so any logic change of either needs every mask again. Only the
-  grade of release 1.3 and its revision 3 can take a metal-only change.
+  grade of release 1.3 and its revision 3, and the two compact levels,
+  carry spare islands for a metal-only change, and revision 3's masks fit
+  only the grade's layout.
 - Sign-off's ``frozen`` check on revision 3 still gives ``cells_removed``
   1, for the open low tie of ``ID`` bit 8. Giving that tie the high tie's
   former net would read 0, but would change a line of revision 3's
   signed-off DEF, so it was left for a later revision.
+- The layout tool's timer times the inputs of a gate that carry one
+  signal as switching together, and sign-off's timer times them one by
+  one. On the compact derivative's speed grade the flow therefore read
+  port paths up to 12.7 ps worse than sign-off at FF hold (pa_valid into
+  an ``AO32x1`` of the intake), and the stages repair against the more
+  cautious reading. The port comparison takes sign-off's model when it
+  reads sign-off's parasitics, and then agrees within 0.9 ps on every port
+  path at SS setup and FF hold (record Speed grade of the compact
+  derivative, run 40). Sign-off's hold figures rest on the one-by-one
+  model.
 - On the flow's own extraction, the derivative's input paths read up to
   about 5 ps more optimistic than sign-off's at FF hold, a difference of
   the two extractions that the route stage's 5 ps hold margin covers; the
