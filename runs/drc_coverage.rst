@@ -213,3 +213,37 @@ register block's region) and 7,6 (4, over the channel between the table
 banks). New windows came
 at one or none a draw after the tenth, and the draws were stopped there for
 the release runs.
+
+Release 1.5: the compact derivative's speed grade
+-------------------------------------------------
+
+``primdist-compact-fast`` has the compact's die and its 150 windows. The
+draws were run on its layout of run 39 with ``--seed``, one at a time on
+two threads beside the release runs, and read with ``runs/drc_windows.py
+--die 149.04 98.82 --notch 149.04 98.82``. The clean rebuild of the
+release gave the same DEF and netlist, so the draws hold for the released
+layout. The tally is in ``drc_coverage_compact_fast.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws
+     - Windows covered, of 150
+     - Violations
+     - Never checked
+   * - compact derivative's speed grade (``build/compact-fast/pnr/7_eco.gds``, run 39)
+     - 26: the draw of run 39 and seeds 1 to 25 (run 41)
+     - 133
+     - 0 in every draw
+     - 0,1 0,2 0,4 0,5 0,6 4,4 4,6 6,6 7,6 11,3 11,5 13,0 13,1 13,2 13,4
+       13,5 13,6
+
+Every draw passed, with 28,390 to 32,273 markers in the stock rules.
+Windows 0,1 to 0,6 hold no cell, since they lie inside the FIFO macros of
+slices 2 and 3 at the west edge. Windows 13,0 to 13,6 and 11,3 and 11,5
+lie mostly inside the FIFO macros of slices 4, 5 and 6, with 2 to 79
+logic cells in the strips beside them. Windows 6,6 and 7,6 lie beside the
+table banks with 3 and 5 logic cells. Windows 4,4 and 4,6 hold 201 and 179
+logic cells that no draw reached. The draws were stopped to leave the
+machine to the release runs, so these windows stay unchecked.
