@@ -198,7 +198,10 @@ release 1.3, and the next column its revision 3 (``primdist-fast-eco``);
 both are held to the grade's targets at 888.89 ps. The compact derivative
 ``primdist-compact`` of release 1.4 is held to the base's targets at
 1066.67 ps with its own die goal, and its figures come from run 31 (sign-off
-on the layout that run 32 rebuilt). The figures of the
+on the layout that run 32 rebuilt). Its speed grade ``primdist-compact-fast``
+of release 1.5 is held to the grade's targets with the compact's die goal,
+and its figures come from run 39 (sign-off on the layout that run 42
+rebuilt). The figures of the
 release 1.0 revision are in ``runs/`` (run 12), and those of the grade's
 layout of release 1.2 in runs 20 to 22.
 
@@ -212,6 +215,7 @@ layout of release 1.2 in runs 20 to 22.
      - Speed grade (release 1.3)
      - Revision 3 of the grade
      - Compact derivative
+     - Speed grade of the compact derivative
      - Source
    * - clock
      - 937.5 MHz (1066.67 ps), 1.125 GHz (888.89 ps) for the grade; setup
@@ -223,6 +227,9 @@ layout of release 1.2 in runs 20 to 22.
      - setup +38.5 ps (func, SS), hold +7.2 ps (FF); the readies +161.5
        ps (SS) and +41.7 ps (FF), the flow within 0.1 ps of sign-off on
        them
+     - setup +15.9 ps (func, SS, on the readies; +23.6 ps inside), hold
+       +7.4 ps (FF); the readies +15.9 ps (SS) and +29.7 ps (FF) with a
+       24.4 ps synchronizer lead
      - sign-off, runs 11, 15, 25, 26 and 31; rebuilt in runs 27 and 32
    * - power at the sustained workload
      - (no limit)
@@ -231,6 +238,7 @@ layout of release 1.2 in runs 20 to 22.
      - 49.31 mW (3.6 mW per macro)
      - 49.31 mW
      - 41.10 mW
+     - 49.36 mW (3.6 mW per macro)
      - sign-off, runs 11, 15, 25 and 26
    * - static IR drop
      - 2% per rail, 3 mW per macro (3.6 mW for the grade)
@@ -239,6 +247,8 @@ layout of release 1.2 in runs 20 to 22.
      - 1.83% VDD, 1.29% VSS (estimate), on the base's grid
      - 1.83% VDD (estimate), as on the grade
      - 1.66% VDD, 1.36% VSS (estimate), on its own bump map
+     - 0.70% VDD, 0.84% VSS (estimate), on the compact's bump map with
+       rail-end feeders and wider M9 straps
      - sign-off, runs 11, 15, 25 and 26
    * - SLVT share
      - at most 35% of cells
@@ -247,16 +257,18 @@ layout of release 1.2 in runs 20 to 22.
      - 3.7% (of 34,571 cells)
      - 3.7% (of 34,571 cells)
      - 1.4% of the final layout
+     - 7.0% (2,595 of 37,202 cells)
      - ``flow/vt_share.py``, runs 11, 15, 25 and 26
    * - starting utilization
      - 46% (at most 46.5% for the grade in the base's outline), 55% within
-       0.5 points for the derivative
+       0.5 points for the derivative, at most 55.5% for its grade
      - 45.74% after the scan swap
      - (the base's)
      - 46.16% after the scan swap, spares included
      - (the grade's)
      - 54.70% after the scan swap, spares and taps included (target 55%
        within 0.5 points)
+     - 54.77% after the scan swap, spares and taps included (at most 55.5%)
      - floorplan target check, runs 11 and 25
    * - die area
      - at most 19,896 um2, and at most 14,900 um2 for the derivative
@@ -266,6 +278,8 @@ layout of release 1.2 in runs 20 to 22.
      - 19,895 um2, the grade's outline and pins (sign-off ``frozen``)
      - 14,728 um2, a rectangle of 149.040 um by 98.820 um (goal at most
        14,900 um2)
+     - 14,728 um2, the compact's rectangle, pins and bump map (same-tile
+       check)
      - sign-off goal, runs 11, 15, 25 and 26; same-tile check, run 25
    * - instances
      - about 26,000 synthesized, about 34,000 placed (corrected from the
@@ -275,6 +289,7 @@ layout of release 1.2 in runs 20 to 22.
      - 26,035 at synthesis, 34,571 placed, 352 of them spares (1.02%, 0.73% of the cell area)
      - 26,093 at synthesis, 34,571 placed (no instance added, removed, moved or resized)
      - 26,136 at synthesis, 34,197 placed, 352 of them spares
+     - 26,035 at synthesis, 37,202 placed, 352 of them spares
      - runs 11, 15, 25 and 26
    * - spare cells
      - about 1% of the grade's placed instances, in islands of about ten
@@ -286,6 +301,7 @@ layout of release 1.2 in runs 20 to 22.
      - 350 free, 2 used (``spare_07_inv_0``, ``spare_07_nand2_0``)
      - 352 in 32 islands of 11 (1.03% of the placed cells, 0.74% of their
        area), by the grade's rule
+     - 352 in 32 islands of 11, by the grade's rule
      - spare check ``make fast-spares``, runs 25 and 26
    * - ECO size
      - about 130 cells and 10 flops for run retirement, about 10 to 15 cells
@@ -299,8 +315,11 @@ layout of release 1.2 in runs 20 to 22.
      - 2 spare gates (an inverter and a NAND2 of island 7) and 1 tie swap; 7 nets, 37.7 um of wire on M1 to M4; masks changed: M2, M3, M4, V1, V2, V3 (no base layer, nothing from V4 up)
      - none, built afresh with the grade's spare islands and revision tie
        pairs
+     - none, built afresh with the grade's spare islands and revision tie
+       pairs
      - ECO stage report, ``make eco-check``, the mask list and sign-off ``frozen``, runs 15 and 26
    * - broadcast rate, 1 ordered primitive in 10
+     - 100%
      - 100%
      - 100%
      - 100%
@@ -315,9 +334,11 @@ layout of release 1.2 in runs 20 to 22.
      - 9 (the same)
      - 9 (the same)
      - 9 (the same)
+     - 9 (the same)
      - testbench runs ``workload`` and ``stalls``, runs 11, 15, 25 and 26
    * - acceptance to visibility at an idle port
      - at most 8 cycles
+     - 7
      - 7
      - 7
      - 7
@@ -333,6 +354,7 @@ layout of release 1.2 in runs 20 to 22.
      - 4.5 (random owners: 7.8)
      - 9.0 after every core reset; 4.4 after a write of 0 (random owners: 7.9)
      - 4.5 (random owners: 7.8)
+     - 4.5 (random owners: 7.8)
      - testbench runs ``single_owner`` and ``reset_single_owner``, runs 11, 15, 25 and 26
    * - fallback to the base's ordering (``CONTROL.RUN_RETIRE_OFF`` = 1)
      - the base's behaviour at every port from one rotation after the write,
@@ -345,9 +367,12 @@ layout of release 1.2 in runs 20 to 22.
      - the base's rules at every port from every core reset until a write of 0, without any write (``ID`` and ``CONTROL`` reads aside), and again after each core reset
      - the grade's runs pass on the derivative's RTL and netlists
        (sources equal to the grade's)
+     - the grade's runs pass on its RTL and netlists (sources equal to the
+       grade's)
      - testbench runs with ``+run_retire_off``, ``control_midstream`` and ``reset_single_owner``, runs 15, 25 and 26
    * - DRC, LVS, routing
      - no class of error beyond a stock block's
+     - 0 violations, LVS pass, 0 router violations
      - 0 violations, LVS pass, 0 router violations
      - 0 violations, LVS pass, 0 router violations
      - 0 violations, LVS pass, 0 router violations
@@ -362,7 +387,8 @@ layout of release 1.2 in runs 20 to 22.
      - 164 (36 draws, 0 violations)
      - the 5 windows that hold a changed wire, and 105 in all
      - 136 of 150 (30 draws, 0 violations)
-     - drc draws, runs 18, 24, 29 and 34
+     - 133 of 150 (26 draws, 0 violations)
+     - drc draws, runs 18, 24, 29, 34 and 41
    * - function
      - every testbench run, mutants, coverage
      - 10 runs pass; 29 of 30 mutants caught (20 of 20 control); 100% of
@@ -372,6 +398,7 @@ layout of release 1.2 in runs 20 to 22.
      - 12 runs pass; 29 of 30 (20 of 20); 100%; the two faults (reset value 0, revision 2) caught
      - 12 runs pass on the RTL and the netlists; 29 of 30 (20 of 20);
        100%
+     - 12 runs pass on the RTL and the netlists; 29 of 30 (20 of 20); 100%
      - sign-off, runs 11, 15, 25 and 26
 
 Closed
