@@ -109,8 +109,10 @@ signed-off layout (``build/pnr/6_final``) into ``build/handoff/base/``,
 handoff-fast-eco`` those of revision 3 from its patched layout
 (``build/fast-eco/pnr/8_metal``) into ``build/handoff/fast-eco/``, and
 ``make handoff-compact`` those of the compact derivative from its final
-layout (``build/compact/pnr/6_final``) into ``build/handoff/compact/``.
-``make handoff`` builds all five. The grade's folder also holds the spare-cell
+layout (``build/compact/pnr/6_final``) into ``build/handoff/compact/``, and
+``make handoff-compact-fast`` those of its speed grade from its ECO layout
+(``build/compact-fast/pnr/7_eco``) into ``build/handoff/compact-fast/``.
+``make handoff`` builds all six. The grade's folder also holds the spare-cell
 list (``primdist.spares.txt``) for later changes, and revision 3's holds
 its own spare list and the mask list (``primdist.masks.txt``), each
 written after its check and the check's self-test have passed. The hand-off reads each layout as it stands and never
@@ -118,17 +120,19 @@ remakes it, so the views are always those of the layout that was signed off.
 They are built, not committed. A revision takes about a minute with
 ``make -j4``, and each step runs on four threads.
 
-In the table, REV stands for ``base``, ``eco``, ``fast``, ``fast-eco`` or
-``compact``,
+In the table, REV stands for ``base``, ``eco``, ``fast``, ``fast-eco``,
+``compact`` or ``compact-fast``,
 and each file is its own make target. The checksums are those of
 ``build/handoff/REV/primdist.sha256`` from ``make handoff`` on the layouts
-that ``make signoff`` rebuilt from commit abf8e85, built with the hand-off
-scripts of commit c6a9137 (runs 32 and 33 in ``runs/``); the file is
-written only after every check below has passed.
+that ``make signoff`` rebuilt from commit a5c377c, in the same clean clone
+and at the same commit (run 42 in ``runs/``); the file is written only
+after every check below has passed.
 The fast column is the grade with spare cells of release 1.3, the
 fast-eco column its revision 3, and the compact column the derivative of
-release 1.4. Every view of the four earlier levels but the GDS equals the
-file of release 1.3. Every base and eco view equals the file of
+release 1.4, and the compact-fast column its speed grade of release 1.5.
+Every view of the five earlier levels but the GDS equals the file of
+release 1.4, and every view of the four earliest but the GDS that of
+release 1.3. Every base and eco view equals the file of
 release 1.1 but the GDS, whose stream records carry the time it was
 written. Revision 3's abstract holds the same pins and shapes as the
 grade's, with the supply pins listed first, since its database is read
@@ -146,14 +150,16 @@ Revisions).
      - sha256, fast
      - sha256, fast-eco
      - sha256, compact
+     - sha256, compact-fast
    * - ``build/handoff/REV/primdist.gds``
      - a copy of the final GDSII stream
      - all
-     - ``5a6b9db3fe6be4b84bb140de6e9ab0bb9ad4118f095b6eb7f38ac223102cc92b``
-     - ``8e3ebc99ad195b2504afc4165d627a2fc711bd76b688763fb9a6ae9661a0419b``
-     - ``9f80dc7b9ebf64aaa49f4ef015ec04716df429e17f3c2d2db76283168991096f``
-     - ``d9b97af50bd0ba7b9105bce700761b76aa01efd2fb766f90cbd88ee3b04ca9a5``
-     - ``bf7ea2c0268dcf24bd180bb5f5f2fce12230eb60b2f80d6dbe44f7081e12c0e3``
+     - ``d780e950996ea7cf60f549519311c66ff6045c6cf3fc56724614001fa8055136``
+     - ``c3ba0c7f7db16f6da330edb5a2fbe8a1716d5dcf26de24f13c11f3ce912d5df4``
+     - ``cdc1ec897956063fd82a6a7c66c681a33dfa0093a4e86688ac4cc15539c8d9f6``
+     - ``ec109ebffe2dfdf45970e114618d49e7d0ab928668eb423d7c8a941571948f9b``
+     - ``419aaf8f266ec3fbda8c24cfcb8f0042012a7b6e85fcfd78f489907623a9e07d``
+     - ``30b1eab0fd0874f57908f29bb7422e58b4edc2bc3e53f43240db7b2103176cd3``
    * - ``build/handoff/REV/primdist.v``
      - a copy of the final netlist
      - all
@@ -162,6 +168,7 @@ Revisions).
      - ``20522dd1198b6db9ea21fbf6a8f44259b7cca51402e7de21dd7d742d10e9c55a``
      - ``5284da121879e3064fe7fa28565721bfd995dcf68aed37bb82bdfeaa0e2adae0``
      - ``7871ea730f7edf8d164bd3b50846b7c583114db6eb31bd209cedecc5133ec59c``
+     - ``52abf3cbf5eb341c00ddff03c00035119a000f96a829b5dc9fb112e5668c1030``
    * - ``build/handoff/REV/primdist.lef``
      - the abstract of the final database (``flow/handoff/abstract.tcl``),
        with each port as a pin on its own layer, VDD and VSS as their M9
@@ -171,6 +178,7 @@ Revisions).
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
      - ``af8d6d47c48f3921a6e12507f8e294787711b16ab7890fbbad7cb44d7bc9e7cf``
      - ``3dcd62d2ebf752afeb817de871041ca142197b51aeefcc45ec627cbf6e9061d5``
+     - ``ad992322b4548f34e6a8a2663c121f628e55329e1bcc309a7b3cdae340d9f0f5``
      - ``ad992322b4548f34e6a8a2663c121f628e55329e1bcc309a7b3cdae340d9f0f5``
    * - ``build/handoff/REV/primdist.pins.txt``
      - the pin order read from the final DEF (``flow/handoff/pin_order.tcl``):
@@ -182,6 +190,7 @@ Revisions).
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
      - ``011e95f3d0f28a592dd3ae06ae2813aabb1afd20057cd771d11bfb17183cea31``
      - ``28c44be53ffb4fa450dd2785113cfd0010ee4fac7869694803ab77bd7c88b77c``
+     - ``28c44be53ffb4fa450dd2785113cfd0010ee4fac7869694803ab77bd7c88b77c``
    * - ``build/handoff/REV/primdist_SS.spef``
      - the extraction of the final DEF (``flow/handoff/parasitics.tcl``)
      - SS (maximum RC)
@@ -190,6 +199,7 @@ Revisions).
      - ``6907924bccb91bc329e3f12aa363e806190ee9b598b4afe052d686ddd0229d6e``
      - ``aa6c74e3573b27d00efd30847010e1220e64f18148ba79470a3fe2e87cc873f8``
      - ``03f786dce1a5012a144943af79d3ce82a6a4315a97537d86cb63ad8f749a1bd2``
+     - ``afe548b9225a737e68b1faaa69a0f73c8d1b26a7832d581701fb5393f6723f68``
    * - ``build/handoff/REV/primdist_FF.spef``
      - the same extraction
      - FF (minimum RC)
@@ -198,6 +208,7 @@ Revisions).
      - ``6907924bccb91bc329e3f12aa363e806190ee9b598b4afe052d686ddd0229d6e``
      - ``aa6c74e3573b27d00efd30847010e1220e64f18148ba79470a3fe2e87cc873f8``
      - ``03f786dce1a5012a144943af79d3ce82a6a4315a97537d86cb63ad8f749a1bd2``
+     - ``afe548b9225a737e68b1faaa69a0f73c8d1b26a7832d581701fb5393f6723f68``
    * - ``build/handoff/REV/primdist_SS.lib``
      - the timing model of the final database (``flow/handoff/timing_model.tcl``)
        with the SS libraries, the register file's view, the SS SPEF and
@@ -208,6 +219,7 @@ Revisions).
      - ``e2a26ffdbf024d9b24e8d3d12aa37e36e12e4fa91d075a533f4f1a1fc1778d46``
      - ``26a3ef1f75707c574c25454faf175e63fb40fd78d911e0e4944afa6c04ab4ce2``
      - ``50f8bf8d0902cae93514b3dadadeb1c96924caaa967220af9b1075bcd922238e``
+     - ``7a3a552d63cef4421c62b8ccf7369d6d04ac66eb20a88603528b2508863b97a7``
    * - ``build/handoff/REV/primdist_FF.lib``
      - the same at FF, in a session of its own
      - FF, func
@@ -216,6 +228,7 @@ Revisions).
      - ``626c4082cec83f4354e78cf0fc459fe94963b16dc524bbda988b79170844e146``
      - ``0bace813e9f6a8e6b0ccad8a53b9ba272e043a4de7748c84fc5b3bb313480c77``
      - ``ff438f47cd4eccd252848e2626c73bae39bf1b1e00f3d033d4a353d04b0013dd``
+     - ``d774dbc98eadf9ae426ab359c1ecffdf351cd5fc8ae8ea4b82ced12f76c95479``
    * - ``build/handoff/REV/primdist_shift_SS.lib``
      - the timing model as ``primdist_SS.lib``, with
        ``constraints/views/shift.sdc``; library ``primdist_shift_SS``
@@ -225,6 +238,7 @@ Revisions).
      - ``e0d1359ba4a17c9a1d84ec21a4362dcdca3de7831a74cbbd1480ea5909193be5``
      - ``789f1fc6a11d26588b9506efe0504e2bd69e1aa3b84d240220723eafff9a2f8f``
      - ``2283e5daccbcc81aa86ea489c2728792fcd5f4e133bafbcbbe70be0a9c3a8992``
+     - ``c71745c085136daeb9ca0016742fff86694f2fc72fee450697943ff8379fba67``
    * - ``build/handoff/REV/primdist_shift_FF.lib``
      - the same at FF, in a session of its own; library
        ``primdist_shift_FF``
@@ -234,6 +248,7 @@ Revisions).
      - ``788c98621c2b4598835bb5069576848c74aa8e9e5bd488307c282b51c47040df``
      - ``43fa98cc9a23baaf5b28d814fc38df331039460970c352de50babf91ed97581c``
      - ``ff9719f49aa85b14a55f086dc06c2214c89e9374b75b60d4f3f7b24c060bd6d4``
+     - ``6f747a5905bf78761156262ff9e2c5307663de25ce9200dabc86d4857a54e37f``
    * - ``build/handoff/REV/primdist_func.sdc``
      - ``constraints/func.sdc`` read on the final database at SS and FF with
        the SPEF, and written out (``flow/handoff/constraints.tcl``)
@@ -243,6 +258,7 @@ Revisions).
      - ``37d65a44cdb16cc4f23ab2ecf513fd91d06895424b478e0173900b4f2f42d36c``
      - ``37d65a44cdb16cc4f23ab2ecf513fd91d06895424b478e0173900b4f2f42d36c``
      - ``1c9586452044847e7aef0f6eab7b822a3d099e31d0771dfbda9d7ef10abf1903``
+     - ``4ecc1c65b42ea3edeff0a8087ab624966cd64b5c9ac83b1c98f1f86bf92ad76e``
    * - ``build/handoff/REV/primdist_shift.sdc``
      - ``constraints/shift.sdc``, written the same way
      - shift
@@ -251,6 +267,7 @@ Revisions).
      - ``44054162a2eda85da3a3621ab75dd81353a19811692f3254c3bf9d274aa1a057``
      - ``44054162a2eda85da3a3621ab75dd81353a19811692f3254c3bf9d274aa1a057``
      - ``787dce350f0098b81570bb72ff7fbd6382e738c722885127504e16249e59eccc``
+     - ``3205c7e64a74012979263684f5ccffa4f2372442f557cf15ffadfae2226ca5bc``
 
 
 Revision 3 needs new masks for these layers alone, read from the grade's

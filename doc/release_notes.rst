@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds ``primdist-compact-fast``, the 1.125 GHz grade of the
+compact derivative for its chip with 36 Gb/s GDDR7: the grade's revision 2
+at 888.89 ps and 1777.78 ps, in the compact's tile with its pins, their
+order and its bump map. Its sources are copies of the grade's patched
+sources, compared byte for byte (``make compact-fast-src``), and it needed
+no RTL change. Its grid is strengthened inside the block at the macros'
+rail ends (M8 feeders with via stacks, and M9 straps widened about their
+centres), which took the drop from 1.94% and 2.04% to 0.70% and 0.84%
+(runs 35 and 39). The core reset synchronizer is clocked 24.4 ps ahead,
+the smallest lead found that leaves the readies 10 ps. It signed off in
+run 39 with setup +15.9 ps at SS, hold +7.4 ps at FF, 49.36 mW, 14,728 um2
+at 54.77% starting utilization and 37,202 placed cells. The five released
+levels are unchanged.
+
+The release is commit a5c377c. ``make signoff`` in a fresh clone of that
+commit with an empty build folder and the lock beside it rebuilt all six
+levels, gave SIGNOFF PASS for each with every recorded figure within its
+tolerance, passed every level's own checks and exited 0 (191 minutes), and
+``make handoff`` in the same clone at the same commit exited 0 (run 42 in
+``runs/``). The DEF and netlists of all six equal, line for line, those of
+the layouts signed off in runs 31 and 39 and rebuilt in run 32.
+``signoff run --release`` then passed on each of the six levels in that
+clone (run 43). CI now runs its 20 steps in three lanes side by side, in
+661 s on a busy machine. The drc draws on the new layout are in run 41.
+
+The README was cut to about 150 lines; the sections of releases 1.0 to
+1.4, the full table and the full closed and open lists stand on this page,
+and the make targets on the build page.
+
+.. image:: images/compact_fast_layout.png
+   :alt: final layout of the compact derivative's speed grade in the compact's rectangle
+
+The level's ECO layout of run 39 (``make compact-fast-picture``), with its
+congestion at the route stage's global route in
+``doc/images/compact_fast_congestion.png`` and its drop at sign-off in
+``doc/images/compact_fast_drop.png`` (floorplan page, section Speed grade
+of the compact derivative).
+
+.. image:: images/compact_fast_congestion.png
+   :alt: share of the tracks used or reserved in each gcell of the compact derivative's speed grade at the route stage's global route
+
 Release 1.4
 -----------
 
@@ -404,6 +448,11 @@ layout of release 1.2 in runs 20 to 22.
 Closed
 ------
 
+- Release 1.4's hand-off was built at a later commit than its clean
+  ``make signoff``. Release 1.5's ``make signoff`` and ``make handoff`` both
+  exited 0 in one clean clone at commit a5c377c, with nothing changed
+  after (run 42).
+
 - Both revisions pass sign-off at the specification's targets, both modes
   and every corner, and rebuild from a clean clone with the same verdict
   (runs 11 to 13 for release 1.0, runs 15 to 17 for release 1.1).
@@ -508,11 +557,13 @@ Open items
   base. On revision 3, 4 draws covered all five windows that hold a changed
   wire, and 105 in all (record DRC coverage of both layouts, section
   Release 1.3).
-- Release 1.4's clean ``make signoff`` ran at abf8e85, and the hand-off
-  scripts were changed after it (pin order and abstract of the rectangle,
-  and the model check's setup floor), so the commit of the hand-off is not
-  the commit of that run. The files changed are not read by ``make
-  signoff``, and the layouts that the hand-off read are those of that run.
+- DRC of the compact derivative's speed grade: 26 draws found no violation
+  and covered 133 of its 150 windows. Windows 0,1 to 0,6 lie inside the
+  west FIFO macros and hold no cell, 11,3, 11,5 and 13,0 to 13,6 but 13,3
+  lie mostly inside the east ones, and 6,6 and 7,6 hold 3 and 5 logic
+  cells. Windows 4,4 and 4,6 hold 201 and 179 logic cells that no draw
+  reached; the draws were stopped to leave the machine to the release runs
+  (record DRC coverage of both layouts, section Release 1.5).
 - DRC of the compact derivative: 30 draws found no violation and covered
   136 of its 150 windows. Windows 0,1, 0,2, 0,4, 0,5 and 13,0 to 13,6 but
   13,3 lie mostly inside the FIFO macros at the west and east edges.

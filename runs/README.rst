@@ -504,3 +504,39 @@ that the stage was not reached.
      - -
      - as run 39
      - Speed grade of the compact derivative
+   * - 41
+     - a5c377c (layout of run 39)
+     - 8
+     - drc draws with --seed on primdist-compact-fast's layout
+     - 37,202
+     - -
+     - -
+     - -
+     - -
+     - 0 in every draw
+     - -
+     - DRC coverage of both layouts, section Release 1.5
+   * - 42
+     - a5c377c
+     - 8
+     - make signoff of six levels and make handoff, clean clone
+     - as runs 11, 15, 25, 26, 31 and 39
+     - as those runs
+     - as those runs
+     - as those runs
+     - as those runs
+     - 0 router violations
+     - as those runs
+     - Release 1.5: clean rebuild of six levels, release runs and hand-off views
+   * - 43
+     - a5c377c (layouts of run 42)
+     - 8
+     - signoff run --release on each level
+     - as run 42
+     - as run 42
+     - as run 42
+     - as run 42
+     - as run 42
+     - 0
+     - as run 42
+     - Release 1.5: clean rebuild of six levels, release runs and hand-off views
