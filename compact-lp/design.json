@@ -1,0 +1,89 @@
+{
+  "top": "primdist",
+  "files": [
+    "build/compact-lp/patched/rtl/reset_sync.sv",
+    "build/compact-lp/patched/rtl/clock_gate.sv",
+    "build/compact-lp/patched/rtl/sram_1r1w.sv",
+    "build/compact-lp/patched/rtl/spine.sv",
+    "build/compact-lp/patched/rtl/intake.sv",
+    "build/compact-lp/patched/rtl/work_fifo.sv",
+    "build/compact-lp/patched/rtl/request_queue.sv",
+    "build/compact-lp/patched/rtl/hop_station.sv",
+    "build/compact-lp/patched/rtl/slice.sv",
+    "build/compact-lp/patched/rtl/order_table.sv",
+    "build/compact-lp/patched/rtl/ring_master.sv",
+    "build/compact-lp/patched/rtl/counter_unit.sv",
+    "build/compact-lp/patched/rtl/revision_bits.sv",
+    "build/compact-lp/patched/rtl/regs.sv",
+    "build/compact-lp/patched/rtl/primdist.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.06667,
+      "target_ns": 1.06667
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.13333,
+      "target_ns": 2.13333
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "primdist_tb",
+    "files": [
+      "build/compact-lp/patched/tb/primdist_model.sv",
+      "build/compact-lp/patched/tb/primdist_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=all_ordered",
+      "+test=single_owner",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=registers",
+      "+test=mix +seeds=1,2",
+      "+test=tag_wrap",
+      "+test=eco_hold_second,eco_stray_second,control_midstream",
+      "+test=reset_core,reset_axi,reset_both,workload,stalls,all_ordered,single_owner,registers,mix,tag_wrap +run_retire_off +seeds=1,2 +verilator+rand+reset+2 +verilator+seed+11"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/compact-lp/patched/tb/primdist_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
