@@ -1,0 +1,264 @@
+# primdist-compact-lp clock tree
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/setup.tcl
+source $script_dir/../lib/layout.tcl
+source $script_dir/../primdist-compact/outline.tcl
+source $script_dir/../primdist-compact/port_timing.tcl
+source $script_dir/hold_margins.tcl
+set_thread_count $threads
+
+set out_dir $::env(PNR_DIR)
+set report_dir $::env(PNR_REPORTS)
+
+# Read the placement at both corners
+# The shift paths are timed at the functional clocks too, so that hold
+# repair covers them.
+read_timing_corners $timing_corners
+read_db [require_file $out_dir/3_place.odb "placement database"]
+set ::scan_enable_free 1
+read_sdc [require_file $::env(PNR_FUNC_SDC) "functional constraints"]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $cts(wire_layer)
+set_dont_use $dont_use
+set_routing_layers -signal $layers(signal_min)-$layers(signal_max) -clock $layers(clock_min)-$layers(signal_max)
+
+# Take the macros' clock pins off the tree
+# The tree builder would give the macros a tree of their own, with a
+# latency unlike the registers'. They join the register tree afterwards.
+set macro_insts [lmap inst [[block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macro_insts {
+  foreach pin $cts(macro_clock_pins) {
+    [$inst findITerm $pin] disconnect
+  }
+}
+stage_log "disconnected [llength $cts(macro_clock_pins)] clock pins of [llength $macro_insts] macros"
+
+# Count the gated nets
+# The tree builder follows each clock through the clock gates and balances
+# the gated branches against the rest. Listing the nets with -clk_nets makes
+# each one a separate tree that is not balanced against the others.
+set gated_nets {}
+foreach inst [[block] getInsts] {
+  if {[regexp -- $cts(gate_pattern) [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+stage_log "clock gates: [llength $gated_nets] gated nets"
+
+# Build the trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew) {*}$cts(options)
+set_propagated_clock [all_clocks]
+
+# Check that every gated net has a tree
+set bare {}
+foreach net $gated_nets {
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    lappend bare [$net getName]
+  }
+}
+stage_log "clock gates: [expr {[llength $gated_nets] - [llength $bare]}] of [llength $gated_nets] gated nets have a tree"
+if {[llength $bare]} {
+  error "gated nets without a tree: $bare"
+}
+
+# Hang each macro on the register tree
+# A buffer near the macro's clock pins drives both of them. Its input joins
+# the net above the nearest leaf buffer of core_clk, or the net above that,
+# and it takes the size whose arrival at the pins is nearest the registers'
+# mean at the balance corner. The macro's clock pins load it far more than a
+# cluster of registers does.
+proc clock_leaf_buffers {root} {
+  set leaves {}
+  set nets [list [[block] findNet $root]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      foreach load [$out getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && ![regexp -- $::cts(gate_pattern) [[[$load getInst] getMaster] getName]]} {
+          lappend leaves $inst
+          break
+        }
+      }
+      lappend nets $out
+    }
+  }
+  return $leaves
+}
+
+proc net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Rising arrival at a clock pin, midway between early and late
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk $cts(balance_corner)]
+set leaves [clock_leaf_buffers core_clk]
+stage_log [format "core_clk has %d leaf buffers, mean insertion %.1f ps at %s" \
+  [llength $leaves] $core_mean $cts(balance_corner)]
+set halo_x [expr {$macros(halo_sites) * $site_width}]
+set macro_buffers {}
+foreach inst $macro_insts {
+  set pin_box [[$inst findITerm [lindex $cts(macro_clock_pins) 0]] getBBox]
+  set pin_x [microns [$pin_box xMin]]
+  set pin_y [microns [$pin_box yMin]]
+  set nearest ""
+  set nearest_distance 1e9
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set clock_pins {}
+  foreach pin $cts(macro_clock_pins) {
+    [$inst findITerm $pin] connect $parent
+    lappend clock_pins [get_pins [$inst getName]/$pin]
+  }
+  set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+  set location [list [expr {$pin_x + $side * ($halo_x + 1.0)}] $pin_y]
+  set buffer [insert_buffer -buffer_cell [lindex $cts(macro_buffers) 0] -load_pins $clock_pins \
+    -location $location -buffer_name macro_clock_buffer -net_name macro_clock]
+  set buffer_inst [[block] findInst [get_full_name $buffer]]
+  set input [$buffer_inst findITerm A]
+
+  # Try each source net and size
+  set best {}
+  set best_gap 1e9
+  foreach source [list $parent [net_above $parent]] {
+    if {$source eq ""} {
+      continue
+    }
+    $input disconnect
+    $input connect $source
+    foreach master $cts(macro_buffers) {
+      $buffer_inst swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set arrival [clock_pin_arrival [lindex $clock_pins 0] $cts(balance_corner)]
+      set gap [expr {abs($arrival - $core_mean)}]
+      if {$gap < $best_gap} {
+        set best [list $source $master $arrival]
+        set best_gap $gap
+      }
+    }
+  }
+  lassign $best source master arrival
+  $input disconnect
+  $input connect $source
+  $buffer_inst swapMaster [[ord::get_db] findMaster $master]
+  lappend macro_buffers $buffer
+  stage_log [format "macro %s: %s on %s, clock at %.1f ps" \
+    [plain_name [$inst getName]] $master [$source getName] $arrival]
+}
+estimate_parasitics -placement
+
+# Balance axi_clk to the mean insertion delay of core_clk
+# Buffers go in at the axi_clk port while each brings the means closer.
+# Then the buffers take the sizes that close the rest, and one more buffer
+# goes in if that is not enough.
+set axi_port [[[block] findBTerm axi_clk] getBBox]
+set axi_location [list [microns [$axi_port xMin]] [expr {[microns [$axi_port yMax]] + 2.0}]]
+set estimate {estimate_parasitics -placement}
+set gap [balance_gap axi_clk core_clk $cts(balance_corner) $estimate]
+set balance_buffers {}
+while {-$gap > $cts(balance_tolerance)} {
+  set buffer [insert_buffer -buffer_cell $cts(balance_buffer) -net axi_clk -location $axi_location \
+    -buffer_name axi_clk_balance -net_name axi_clk_balance]
+  set next [balance_gap axi_clk core_clk $cts(balance_corner) $estimate]
+  if {abs($next) > abs($gap)} {
+    remove_buffers [list $buffer]
+    {*}$estimate
+    break
+  }
+  set gap $next
+  lappend balance_buffers [[block] findInst [get_full_name $buffer]]
+}
+
+# Size the balance buffers, the last first
+foreach inst [lreverse $balance_buffers] {
+  if {abs($gap) <= $cts(balance_tolerance)} {
+    break
+  }
+  set gap [size_to_balance $inst axi_clk core_clk $cts(balance_corner) $estimate $cts(balance_sizes)]
+}
+if {abs($gap) > $cts(balance_tolerance)} {
+  set buffer [insert_buffer -buffer_cell $cts(balance_buffer) -net axi_clk -location $axi_location \
+    -buffer_name axi_clk_balance -net_name axi_clk_balance]
+  set inst [[block] findInst [get_full_name $buffer]]
+  set next [size_to_balance $inst axi_clk core_clk $cts(balance_corner) $estimate $cts(balance_sizes)]
+  if {abs($next) < abs($gap)} {
+    set gap $next
+    lappend balance_buffers $inst
+  } else {
+    remove_buffers [list $buffer]
+    {*}$estimate
+  }
+}
+set_dont_touch [concat $macro_buffers [lmap inst $balance_buffers {get_cells [$inst getName]}]]
+stage_log [format "balance: %d buffers at axi_clk, mean insertion %.1f ps from core_clk's at %s" \
+  [llength $balance_buffers] $gap $cts(balance_corner)]
+
+# Read the constraints again on the built tree
+# Port delays now count from the registers' mean clock arrival.
+read_sdc $::env(PNR_FUNC_SDC)
+estimate_parasitics -placement
+
+# Time the ports as sign-off does
+# The flow's timer counts an output from the reference register's early
+# arrival for setup and credits the tree it shares with the launch, while
+# sign-off takes the late arrival with no credit, so the delays are eased by
+# the difference before repair sees them.
+align_port_delays $place(setup_corner)
+apply_hold_margins
+report_clock_trees $report_dir/4_cts_clocks_built "clock tree before repair"
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $repair(setup_margin)
+unset_dont_use $repair(hold_cells)
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(max_buffer_percent)
+set_dont_use $repair(hold_cells)
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_trees $report_dir/4_cts_clocks "clock tree after repair"
+
+report_utilization $report_dir/4_cts_utilization.txt cts
+write_stage $out_dir 4_cts
