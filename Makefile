@@ -6,7 +6,7 @@ THREADS ?= 8
 
 # Load stage rules
 include $(wildcard tools/*.mk)
-include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk compact/compact.mk compact-fast/compact_fast.mk compact-lp/compact_lp.mk eco/revision3/revision3.mk flow/check/mask_list.mk)
+include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk compact/compact.mk compact-fast/compact_fast.mk compact-lp/compact_lp.mk compact-lp/trace.mk eco/revision3/revision3.mk flow/check/mask_list.mk)
 
 SIGNOFF_CONFIG := signoff/primdist.toml
 ECO_CONFIG := signoff/primdist-eco.toml
@@ -14,11 +14,12 @@ FAST_CONFIG := signoff/primdist-fast.toml
 FAST_ECO_CONFIG := signoff/primdist-fast-eco.toml
 COMPACT_CONFIG := signoff/primdist-compact.toml
 COMPACT_FAST_CONFIG := signoff/primdist-compact-fast.toml
+COMPACT_LP_CONFIG := signoff/primdist-compact-lp.toml
 
 .PHONY: help ci check-function check-function-eco check-early signoff signoff-base signoff-eco
 .PHONY: check-function-fast check-early-fast signoff-fast check-function-fast-eco signoff-fast-eco ci-mask-selftest
 .PHONY: signoff-scripts signoff-scripts-eco readme-picture eco-picture
-.PHONY: check-early-compact signoff-compact check-early-compact-fast signoff-compact-fast
+.PHONY: check-early-compact signoff-compact check-early-compact-fast signoff-compact-fast check-early-compact-lp signoff-compact-lp
 
 help:
 	@echo "targets: bench bench-eco model synth floorplan place picture equiv check-targets ci"
@@ -33,7 +34,8 @@ $(PNR_DIR)/stamps/report.sum: $(PNR_DIR)/3_place.odb
 ci: check-function check-function-eco place equiv check-early check-targets \
 	check-function-fast fast-place check-early-fast check-targets-fast check-function-fast-eco ci-mask-selftest \
 	compact-src compact-place check-early-compact check-targets-compact \
-	compact-fast-src compact-fast-place check-early-compact-fast check-targets-compact-fast
+	compact-fast-src compact-fast-place check-early-compact-fast check-targets-compact-fast \
+	compact-lp-src compact-lp-place check-early-compact-lp check-targets-compact-lp
 
 check-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
@@ -69,22 +71,29 @@ check-early-compact: compact-place
 check-early-compact-fast: compact-fast-place
 	signoff run $(COMPACT_FAST_CONFIG) --early $(COMPACT_FAST_PNR_DIR)/3_place.def --out build/signoff/ci-early-compact-fast -j 4
 
+check-early-compact-lp: compact-lp-place
+	signoff run $(COMPACT_LP_CONFIG) --early $(COMPACT_LP_PNR_DIR)/3_place.def --out build/signoff/ci-early-compact-lp -j 4
+
 # Rebuild both revisions, the speed grade, its revision 3, the compact
-# derivative and its speed grade to GDS, sign each off, then run the
-# project's own checks on all six. One sign-off run at a time, since each
-# takes most of the memory.
+# derivative, its speed grade and its power recovery to GDS, sign each off,
+# then run the project's own checks on all seven. One sign-off run at a
+# time, since each takes most of the memory.
 signoff: final views eco-synth eco-layout fast-gds fast-eco-synth fast-eco-layout fast-eco-gds compact-gds \
-	  compact-fast-gds
+	  compact-fast-gds compact-lp-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); base=$$?; \
 	signoff run $(ECO_CONFIG) -j $(THREADS); eco=$$?; \
 	signoff run $(FAST_CONFIG) -j $(THREADS); fast=$$?; \
 	signoff run $(FAST_ECO_CONFIG) -j $(THREADS); fast_eco=$$?; \
 	signoff run $(COMPACT_CONFIG) -j $(THREADS); compact=$$?; \
 	signoff run $(COMPACT_FAST_CONFIG) -j $(THREADS); compact_fast=$$?; \
+	signoff run $(COMPACT_LP_CONFIG) -j $(THREADS); compact_lp=$$?; \
 	$(MAKE) signoff-scripts signoff-scripts-eco signoff-scripts-fast signoff-scripts-fast-eco \
-	  signoff-scripts-compact signoff-scripts-compact-fast || exit 1; \
+	  signoff-scripts-compact signoff-scripts-compact-fast signoff-scripts-compact-lp || exit 1; \
 	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$fast_eco -eq 0 ] && [ $$compact -eq 0 ] && \
-	  [ $$compact_fast -eq 0 ]
+	  [ $$compact_fast -eq 0 ] && [ $$compact_lp -eq 0 ]
+
+signoff-compact-lp: compact-lp-gds views
+	signoff run $(COMPACT_LP_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-compact-lp && exit $$status
 
 signoff-compact-fast: compact-fast-gds views
 	signoff run $(COMPACT_FAST_CONFIG) -j $(THREADS); status=$$?; $(MAKE) signoff-scripts-compact-fast && exit $$status
