@@ -96,3 +96,16 @@ $(eval $(call port_checks,compact-fast-ports,compact-fast,$(PORTS_COMPACT_FAST_P
 compact-fast-ports-signoff: $(PORTS_COMPACT_FAST_PNR)/7_eco.def
 	signoff run signoff/primdist-compact-fast.toml --only timing --out $(PORTS_COMPACT_FAST_SIGNOFF) -j $(PORTS_THREADS)
 	$(MAKE) compact-fast-ports compact-fast-ports-selftest $(PORTS_COMPACT_FAST_VARS)
+
+# The same for the power-recovered compact derivative, on its timing ECO
+PORTS_COMPACT_LP_PNR     ?= build/compact-lp/pnr
+PORTS_COMPACT_LP_SIGNOFF ?= build/signoff/ports-compact-lp
+PORTS_COMPACT_LP_VARS := PORTS_STAGE=8_eco PORTS_FLOW=flow/primdist-compact-lp
+
+$(eval $(call port_checks,compact-lp-ports,compact-lp,$(PORTS_COMPACT_LP_PNR),$(PORTS_COMPACT_LP_SIGNOFF)))
+
+.PHONY: compact-lp-ports-signoff
+
+compact-lp-ports-signoff: $(PORTS_COMPACT_LP_PNR)/8_eco.def
+	signoff run signoff/primdist-compact-lp.toml --only timing --out $(PORTS_COMPACT_LP_SIGNOFF) -j $(PORTS_THREADS)
+	$(MAKE) compact-lp-ports compact-lp-ports-selftest $(PORTS_COMPACT_LP_VARS)
