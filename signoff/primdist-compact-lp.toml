@@ -1,13 +1,13 @@
 include = ["signoff/primdist-compact-lp.limits.toml", "signoff/primdist-compact.power.toml"]
 design = "compact-lp/design.json"
 
+# Edge-aligned clocks from one generator
+related_clocks = [["core_clk", "axi_clk"]]
+
 # Layout stage that the run reads: the last one, or an earlier one for an
 # extraction on the way
 [vars]
 layout = "build/compact-lp/pnr/8_eco"
-
-# Edge-aligned clocks from one generator
-related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/compact-lp/synth/primdist.v"
