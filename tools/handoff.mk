@@ -10,6 +10,7 @@ HANDOFF_FAST    ?= build/fast/pnr/7_eco
 HANDOFF_FAST_ECO ?= build/fast-eco/pnr/8_metal
 HANDOFF_COMPACT ?= build/compact/pnr/6_final
 HANDOFF_COMPACT_FAST ?= build/compact-fast/pnr/7_eco
+HANDOFF_COMPACT_LP ?= build/compact-lp/pnr/8_eco
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES   := func shift
 
@@ -20,9 +21,10 @@ HANDOFF_STA      ?= sta -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CHECK    := flow/handoff/check.tcl $(LAYOUT_SCRIPTS)
 HANDOFF_MODE_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact handoff-compact-fast handoff-selftest
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact handoff-compact-fast handoff-compact-lp
+.PHONY: handoff-selftest
 
-handoff: handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact handoff-compact-fast
+handoff: handoff-base handoff-eco handoff-fast handoff-fast-eco handoff-compact handoff-compact-fast handoff-compact-lp
 handoff-base: $(HANDOFF_DIR)/base/$(DESIGN).sha256
 handoff-eco: $(HANDOFF_DIR)/eco/$(DESIGN).sha256
 handoff-fast: $(HANDOFF_DIR)/fast/$(DESIGN).sha256 $(HANDOFF_DIR)/fast/$(DESIGN).spares.txt
@@ -32,6 +34,8 @@ handoff-compact: $(HANDOFF_DIR)/compact/$(DESIGN).sha256 $(HANDOFF_DIR)/compact/
   $(HANDOFF_DIR)/compact/$(DESIGN).bumps.toml
 handoff-compact-fast: $(HANDOFF_DIR)/compact-fast/$(DESIGN).sha256 $(HANDOFF_DIR)/compact-fast/$(DESIGN).spares.txt \
   $(HANDOFF_DIR)/compact-fast/$(DESIGN).bumps.toml
+handoff-compact-lp: $(HANDOFF_DIR)/compact-lp/$(DESIGN).sha256 $(HANDOFF_DIR)/compact-lp/$(DESIGN).spares.txt \
+  $(HANDOFF_DIR)/compact-lp/$(DESIGN).bumps.toml
 
 # Send a step to its log, and show the log's end when it fails
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -163,6 +167,7 @@ $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast,$(abspath $(HANDOFF_FAST)),fu
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/fast-eco,$(abspath $(HANDOFF_FAST_ECO)),func_fast))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/compact,$(abspath $(HANDOFF_COMPACT)),func,flow/primdist-compact/outline.tcl))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/compact-fast,$(abspath $(HANDOFF_COMPACT_FAST)),func_fast,flow/primdist-compact/outline.tcl))
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/compact-lp,$(abspath $(HANDOFF_COMPACT_LP)),func,flow/primdist-compact/outline.tcl))
 
 # The derivative's spare list after its check and the check's self-test,
 # and its bump map, which the chip must provide
@@ -183,6 +188,16 @@ $(HANDOFF_DIR)/compact-fast/$(DESIGN).spares.txt: $(abspath $(HANDOFF_COMPACT_FA
 	cp $(COMPACT_FAST_CHECK_DIR)/7_eco_spares.txt $@
 
 $(HANDOFF_DIR)/compact-fast/$(DESIGN).bumps.toml: signoff/primdist-compact.power.toml
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The same for the power-recovered compact derivative, in the same slot
+$(HANDOFF_DIR)/compact-lp/$(DESIGN).spares.txt: $(abspath $(HANDOFF_COMPACT_LP)).def
+	$(MAKE) compact-lp-spares compact-lp-spares-selftest
+	@mkdir -p $(dir $@)
+	cp $(COMPACT_LP_CHECK_DIR)/8_eco_spares.txt $@
+
+$(HANDOFF_DIR)/compact-lp/$(DESIGN).bumps.toml: signoff/primdist-compact.power.toml
 	@mkdir -p $(dir $@)
 	cp $< $@
 
