@@ -73,3 +73,14 @@ compact-lp-src-selftest: $(COMPACT_LP_SRC)/copied.sum
 # Run the bench on the patched copies at the compact's clock
 bench-compact-lp: compact-lp-src
 	$(MAKE) bench BENCH_DESIGN=$(COMPACT_LP_DESIGN) BENCH_DIR=build/bench-compact-lp BENCH_PERIOD=+period_ns=1.06667
+
+# Draw the cells' power by region beside the compact's, from both levels'
+# sign-off runs
+.PHONY: compact-lp-power-map
+
+compact-lp-power-map: doc/images/compact_lp_power.png
+
+doc/images/compact_lp_power.png: build/signoff/primdist-compact/power/instances.tsv \
+	  build/signoff/primdist-compact-lp/power/instances.tsv flow/power/power_map.py
+	python3 flow/power/power_map.py --signoff build/signoff/primdist-compact \
+	  --signoff build/signoff/primdist-compact-lp --out $@

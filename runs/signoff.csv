@@ -62,6 +62,27 @@ primdist-compact-fast,setup_slack_ns,0.015932
 primdist-compact-fast,synth_cells,26035
 primdist-compact-fast,timed_endpoints,40496
 primdist-compact-fast,wire_length_um,276355
+primdist-compact-lp,bench_broadcast_rate_pct,100
+primdist-compact-lp,bench_cycles_per_retired,4.5
+primdist-compact-lp,bench_cycles_per_retired_random_owner,7.8
+primdist-compact-lp,bench_retire_rate_pct,9.9
+primdist-compact-lp,bench_rotation_cycles,9
+primdist-compact-lp,bench_visible_cycles,7
+primdist-compact-lp,bench_window_from_ns,699
+primdist-compact-lp,bench_window_to_ns,3365
+primdist-compact-lp,cell_area_um2,5595.75
+primdist-compact-lp,core_area_um2,14197.4
+primdist-compact-lp,die_area_um2,14728.1
+primdist-compact-lp,excepted_endpoints,16
+primdist-compact-lp,exceptions,4
+primdist-compact-lp,hold_slack_ns,0.011148
+primdist-compact-lp,max_delays_ns,0.5
+primdist-compact-lp,period_ns,1.06666
+primdist-compact-lp,power_mw,39.4036
+primdist-compact-lp,setup_slack_ns,0.023578
+primdist-compact-lp,synth_cells,26180
+primdist-compact-lp,timed_endpoints,40572
+primdist-compact-lp,wire_length_um,290488
 primdist-eco,bench_broadcast_rate_pct,100
 primdist-eco,bench_cycles_per_retired,4.5
 primdist-eco,bench_cycles_per_retired_random_owner,7.8
