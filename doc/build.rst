@@ -82,19 +82,46 @@ committed files by make, into ``build/``.
    * - ``make compact-fast-port-skew``, ``compact-fast-ports-signoff``
      - its port-register skew check at SS, TT and FF with a self-test, and
        the port comparison with a sign-off timing run
+   * - ``make compact-lp-src``, ``compact-lp-place``, ``compact-lp-gds``
+     - the compact derivative's power recovery: its copy of the compact's
+       sources with the byte comparison and its self-test, the level's
+       patch applied to a second copy, and its layout to placement and to
+       GDS (``build/compact-lp/``)
+   * - ``make check-early-compact-lp``, ``check-targets-compact-lp``
+     - ``signoff run --early`` on its placement, and the target check, the
+       utilization limit's self-test and the same-tile check against the
+       compact's floorplan, each with its self-test
+   * - ``make compact-lp-port-skew``, ``compact-lp-ports-signoff``
+     - its port-register skew check at SS, TT and FF with a self-test, and
+       the port comparison with a sign-off timing run
+   * - ``make compact-lp-power-compare``, ``compact-lp-trace-compare``
+     - the power of an idle interval and of the ``all_ordered`` test
+       against the compact's, and the ports of its RTL against the
+       compact's on every run of the locked bench, each with a self-test
+       (``compact-lp-power-selftest``, ``compact-lp-trace-selftest``)
+   * - ``make compact-lp-repeated-inputs``, ``compact-lp-hold-table``
+     - the count of gates with a repeated input in its final netlist, and
+       the table of hold slack at FF by endpoint group on the compact's
+       layout, the flow's extraction against sign-off's parasitics, with
+       its self-test (``compact-lp-hold-selftest``)
+   * - ``make compact-lp-stage-power``
+     - the flow's power estimate of one of its stages (``4_cts`` unless
+       ``COMPACT_LP_POWER_STAGE`` names another) on a sign-off run's
+       workload activity
    * - ``make signoff``
-     - both revisions, the grade, revision 3, the compact derivative and
-       its speed grade rebuilt, each signed off by the whole sign-off run,
-       then the project's own checks on all six (``signoff-scripts``,
-       ``signoff-scripts-eco``, ``signoff-scripts-fast``,
-       ``signoff-scripts-fast-eco``, ``signoff-scripts-compact``,
-       ``signoff-scripts-compact-fast``); ``signoff-base``,
-       ``signoff-eco``, ``signoff-fast``, ``signoff-fast-eco``,
-       ``signoff-compact`` and ``signoff-compact-fast`` do one
+     - both revisions, the grade, revision 3, the compact derivative, its
+       speed grade and its power recovery rebuilt, each signed off by the
+       whole sign-off run, then the project's own checks on all seven
+       (``signoff-scripts``, ``signoff-scripts-eco``,
+       ``signoff-scripts-fast``, ``signoff-scripts-fast-eco``,
+       ``signoff-scripts-compact``, ``signoff-scripts-compact-fast``,
+       ``signoff-scripts-compact-lp``). ``signoff-base``, ``signoff-eco``,
+       ``signoff-fast``, ``signoff-fast-eco``, ``signoff-compact``,
+       ``signoff-compact-fast`` and ``signoff-compact-lp`` do one.
    * - ``make handoff``
-     - the hand-off views of all six levels, with their checks and
-       checksums, the spare lists, the mask list and the bump map of both
-       compact levels (Integration notes, section Views)
+     - the hand-off views of all seven levels, with their checks and
+       checksums, the spare lists, the mask list and the bump map of the
+       three compact levels (Integration notes, section Views)
 
 Kit facts
 ---------

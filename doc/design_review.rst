@@ -12,7 +12,9 @@ of the driver controls of release 1.1 added the cases marked D, and a
 reading of the plan of the 1.125 GHz speed grade of release 1.2 added the
 cases marked G.
 A reading of the plan of the compact derivative added the cases marked J,
-and a reading of the plan of its speed grade the cases marked K.
+and a reading of the plan of its speed grade the cases marked K. The cases
+marked L, from a reading of the plan of its power recovery, are in the
+section Review of the power recovery of the compact derivative below.
 
 .. list-table::
    :header-rows: 1
@@ -584,3 +586,99 @@ and a reading of the plan of its speed grade the cases marked K.
      - the comparison and its self-test (``make compact-fast-src``), which
        pass on the unpatched copy and fail on a copy with one character
        changed, and sign-off's ``bench`` on the copy (run 39)
+
+Review of the power recovery of the compact derivative (release 1.6)
+--------------------------------------------------------------------
+
+The cases marked L come from a reading of the plan's section Power
+recovery of the compact derivative and of the level's locked limits
+against the requirements. The reading also took in the run records of the
+compact and of its speed grade, the integration notes, the sign-off
+configurations and the help of the sign-off command. Nothing was run for
+it. It found the power goal right. The ten macros take 10 x 3.148 =
+31.48 mW of the compact's 41.10 mW, the cells 9.62 mW, and 85% of the
+cells' power gives 39.657 mW. Every goal's figure is one that sign-off
+reports, the locked workload equals the compact's own setting, and the
+port window of 53.3 ps is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Power recovery of the compact derivative: the first plan timed a
+       gate's inputs that carry one signal one by one in the stages, as
+       sign-off does, to cut hold buffers. One net switches both inputs of
+       such a gate together, so the flow's faster reading (11.2 ps against
+       19.2 ps on an ``AO32x1`` in release 1.5) is the likely silicon one,
+       and a path that sign-off's reading leaves at the +6 ps floor is at
+       about -2 ps. Release 1.5's 777 extra cells cost only 0.01 mW.
+     - high
+     - The stages keep the flow's reading for hold. The plan also mapped
+       such gates to the smaller gate without the repeated input. None was
+       remapped, because ASAP7 has no smaller gate for the patterns present
+       and the tile has no room for a larger one (floorplan page, section
+       Power recovery of the compact derivative).
+     - the count of gates with a repeated input in the final netlist
+       (``make compact-lp-repeated-inputs``), 5,588 against the compact's
+       5,478, and sign-off's ``hold_slack_ns`` goal of at least 6 ps:
+       +11.1 ps at FF (run 49)
+   * - L2
+     - Power recovery of the compact derivative: in the first plan the
+       route stage repaired hold to 5 ps and the timing ECO to 4 ps, while
+       the flow's extraction reads input paths up to 4.7 ps more optimistic
+       than sign-off at FF.
+       The compact meets the locked +6 ps floor with 1.16 ps to spare, and
+       a margin fitted over all endpoints misses the tail of the input
+       paths.
+     - high
+     - Each endpoint group's hold margin is the floor plus its worst
+       measured difference of the flow over sign-off, and a last hold pass
+       reads every endpoint in the flow's timer on sign-off's parasitics.
+     - the table of the worst difference at FF by group on the compact's
+       layout (``make compact-lp-hold-table``,
+       ``runs/compact_lp_hold_margins.tsv``): worst +0.67 to +3.91 ps near
+       the floor, and sign-off's ``hold_slack_ns`` of at least 6 ps:
+       +11.1 ps at FF (run 49)
+   * - L3
+     - Power recovery of the compact derivative: the owner rows and the
+       engine enables are idle at the workload but load only on a register
+       write and reset synchronously. A gate on the load enable stays shut
+       in a core reset, so they keep old or random values.
+     - medium
+     - A new gate's enable is the load enable or the domain's synchronized
+       reset, as the middle gate of each slice's release pipe already is.
+     - sign-off's locked reset runs, its gate-level runs of the
+       synthesized and final netlists from all-ones and random starts
+       (gatesim) and a planted fault that drops the reset
+       term from the register storage's gate
+       (``tests/cases/compact_lp_storage_no_reset.patch``, a ``[[fault]]``
+       of ``signoff/primdist-compact-lp.toml``), which the bench must
+       catch, all passed and the fault caught (run 49), and among the
+       level's own checks the four-state check
+       (``make compact-lp-xcheck``) and the port-trace comparison's
+       self-test, which must find a port difference when the credit wait's
+       gate loses its reset term
+   * - L4
+     - Power recovery of the compact derivative: the compact's floorplan
+       check holds the utilization to 54.5 to 55.0%, and the compact reads
+       54.70% of a 14,197.4 um2 core, so the fixed tile lets the cells grow
+       by only about 42 um2. Gating a few hundred enable cells changes
+       about 25 to 35 um2.
+     - low
+     - The level is held to the upper bound alone, as the compact's speed
+       grade is.
+     - the floorplan stage's limit and the level's floorplan target check
+       after its RTL patch (``make check-targets-compact-lp``) with its
+       self-test: 54.96% on the stage's estimate of the taps and 54.76%
+       with the placed taps (run 49)
+
+The reading also noted that a macro clock earlier than the registers'
+eases hold at the macros' inputs at the cost of their input setup and of
+hold at the registers that capture their read data. The plan states that
+limit, and the macro clock was not moved.

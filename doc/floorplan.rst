@@ -989,3 +989,150 @@ map (``doc/images/compact_fast_congestion.png``) shows the compact's spots
 over the counter unit and at the pin edges of the inner FIFO macros of
 slices 0 and 7, smaller than the compact's, and no new spot at the feeders.
 Detailed routing finished with 0 router violations.
+
+Power recovery of the compact derivative
+----------------------------------------
+
+``primdist-compact-lp`` lays out the compact derivative's function at the
+compact's clocks in the compact's slot, with less power in its cells. Its
+tile is the compact's: the outline of 149.040 um by 98.820 um, the 1.08 um
+core inset, the pins with their edges, places and order from
+``flow/primdist-compact/pins.txt``, the layers, the bump map and the grid.
+The macros keep the compact's places and orientations, and the regions are
+the compact's. You build its layout with ``make compact-lp-floorplan``,
+``compact-lp-place``, ``compact-lp-cts``, ``compact-lp-route``,
+``compact-lp-final``, ``compact-lp-recover`` and ``compact-lp-eco``, into
+``build/compact-lp/pnr/``. The settings are in
+``flow/primdist-compact-lp/setup.tcl``, which sources the compact's settings
+and adds the fixed outline, the clock tree buffers, the hold margins and
+the settings of the recovery and the timing ECO. Figures in this section
+come from run 49, the level's signed-off layout, unless another run is
+named.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script takes the outline from the settings and stops when the
+starting utilization after the scan swap, with the spares and the taps it
+estimates, exceeds 55.0%, the compact's upper bound. The target check
+(``make check-targets-compact-lp``) holds the figure with the placed taps
+to the same bound. No lower bound is kept (design review, finding L4).
+
+=================================================  =======  ========  ===========
+Netlist                                            Run      Estimate  Placed taps
+=================================================  =======  ========  ===========
+the compact                                        30, 31   54.91%    54.70%
+the compact with the level's patch                 49       54.96%    54.76%
+the same with a gate on the box items              45       55.13%    not placed
+=================================================  =======  ========  ===========
+
+The floorplan stage counts 7,679.0 um2 of cells and macros, 8.1 um2 more
+than the compact's 7,670.9 um2, which leaves about 6 um2 under the bound on
+the estimate. The gate on each slice's box items, enabled by a hit, was
+dropped because synthesis duplicated each slice's hit logic for its enable
+(519 more cells). ``make compact-lp-same-tile`` holds the outline, the
+core, every pin's edge, rectangle and order, the supply pins and the bump
+map to the compact's floorplan.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in the compact, as one bounded-skew tree from each
+port with every gated net listed and a BUFx16f root, but its buffers are
+BUFx4, BUFx6f and BUFx8 (LVT), without BUFx12f. A BUFx12f leaf drew about
+4.1 uW of internal power, against 1.1 uW for a BUFx8. Trees were built on
+run 46's placement and judged with the flow's power estimate on the
+workload's activity (``make compact-lp-stage-power``, run 47). The two
+built with timing gave these figures.
+
+=============================  ======  ======================  ===============
+Buffers                        Count   Mean insertion at SS    Clock network
+=============================  ======  ======================  ===============
+BUFx4, BUFx8, BUFx12f          693     250 ps                  2.90 mW
+BUFx4, BUFx6f, BUFx8           884     304 ps                  2.70 mW
+=============================  ======  ======================  ===============
+
+The slack at SS covers the longer insertion delay. Port registers stay on
+ungated leaves, within sign-off's window of 5% of the period (53.3 ps)
+from their clock's mean, which ``make compact-lp-port-skew`` checks at SS,
+TT and FF. The macros hang on the register tree as in the compact, and the
+recovery and the timing ECO leave the tree as it is.
+
+Hold margins by endpoint group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages time a gate whose inputs carry one signal as switching
+together, which is faster than sign-off's reading and is kept for hold in
+every stage (design review, finding L1). Their own extraction reads some
+hold paths more optimistic than sign-off's parasitics at FF, and the
+difference depends on the endpoint (finding L2). ``make
+compact-lp-hold-table`` measured it on the compact's layout and run 31's
+parasitics at FF, for the endpoints with less than 30 ps of hold slack in
+sign-off's reading (``runs/compact_lp_hold_margins.tsv``). Each group's
+margin is at least the +6 ps floor plus its worst difference, rounded up to
+0.5 ps, and never less than the base of 8.0 ps. Input paths take the
+margin of the group whose registers capture them, which is at least their
+own.
+
+==========================================  ==========================  ========
+Group                                       Worst difference            Margin
+==========================================  ==========================  ========
+macro inputs                                +3.91 ps                    11.0 ps
+slices, spines and spares                   +3.05, +3.13 and +3.14 ps   9.5 ps
+intake and counter unit                     +2.83 and +2.92 ps          9.0 ps
+order table, register block and master      +2.02, +2.40 and +1.98 ps   8.5 ps
+all other endpoints (the base)              +0.67 ps                    8.0 ps
+==========================================  ==========================  ========
+
+The macro inputs take 11.0 ps because sign-off's own list of every
+endpoint reads the pins of the order table's bank 1 about 1 ps lower than
+the layout tool does on sign-off's parasitics, which makes their worst
+difference +4.58 ps. The master and the register block hold the first
+registers of three scan chains, whose scan inputs differ by +2.52 ps, so
+their 8.5 ps is 0.02 ps short of that rule before rounding (sign-off read
+those paths at +12.1 ps in run 31). A group's margin above the base is applied as extra hold
+uncertainty on its capturing clock pins. The clock tree stage repairs hold
+to the base plus 2 ps, and the route stage to the base, so each group
+reaches its own margin on the flow's extraction. The timing ECO's last hold
+pass reads every endpoint on sign-off's parasitics in the flow's timer, with
+its own reading of gates whose inputs carry one signal, and aims at
+7.0 ps, the floor plus 1 ps. Sign-off reads +11.1 ps of hold at FF.
+
+Power recovery and timing ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed layout (``6_final``), and the recovery stage
+(``7_recover``) reads those parasitics. The layout tool's power recovery
+downsizes cells and moves them to RVT on every path whose setup slack at SS
+exceeds 25 ps, and may give up all of the slack above that margin. The
+clock tree cells and the port registers stay as they are. Sign-off then
+extracts ``7_recover``, and the timing ECO (``8_eco``) repairs setup to
+15 ps at SS and makes the last hold pass at both corners. The changed cells
+are legalized, their nets are routed again and the other cells stay in
+place. In run 46 the recovery changed 1,506 cells and gained only 0.01 mW,
+because the logic that it can size draws about 1.3 mW and most of it lies
+on paths near the setup margin. The level's power is recovered by the clock
+gates and the tree. Sign-off reads +23.6 ps of setup at SS, and the router
+left 0 violations.
+
+Gates with a repeated input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact's final netlist holds 5,478 gates with one net on two of
+their inputs (run 31), among them 4,124 AO32x1 with A2 = A3, 620 OA332x1
+with A2 = A3 and B2 = B3, and about 400 AO33, OA33 and OA331 with A1 = B1.
+The level's final netlist holds 5,588, among them 4,183 AO32x1 with
+A2 = A3 and 618 OA332x1 with A2 = A3 and B2 = B3, which ``make
+compact-lp-repeated-inputs`` counts by pattern. None was mapped to a gate
+without the repeated input, because ASAP7 has no smaller one. The AO32x1
+would become an AO22x1 of 0.131 um2 against 0.117 um2, the OA332x1 an
+OA222x2 of 0.175 um2 against 0.160 um2, and the forms with A1 = B1 have no
+single cell. The AO32x1 alone would grow by about 60 um2, against about
+6 um2 left under the bound.
+
+Power grid
+~~~~~~~~~~
+
+The grid and the bump map are the compact's. Sign-off reads a static drop
+of 1.35% on VDD and 1.36% on VSS at TT (run 49, an estimate on the macro's
+typical-only view), against the compact's 1.66% and 1.36%.

@@ -770,3 +770,60 @@ grade of the compact derivative), which the chip does not see.
 (``build/compact-fast/pnr/7_eco``) into ``build/handoff/compact-fast/``:
 the GDS, netlist, LEF, Liberty of both modes at SS and FF, SPEF at SS and
 FF, the SDC of both modes, the pin order, the bump map and the spare list.
+
+Power recovery of the compact derivative
+----------------------------------------
+
+``primdist-compact-lp`` is the seventh level. It is meant for a chip whose
+power budget counts the distributor's own cells apart from its memories,
+and it takes the slot of the compact derivative and of its speed grade.
+Its function and registers are the compact's at the base's clocks, and
+``ID`` bits 15:8 read revision 2. Port names, modes, port budgets and
+uncertainties are the compact's, and the rules of the sections Clocks,
+Resets, Port budgets, Hold margin and Scan above apply to it. Its clock
+tree is its own, built from smaller buffers, and its insertion delays are
+not the compact's.
+
+=========================  ==================================================
+Item                       Power recovery of the compact derivative
+=========================  ==================================================
+Place among the levels     the compact derivative's function, clocks and
+                           tile, with less power in its cells
+Outline                    the compact's rectangle, 149.040 um by 98.820 um,
+                           core inset 1.08 um (section Compact derivative)
+Pins and their order       the compact's, every pin on the same edge, at the
+                           same place and in the same order
+                           (``flow/primdist-compact/pins.txt``)
+Bump map                   the compact's, pad for pad (section Compact
+                           derivative, Bump map)
+Power at the workload      at most 39.66 mW with 3 mW per macro, of which
+                           the cells draw about 8.0 mW. Sign-off read
+                           39.40 mW, cells 7.99 mW (run 49, an estimate on
+                           the macro's typical-only view)
+Hold at FF                 at least +6 ps at every endpoint in sign-off,
+                           +11.1 ps in run 49
+=========================  ==================================================
+
+``make compact-lp-same-tile`` holds the outline, the core, every pin's edge,
+rectangle and order, the supply pins and the bump map to the compact's
+floorplan, so the level can take the place of the compact or of its speed
+grade without any change to the chip's floorplan, bumps or pin routes. It
+cannot take the place of the base or the grade.
+
+The +6 ps of hold at every endpoint is the allowance for flat timing at the
+chip (section Hold margin). The layout stages read a gate whose inputs
+carry one signal as switching together, which is the faster reading and the
+likely one in silicon, and repaired hold on that reading in every stage.
+Their last hold pass aimed at +7 ps on it with sign-off's parasitics.
+
+The level adds clock gates on register groups that hold their value at the
+workload. Each new gate is an integrated clock gate with its test enable on
+``scan_en``, so scan shifts through every register as in the compact. Each
+gate of a group with a synchronous reset opens during a core reset, so the
+reset values load as in the compact.
+
+Power is signed off at the workload alone. The level's own check compares
+an idle interval and the ordered-heavy test ``all_ordered`` with the
+compact, with the layout tool's power analysis on sign-off's parasitics,
+and fails if either interval rises (``make compact-lp-power-compare``). Its
+figures are in the record Power recovery of the compact derivative.

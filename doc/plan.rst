@@ -903,3 +903,100 @@ at the rail ends beside the macros, without moving a pad.
 No RTL change was needed. The first placement missed only on the three AXI
 readies, which the synchronizer's clock closes, and every other group had
 at least 90 ps at placement (record Speed grade of the compact derivative).
+
+Power recovery of the compact derivative
+----------------------------------------
+
+The compact derivative also goes into a chip whose power budget counts the
+distributor's cells apart from its memories. The level
+``primdist-compact-lp`` is made for that chip. It keeps the compact's
+function (the grade's revision 2, with ``ID`` at revision 2), clocks, port
+budgets, uncertainty, derates and tile, and its cells draw less power.
+
+The compact draws 41.10 mW at the workload at 937.5 MHz (run 31). Its ten
+macros take about 31.48 mW, the specified 3 mW each plus 0.148 mW of the
+macro's view, so its cells draw about 9.62 mW. The level recovers at least
+15% of that, which gives the power limit below. Split by instance, run 31
+gave 31.416 mW to the macros (0.1416 mW of view each) and 9.684 mW to the
+cells (record Power recovery of the compact derivative, run 44).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - The specification's limit
+   * - power at the workload, 3 mW per macro
+     - at most 39.66 mW (31.48 mW + 0.85 x 9.62 mW)
+   * - setup slack at SS
+     - at least +10 ps
+   * - hold slack at FF
+     - at least +6 ps, the allowance that flat timing at the chip takes
+       (integration notes, section Hold margin)
+   * - die
+     - at most 14,900 um2, in the compact's tile
+   * - starting utilization
+     - at most 55.0%, the compact's upper bound
+
+The first four limits are locked in
+``signoff/primdist-compact-lp.limits.toml``, and the floorplan stage holds
+the fifth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Place
+   * - RTL and testbench
+     - the compact's patched copy, copied into ``build/compact-lp/src`` and
+       compared byte for byte with the compact's before any use
+       (``make compact-lp-src``, ``compact-lp/compact_lp.mk``), then the
+       level's own patch ``compact-lp/power.patch`` applied to a second
+       copy in ``build/compact-lp/patched``, whose bench stays as copied
+   * - design description
+     - ``compact-lp/design.json``, the compact's with the patched copy's
+       paths
+   * - constraints and synthesis
+     - the compact's, ``constraints/func.sdc`` and the grade's synthesis
+       settings
+   * - layout scripts
+     - ``flow/primdist-compact-lp/``: the compact's stages with the outline
+       fixed to the compact's and hold margins by endpoint group, then a
+       power recovery stage ``7_recover`` and a timing ECO ``8_eco``, each
+       of which reads sign-off's own extraction of the stage before
+   * - sign-off configuration
+     - ``signoff/primdist-compact-lp.toml``, with the locked
+       ``primdist-compact-lp.limits.toml`` and the compact's bump map
+   * - build folder
+     - ``build/compact-lp/``
+
+In the compact, the register clock pins and the clock tree drew about
+7.5 mW of the cells' 9.68 mW, most of it in registers that are clocked in
+every cycle and hold their value (run 44). The patch therefore gates the
+clock of the groups that hold their value at the workload: the slices'
+ownership copies, the register block's storage, the stations' outgoing
+token fields, the master's token fields, window and retirement total, the
+request queues' valid bits and each slice's credit wait counter. Every new
+gate is a ``clock_gate`` with its test enable on ``scan_en``, and every gate
+of a group with a synchronous reset opens in reset (design review, finding
+L3). Port registers stay on ungated leaves. ``make compact-lp-trace-compare``
+runs every test of the locked bench on the patched RTL and on the compact's
+and compares their ports cycle for cycle.
+
+The layout spends slack for power. The clock tree is built from smaller
+buffers. The recovery stage downsizes cells and moves them to RVT where the
+setup slack at SS exceeds 25 ps, and the timing ECO repairs setup to 15 ps
+and hold to the floor plus 1 ps, both on sign-off's parasitics of the
+routed layout. Hold is repaired on the flow's reading of a gate whose
+inputs carry one signal, which is the faster one (finding L1), with a
+margin for each endpoint group that covers the difference between the
+flow's extraction and sign-off's (finding L2). The floorplan page gives
+these steps (section Power recovery of the compact derivative).
+
+A macro clock earlier than the registers' would ease hold at the macros'
+inputs, but it costs their input setup and hold at the registers that
+capture their read data. It was not used, because the hold buffers drew
+only 0.17 mW in the compact (run 44).
+
+Sign-off reads 39.40 mW at the workload, of which the cells draw 7.99 mW,
+17.5% under the compact's 9.68 mW, with +23.6 ps of setup at SS and
++11.1 ps of hold at FF (run 49).
