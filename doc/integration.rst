@@ -827,3 +827,9 @@ an idle interval and the ordered-heavy test ``all_ordered`` with the
 compact, with the layout tool's power analysis on sign-off's parasitics,
 and fails if either interval rises (``make compact-lp-power-compare``). Its
 figures are in the record Power recovery of the compact derivative.
+
+``make handoff-compact-lp`` builds its views from its ECO layout
+(``build/compact-lp/pnr/8_eco``) into ``build/handoff/compact-lp/``: the
+GDS, netlist, LEF, Liberty of both modes at SS and FF, SPEF at SS and FF,
+the SDC of both modes, the pin order, the bump map and the spare list. Take
+its insertion delays from these views.
