@@ -540,3 +540,75 @@ that the stage was not reached.
      - 0
      - as run 42
      - Release 1.5: clean rebuild of six levels, release runs and hand-off views
+   * - 44
+     - 38885f3 (measurement of run 31)
+     - 8
+     - power split of the compact's sign-off run
+     - 34,197
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power recovery of the compact derivative
+   * - 45
+     - 126775d
+     - 8
+     - final layout, sign-off --only power
+     - 34,009
+     - +82.2 / 0 (flow)
+     - +475.4 (flow)
+     - +6.9 FF (flow)
+     - -
+     - 0 router violations
+     - 14,197, 54.99% at the floorplan
+     - Power recovery of the compact derivative
+   * - 46
+     - 853baf0's patch, 406c852's settings without its tree
+     - 8
+     - timing ECO, sign-off --only power
+     - 35,483
+     - +12.1 / 0 (flow)
+     - -
+     - +11.5 FF (flow)
+     - -
+     - 0 router violations
+     - 14,197, 54.96% at the floorplan
+     - Power recovery of the compact derivative
+   * - 47
+     - as run 46
+     - 8
+     - clock tree, three trees on run 46's placement
+     - 33,418 to 33,498
+     - +45.0 to +67.5 (flow)
+     - -
+     - +10.4 FF (flow)
+     - -
+     - -
+     - as run 46
+     - Power recovery of the compact derivative
+   * - 48
+     - 5cce7ec
+     - 8
+     - whole sign-off
+     - 35,715
+     - +23.6 / 0 (sign-off)
+     - +468.4 (sign-off)
+     - +11.1 FF (sign-off)
+     - 114
+     - 0 router violations, drc pass, drop 1.35% / 1.36%; crossings and record failed
+     - 14,197, 54.96% at the floorplan
+     - Power recovery of the compact derivative
+   * - 49
+     - 04da3cf (layout of run 48)
+     - 8
+     - signoff --record, own checks
+     - 35,715
+     - +23.6 / 0 (sign-off)
+     - +468.4 (sign-off)
+     - +11.1 FF (sign-off)
+     - 114
+     - 0 router violations, drc pass, drop 1.35% / 1.36%
+     - 14,197, 54.96% at the floorplan
+     - Power recovery of the compact derivative
