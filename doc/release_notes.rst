@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.6 (in preparation)
+----------------------------
+
+Release 1.6 adds ``primdist-compact-lp``, the power recovery of the compact
+derivative for a chip whose power budget counts the distributor's cells
+apart from its memories. It keeps the compact's function, clocks, port
+budgets, uncertainty, derates and tile, with the compact's pins, their
+order, bump map and grid. Its sources are copies of the compact's,
+compared byte for byte, with the level's own patch applied after the
+comparison (``compact-lp/power.patch``). The patch puts 36 clock gates on
+register groups that hold their value at the workload: the slices'
+ownership copies, the owner rows and register storage, the token fields of
+empty ring slots, the master's window, token and retirement total, the
+credit wait counters and the queues' valid bits. Every gate of a group with
+a synchronous reset opens in reset. The clock tree is built without BUFx12f
+buffers, hold margins are set by endpoint group, and the routed layout goes
+through a power recovery stage and a timing ECO on sign-off's parasitics.
+
+The level signed off in run 49 with 39.40 mW at the workload (goal at most
+39.66 mW), its cells drawing 7.99 mW against the compact's 9.68 mW (17.5%
+less), setup +23.6 ps at SS, hold +11.1 ps at FF, a drop of 1.35% and
+1.36%, 14,728 um2 at 54.96% starting utilization and 35,715 placed cells.
+An idle interval and the ``all_ordered`` test draw 4.7% and 4.2% less than
+on the compact. The six released levels are unchanged.
+
+The release is not yet declared. ``make signoff`` of the seven levels and
+``make handoff`` in a fresh clone with an empty build folder, and
+``signoff run --release`` on each level, have not been run at a commit of
+this level; until they pass, release 1.5 (commit a5c377c) is the latest
+release.
+
+.. image:: images/compact_lp_layout.png
+   :alt: final layout of the power-recovered compact derivative in the compact's rectangle
+
+The level's ECO layout of run 49 (``make compact-lp-picture``), and the
+cells' power by region beside the compact's (``make compact-lp-power-map``):
+
+.. image:: images/compact_lp_power.png
+   :alt: power density of the cells of the compact derivative and of its power recovery in 5 um bins, on one colour scale
+
 Release 1.5
 -----------
 
@@ -245,7 +285,9 @@ both are held to the grade's targets at 888.89 ps. The compact derivative
 on the layout that run 32 rebuilt). Its speed grade ``primdist-compact-fast``
 of release 1.5 is held to the grade's targets with the compact's die goal,
 and its figures come from run 39 (sign-off on the layout that run 42
-rebuilt). The figures of the
+rebuilt). Its power recovery ``primdist-compact-lp`` of release 1.6 is
+held to the compact's targets with the locked power goal and floors, and
+its figures come from run 49. The figures of the
 release 1.0 revision are in ``runs/`` (run 12), and those of the grade's
 layout of release 1.2 in runs 20 to 22.
 
@@ -260,6 +302,7 @@ layout of release 1.2 in runs 20 to 22.
      - Revision 3 of the grade
      - Compact derivative
      - Speed grade of the compact derivative
+     - Power recovery of the compact derivative
      - Source
    * - clock
      - 937.5 MHz (1066.67 ps), 1.125 GHz (888.89 ps) for the grade; setup
@@ -274,6 +317,8 @@ layout of release 1.2 in runs 20 to 22.
      - setup +15.9 ps (func, SS, on the readies; +23.6 ps inside), hold
        +7.4 ps (FF); the readies +15.9 ps (SS) and +29.7 ps (FF) with a
        24.4 ps synchronizer lead
+     - setup +23.6 ps (func, SS), hold +11.1 ps (FF); floors +10 ps and
+       +6 ps
      - sign-off, runs 11, 15, 25, 26 and 31; rebuilt in runs 27 and 32
    * - power at the sustained workload
      - (no limit)
@@ -283,6 +328,7 @@ layout of release 1.2 in runs 20 to 22.
      - 49.31 mW
      - 41.10 mW
      - 49.36 mW (3.6 mW per macro)
+     - 39.40 mW, cells 7.99 mW (at most 39.66 mW)
      - sign-off, runs 11, 15, 25 and 26
    * - static IR drop
      - 2% per rail, 3 mW per macro (3.6 mW for the grade)
@@ -293,6 +339,8 @@ layout of release 1.2 in runs 20 to 22.
      - 1.66% VDD, 1.36% VSS (estimate), on its own bump map
      - 0.70% VDD, 0.84% VSS (estimate), on the compact's bump map with
        rail-end feeders and wider M9 straps
+     - 1.35% VDD, 1.36% VSS (estimate), on the compact's bump map
+       and grid
      - sign-off, runs 11, 15, 25 and 26
    * - SLVT share
      - at most 35% of cells
@@ -302,6 +350,7 @@ layout of release 1.2 in runs 20 to 22.
      - 3.7% (of 34,571 cells)
      - 1.4% of the final layout
      - 7.0% (2,595 of 37,202 cells)
+     - 0.3% (91 of 35,715 cells)
      - ``flow/vt_share.py``, runs 11, 15, 25 and 26
    * - starting utilization
      - 46% (at most 46.5% for the grade in the base's outline), 55% within
@@ -313,6 +362,8 @@ layout of release 1.2 in runs 20 to 22.
      - 54.70% after the scan swap, spares and taps included (target 55%
        within 0.5 points)
      - 54.77% after the scan swap, spares and taps included (at most 55.5%)
+     - 54.96% after the scan swap, spares and taps
+       included (at most 55.0%)
      - floorplan target check, runs 11 and 25
    * - die area
      - at most 19,896 um2, and at most 14,900 um2 for the derivative
@@ -324,6 +375,8 @@ layout of release 1.2 in runs 20 to 22.
        14,900 um2)
      - 14,728 um2, the compact's rectangle, pins and bump map (same-tile
        check)
+     - 14,728 um2, the compact's rectangle, pins and bump map
+       (same-tile check)
      - sign-off goal, runs 11, 15, 25 and 26; same-tile check, run 25
    * - instances
      - about 26,000 synthesized, about 34,000 placed (corrected from the
@@ -334,6 +387,7 @@ layout of release 1.2 in runs 20 to 22.
      - 26,093 at synthesis, 34,571 placed (no instance added, removed, moved or resized)
      - 26,136 at synthesis, 34,197 placed, 352 of them spares
      - 26,035 at synthesis, 37,202 placed, 352 of them spares
+     - 26,180 at synthesis, 35,715 placed, 352 of them spares
      - runs 11, 15, 25 and 26
    * - spare cells
      - about 1% of the grade's placed instances, in islands of about ten
@@ -345,6 +399,7 @@ layout of release 1.2 in runs 20 to 22.
      - 350 free, 2 used (``spare_07_inv_0``, ``spare_07_nand2_0``)
      - 352 in 32 islands of 11 (1.03% of the placed cells, 0.74% of their
        area), by the grade's rule
+     - 352 in 32 islands of 11, by the grade's rule
      - 352 in 32 islands of 11, by the grade's rule
      - spare check ``make fast-spares``, runs 25 and 26
    * - ECO size
@@ -361,8 +416,10 @@ layout of release 1.2 in runs 20 to 22.
        pairs
      - none, built afresh with the grade's spare islands and revision tie
        pairs
+     - none, built afresh; its own RTL patch adds 36 clock gates
      - ECO stage report, ``make eco-check``, the mask list and sign-off ``frozen``, runs 15 and 26
    * - broadcast rate, 1 ordered primitive in 10
+     - 100%
      - 100%
      - 100%
      - 100%
@@ -379,9 +436,11 @@ layout of release 1.2 in runs 20 to 22.
      - 9 (the same)
      - 9 (the same)
      - 9 (the same)
+     - 9 (the same)
      - testbench runs ``workload`` and ``stalls``, runs 11, 15, 25 and 26
    * - acceptance to visibility at an idle port
      - at most 8 cycles
+     - 7
      - 7
      - 7
      - 7
@@ -399,6 +458,7 @@ layout of release 1.2 in runs 20 to 22.
      - 9.0 after every core reset; 4.4 after a write of 0 (random owners: 7.9)
      - 4.5 (random owners: 7.8)
      - 4.5 (random owners: 7.8)
+     - 4.5 (random owners: 7.8)
      - testbench runs ``single_owner`` and ``reset_single_owner``, runs 11, 15, 25 and 26
    * - fallback to the base's ordering (``CONTROL.RUN_RETIRE_OFF`` = 1)
      - the base's behaviour at every port from one rotation after the write,
@@ -413,9 +473,11 @@ layout of release 1.2 in runs 20 to 22.
        (sources equal to the grade's)
      - the grade's runs pass on its RTL and netlists (sources equal to the
        grade's)
+     - the compact's runs pass on its patched RTL and netlists
      - testbench runs with ``+run_retire_off``, ``control_midstream`` and ``reset_single_owner``, runs 15, 25 and 26
    * - DRC, LVS, routing
      - no class of error beyond a stock block's
+     - 0 violations, LVS pass, 0 router violations
      - 0 violations, LVS pass, 0 router violations
      - 0 violations, LVS pass, 0 router violations
      - 0 violations, LVS pass, 0 router violations
@@ -432,6 +494,7 @@ layout of release 1.2 in runs 20 to 22.
      - the 5 windows that hold a changed wire, and 105 in all
      - 136 of 150 (30 draws, 0 violations)
      - 133 of 150 (26 draws, 0 violations)
+     - see the open items (draws on its layout)
      - drc draws, runs 18, 24, 29, 34 and 41
    * - function
      - every testbench run, mutants, coverage
@@ -443,6 +506,8 @@ layout of release 1.2 in runs 20 to 22.
      - 12 runs pass on the RTL and the netlists; 29 of 30 (20 of 20);
        100%
      - 12 runs pass on the RTL and the netlists; 29 of 30 (20 of 20); 100%
+     - 12 runs pass on the RTL and the netlists; 29 of 30 (20 of 20);
+       100%; the storage-reset fault caught
      - sign-off, runs 11, 15, 25 and 26
 
 Closed
@@ -531,6 +596,33 @@ Closed
 Open items
 ----------
 
+- Release 1.6 is not declared: the fresh-clone ``make signoff`` of seven
+  levels, ``make handoff`` and ``signoff run --release`` on each level have
+  not been run at a commit that holds ``primdist-compact-lp``.
+- ``primdist-compact-lp`` maps no gate with a repeated input to a smaller
+  gate, as finding L1 asked: none of the patterns in its netlist (5,588
+  gates, 4,183 of them ``AO32x1`` with A2 tied to A3) has a smaller gate
+  without the repeated input in the kit, and the tile leaves no room for
+  the larger ones. The stages keep the flow's faster reading of such gates
+  for hold.
+- The hold margins of the master and the register block are 8.5 ps, 0.02 ps
+  below the floor plus the scan inputs' difference before rounding; those
+  paths read +12.1 ps at sign-off in run 31.
+- On its own extraction the flow reads ``primdist-compact-lp``'s setup at
+  +5.0 ps after the timing ECO, where sign-off reads +23.6 ps; the ECO
+  judged setup on sign-off's parasitics (+23.2 ps before it).
+- The power recovery stage gained only about 0.01 mW (run 46), since the
+  logic it can size draws about 1.3 mW and most of it lies on paths near its
+  setup margin.
+- The stage power estimate matches a sign-off run's workload activity to a
+  later netlist by pin name, so cells that the later layout adds or renames
+  get the timer's propagated activity. On run 45's clock tree it read the
+  cells at 8.20 mW, and sign-off read 8.16 mW on that layout once routed.
+- The interval power comparison runs the netlists with its own models of
+  the kit's flops, latches and clock gates, written from their Liberty
+  functions, because the kit's flop models released the reset
+  synchronizers a cycle early in that simulator; its figures are the flow's
+  power tool's, and estimates for the macros.
 - The flow's drop estimate and sign-off's differ by 2.0 to 2.6 mV on the
   rails next to the worst cells after the activity is matched; the cause is
   not known (record Closure findings on the signed-off base layout).
