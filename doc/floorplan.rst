@@ -1023,7 +1023,7 @@ Netlist                                            Run      Estimate  Placed tap
 =================================================  =======  ========  ===========
 the compact                                        30, 31   54.91%    54.70%
 the compact with the level's patch                 49       54.96%    54.76%
-the same with a gate on the box items              45       55.13%    not placed
+the same with a gate on the box items              46, try  55.13%    not placed
 =================================================  =======  ========  ===========
 
 The floorplan stage counts 7,679.0 um2 of cells and macros, 8.1 um2 more
