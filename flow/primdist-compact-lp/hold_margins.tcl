@@ -5,10 +5,10 @@
 # above the base gets the difference as extra hold uncertainty on its
 # capturing clock pins, which the repair then sees as slack taken away.
 proc apply_hold_margins {} {
-  set base $::hold(base)
-  set uncertainty [expr {$::hold(uncertainty) + 0.0}]
+  set base $::endpoint_hold(base)
+  set uncertainty [expr {$::endpoint_hold(uncertainty) + 0.0}]
   set counts {}
-  foreach {group pattern margin} $::hold(groups) {
+  foreach {group pattern margin} $::endpoint_hold(groups) {
     set extra [expr {$margin - $base}]
     if {$extra <= 0} {
       continue
@@ -19,7 +19,7 @@ proc apply_hold_margins {} {
         continue
       }
       foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in $::hold(clock_pins) && [$iterm getNet] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] in $::endpoint_hold(clock_pins) && [$iterm getNet] ne "NULL"} {
           lappend clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         }
       }

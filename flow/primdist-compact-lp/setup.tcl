@@ -15,11 +15,13 @@ set floorplan(utilization_max) 55.0
 # flow's extraction read its endpoints more optimistic than sign-off's
 # parasitics at FF on the compact's layout, rounded up to half a
 # picosecond. Input paths end at their unit's registers, whose margin is at
-# least their interface's. Groups are matched on the capturing instance.
-set hold(uncertainty) 8
-set hold(base) 8.0
-set hold(clock_pins) {CLK wclk rclk}
-set hold(groups) {
+# least their interface's. The macro inputs take the +4.6 ps that sign-off's
+# own list of endpoints gives for the order table's bank 1. Groups are
+# matched on the capturing instance.
+set endpoint_hold(uncertainty) 8
+set endpoint_hold(base) 8.0
+set endpoint_hold(clock_pins) {CLK wclk rclk}
+set endpoint_hold(groups) {
   macro   {u_macro$}                        11.0
   slice   {^g_slice\[[0-7]\]\.}             9.5
   spine   {^u_spine_(west|east)\.}          9.5
