@@ -290,3 +290,13 @@ parasitics of both layouts with the layout tool's power analysis:
 Both totals count the macros as sign-off does (their view without
 clock-pin energy and 3 mW each). The same tool chain read the compact's
 workload at 41.15 mW against sign-off's 41.10 mW.
+
+The port comparison with sign-off (``make compact-lp-ports-signoff``, a
+``signoff run --only timing`` on run 49's layout) first failed on
+``e0_rq_valid``, for which sign-off reported no setup path at SS: its list
+holds the worst path of each endpoint, and the worst setup path into engine
+0's request valid register starts at the core reset synchronizer
+(+283.3 ps) on this layout. Engine 1's request input stands in for it.
+The flow, reading sign-off's parasitics with sign-off's gate model, then
+agrees within 0.63 ps on every port path at SS setup and FF hold, and the
+check fails with the port alignment reversed, as it must.
