@@ -67,7 +67,7 @@ endef
 # $(1) stage
 COMPACT_LP_RC = build/signoff/compact-lp-rc/$(notdir $(COMPACT_LP_PNR_DIR))-$(1)
 define compact_lp_extraction
-$(call COMPACT_LP_RC,$(1))/FF.spef: $(COMPACT_LP_PNR_DIR)/$(1).def $(VIEWS_DIR)/fakeregfile_128x64.lib
+$(call COMPACT_LP_RC,$(1))/FF.spef: $(COMPACT_LP_PNR_DIR)/$(1).def build/views/fakeregfile_128x64.lib
 	signoff run $(COMPACT_LP_CONFIG) -D layout=$(COMPACT_LP_PNR_DIR)/$(1) --only parasitics \
 	  --out $(call COMPACT_LP_RC,$(1))-run -j $(COMPACT_LP_THREADS) > $(COMPACT_LP_REPORTS)/$(1)_signoff_rc.log 2>&1 \
 	  || { tail -20 $(COMPACT_LP_REPORTS)/$(1)_signoff_rc.log; exit 1; }
