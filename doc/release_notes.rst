@@ -494,8 +494,8 @@ layout of release 1.2 in runs 20 to 22.
      - the 5 windows that hold a changed wire, and 105 in all
      - 136 of 150 (30 draws, 0 violations)
      - 133 of 150 (26 draws, 0 violations)
-     - see the open items (draws on its layout)
-     - drc draws, runs 18, 24, 29, 34 and 41
+     - 137 of 150 (27 draws, 0 violations)
+     - drc draws, runs 18, 24, 29, 34, 41 and 50
    * - function
      - every testbench run, mutants, coverage
      - 10 runs pass; 29 of 30 mutants caught (20 of 20 control); 100% of
@@ -599,6 +599,11 @@ Open items
 - Release 1.6 is not declared: the fresh-clone ``make signoff`` of seven
   levels, ``make handoff`` and ``signoff run --release`` on each level have
   not been run at a commit that holds ``primdist-compact-lp``.
+- DRC of ``primdist-compact-lp``: 27 draws found no violation and covered
+  137 of its 150 windows. Windows 0,1, 0,2 and 0,5 hold no cell; 5,5, 6,6,
+  11,3, 11,5, 13,0, 13,1, 13,2, 13,4, 13,5 and 13,6 hold 1 to 75 logic
+  cells each and were never drawn (record DRC coverage of both layouts,
+  section Release 1.6).
 - ``primdist-compact-lp`` maps no gate with a repeated input to a smaller
   gate, as finding L1 asked: none of the patterns in its netlist (5,588
   gates, 4,183 of them ``AO32x1`` with A2 tied to A3) has a smaller gate

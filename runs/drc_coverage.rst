@@ -247,3 +247,31 @@ logic cells in the strips beside them. Windows 6,6 and 7,6 lie beside the
 table banks with 3 and 5 logic cells. Windows 4,4 and 4,6 hold 201 and 179
 logic cells that no draw reached. The draws were stopped to leave the
 machine to the release runs, so these windows stay unchecked.
+
+Release 1.6: the power recovery of the compact derivative
+---------------------------------------------------------
+
+``primdist-compact-lp`` has the compact's die and its 150 windows. The
+draws were run on its layout of run 49 with ``--seed``, two at a time on
+two threads each, and read with ``runs/drc_windows.py --die 149.04 98.82
+--notch 149.04 98.82`` (run 50). A clean rebuild of the layout, in the
+working build and in a fresh clone (run 51), gave the same DEF and netlist,
+so the draws hold for it. The tally is in ``drc_coverage_compact_lp.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws
+     - Windows covered, of 150
+     - Violations
+     - Never checked
+   * - power recovery of the compact derivative (``build/compact-lp/pnr/8_eco.gds``, run 49)
+     - 27: the draw of run 49 and seeds 1 to 26 (run 50)
+     - 137
+     - 0 in every draw
+     - 0,1 0,2 0,5 5,5 6,6 11,3 11,5 13,0 13,1 13,2 13,4 13,5 13,6
+
+Windows 0,1, 0,2 and 0,5 hold no cell. The other ten hold 1 to 75 logic
+cells each (5,5 holds 67 among 2,957 fill and tap cells, 11,5 holds 75),
+and were never drawn.
