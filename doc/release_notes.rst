@@ -30,7 +30,12 @@ The release is not yet declared. ``make signoff`` of the seven levels and
 ``make handoff`` in a fresh clone with an empty build folder, and
 ``signoff run --release`` on each level, have not been run at a commit of
 this level; until they pass, release 1.5 (commit a5c377c) is the latest
-release.
+release. A fresh clone rebuilt the level's layout equal, byte for byte,
+to run 49's and signed it off with the record check passing (run 51), and
+``.ci/run`` passed its 24 steps in 10.4 minutes in a fresh clone of commit
+60a652a, with the level's source comparison, placement, early sign-off and
+target checks in the layout lane. The drc draws on the new layout are in
+run 50.
 
 .. image:: images/compact_lp_layout.png
    :alt: final layout of the power-recovered compact derivative in the compact's rectangle

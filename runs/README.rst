@@ -612,3 +612,27 @@ that the stage was not reached.
      - 0 router violations, drc pass, drop 1.35% / 1.36%
      - 14,197, 54.96% at the floorplan
      - Power recovery of the compact derivative
+   * - 50
+     - ac75fd4 (layout of run 49)
+     - 8
+     - drc draws with --seed on primdist-compact-lp's layout
+     - 35,715
+     - -
+     - -
+     - -
+     - -
+     - 0 in every draw
+     - -
+     - DRC coverage of both layouts, section Release 1.6
+   * - 51
+     - ac75fd4
+     - 8
+     - fresh clone of 5f046f8, then ac75fd4: layout rebuilt, make signoff-compact-lp
+     - 35,715
+     - +23.6 / 0 (sign-off)
+     - +468.4 (sign-off)
+     - +11.1 FF (sign-off)
+     - 114
+     - DEF and netlist equal to run 49's; SIGNOFF PASS with the record
+     - 14,197, 54.96% at the floorplan
+     - Power recovery of the compact derivative

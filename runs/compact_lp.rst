@@ -300,3 +300,20 @@ holds the worst path of each endpoint, and the worst setup path into engine
 The flow, reading sign-off's parasitics with sign-off's gate model, then
 agrees within 0.63 ps on every port path at SS setup and FF hold, and the
 check fails with the port alignment reversed, as it must.
+
+Run 51: a fresh clone
+---------------------
+
+A fresh clone of commit 5f046f8 with an empty build folder and the lock
+beside it built the compact's layout, extracted it with ``signoff run
+--only parasitics`` (which the interval comparison reads), and then ran
+``make signoff-compact-lp``. It stopped twice at sign-off's extraction of
+the first routed stage, which needs the macro's view: the working build
+had that view from earlier runs, and the fix first named it through a
+folder variable that is set in a make include read later. Both fixes were
+pulled into the clone (commit ac75fd4), and the run went on from the
+stages already built, with ``make views`` first. The clone's final layout equals run
+49's in DEF and netlist, byte for byte, as does a rebuild in the working
+build after the settings' hold array was renamed. Its sign-off gave
+``SIGNOFF PASS`` with the record check passing against ``runs/signoff.csv``
+(31 checks passed).
