@@ -609,6 +609,10 @@ Open items
   11,3, 11,5, 13,0, 13,1, 13,2, 13,4, 13,5 and 13,6 hold 1 to 75 logic
   cells each and were never drawn (record DRC coverage of both layouts,
   section Release 1.6).
+- The interval comparison's self-test plays the compact's speed grade as
+  the new level, so it needs that level's layout and sign-off parasitics:
+  ``make signoff-compact-lp`` alone from an empty build folder stops there
+  (run 51), while ``make signoff`` builds and signs off that level first.
 - ``primdist-compact-lp`` maps no gate with a repeated input to a smaller
   gate, as finding L1 asked: none of the patterns in its netlist (5,588
   gates, 4,183 of them ``AO32x1`` with A2 tied to A3) has a smaller gate

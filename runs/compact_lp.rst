@@ -317,3 +317,14 @@ stages already built, with ``make views`` first. The clone's final layout equals
 build after the settings' hold array was renamed. Its sign-off gave
 ``SIGNOFF PASS`` with the record check passing against ``runs/signoff.csv``
 (31 checks passed).
+
+The level's own checks then passed in the clone (targets, same tile, scan
+shift, four-state, equivalence, SLVT share, spares, port skew, port
+comparison, port traces, interval power, each self-test that has one) but
+for the interval comparison's self-test, which stopped on the missing
+layout of the compact's speed grade (``build/compact-fast/pnr/7_eco.v``):
+it plays that level as the new one, and the clone had not built it. In
+``make signoff`` that layout is built and signed off before this level's
+checks run, so ``make signoff-compact-lp`` alone, from an empty build
+folder, exits 2 there (run 51, 103 minutes).
+
