@@ -633,6 +633,6 @@ that the stage was not reached.
      - +468.4 (sign-off)
      - +11.1 FF (sign-off)
      - 114
-     - DEF and netlist equal to run 49's; SIGNOFF PASS with the record
+     - DEF and netlist equal to run 49's; SIGNOFF PASS with the record; own checks pass but the interval self-test (no compact grade layout in the clone)
      - 14,197, 54.96% at the floorplan
      - Power recovery of the compact derivative
