@@ -8,7 +8,7 @@
    } token_t;
  
    typedef struct packed {
-@@ -294,6 +295,7 @@
+@@ -302,6 +303,7 @@
    // Hold the ring master state
    logic [3:0]   phase;
    logic         busy;
@@ -16,7 +16,7 @@
    token_t       master;
    entry_t       window [WINDOW_DEPTH];
    logic [2:0]   window_count;
-@@ -504,14 +506,20 @@
+@@ -512,14 +514,20 @@
  
    // Pass the token and release requests
    token_t     incoming [ENGINES];
@@ -39,7 +39,7 @@
        tag_error_now[n] = incoming[n].valid && incoming[n].mask[n] && queue_count[n] != 0 &&
                           queue[n][0][47:32] != incoming[n].tag;
      end
-@@ -522,7 +530,10 @@
+@@ -530,7 +538,10 @@
        automatic logic send = credit_timer[n] == 5'(CREDIT_WAIT) && credit_pending[n] != 0;
  
        station[n] <= incoming[n];
@@ -51,7 +51,7 @@
  
        if (release_now[n])
          for (int i = 0; i < ORQ_DEPTH - 1; i++) queue[n][i] <= queue[n][i + 1];
-@@ -558,27 +569,51 @@
+@@ -566,27 +577,51 @@
    token_t     master_next;
    logic       busy_next;
    logic       window_pop;
@@ -105,7 +105,7 @@
            window_pop = 1'b1;
            busy_next = 1'b1;
          end else if (head_ready) begin
-@@ -608,6 +643,7 @@
+@@ -616,6 +651,7 @@
      if (core_reset) begin
        phase <= 4'd8;
        busy <= 1'b0;
@@ -113,7 +113,7 @@
        master.valid <= 1'b0;
        window_count <= '0;
        read_inflight <= 1'b0;
-@@ -616,8 +652,11 @@
+@@ -624,8 +660,11 @@
        retire_report <= '0;
        retired <= '0;
      end else begin
@@ -137,7 +137,7 @@
    // Generate both clocks
    logic   core_clk;
    logic   axi_clk;
-@@ -153,6 +156,7 @@
+@@ -154,6 +157,7 @@
      logic [23:0] amount;
      longint      taken;
      bit          bad;
@@ -145,7 +145,7 @@
    } request_t;
  
    bit       engine_up [ENGINES];
-@@ -893,6 +897,7 @@
+@@ -897,6 +901,7 @@
        request.operation = chance(70) ? 3'(1 + below(2)) : 3'(below(8));
        request.amount = chance(50) ? 24'(below(256)) : 24'(random32());
        request.taken = NEVER;
@@ -153,7 +153,7 @@
        request.bad = bad_tag_next[n];
        if (bad_tag_next[n]) begin
          request.tag = request.tag ^ 16'h8000;
-@@ -902,10 +907,17 @@
+@@ -906,10 +911,17 @@
      end
    endfunction
  
@@ -172,7 +172,7 @@
    endfunction
  
    function automatic longint visit_edge(int j);
-@@ -927,6 +939,7 @@
+@@ -931,6 +943,7 @@
      longint load_edge;
      longint gap;
      if (j == 0 || !ordered[j - 1].owners[n] || !measuring) return;
@@ -180,7 +180,7 @@
      load_edge = visit_edge(j - 1) - 1;
      if (visit_at(j - 1, n, ordered[j - 1].released[n]) != load_edge + 1) return;
      if (ordered[j].first_seen == NEVER || ordered[j].first_seen - 6 > load_edge) return;
-@@ -951,6 +964,13 @@
+@@ -955,6 +968,13 @@
        return;
      end
      request = in_flight[n].pop_front();
@@ -194,7 +194,7 @@
      if (request.bad) begin
        fail($sformatf("e%0d offset for a request whose tag the token never carries", n));
        return;
-@@ -987,6 +1007,11 @@
+@@ -991,6 +1011,11 @@
      advance_api();
    endfunction
  
@@ -206,7 +206,7 @@
    // Match request credits to releases
    //
    // A request credit granted in cycle c answers a release at edge c-1 or earlier,
-@@ -1404,8 +1429,11 @@
+@@ -1409,8 +1434,11 @@
          fail($sformatf("ordinal %0d has owners %b", j, ordered[j].owners));
      span = visit_edge(last) - visit_edge(first);
      $display("FIGURE %s %0d.%0d", figure, span / count, (span * 10 / count) % 10);
@@ -220,7 +220,7 @@
    endtask
  
    // Retire nine empty-mask entries between two token slots
-@@ -1415,7 +1443,8 @@
+@@ -1420,7 +1448,8 @@
    // engine owner hits. When h comes back empty at the slot after load edge L,
    // the master retires h and the first empty entry at L+9 and one empty entry
    // at each of the next eight edges, so the owner's first ordinal is the head
@@ -230,7 +230,7 @@
    task automatic empty_run_before_pair(int holder, int owner);
      int held;
      longint load_edge;
-@@ -1438,7 +1467,7 @@
+@@ -1443,7 +1472,7 @@
      for (int j = held + 1; j <= held + 9; j++)
        if (ordered[j].owners != 0) fail($sformatf("ordinal %0d has owners %b", j, ordered[j].owners));
      check_release(held + 10, owner, load_edge + 19 + owner);
@@ -239,7 +239,7 @@
    endtask
  
    function automatic void check_release(int j, int n, longint wanted);
-@@ -1464,6 +1493,227 @@
+@@ -1469,6 +1498,227 @@
      empty_run_before_pair(2, 6);
    endtask
  
@@ -467,7 +467,7 @@
    // Time AXI transfers to one edge
    function automatic longint axi_edge_from(longint earliest);
      return is_axi_edge(earliest) ? earliest : earliest + 1;
-@@ -2196,6 +2446,8 @@
+@@ -2228,6 +2478,8 @@
        "reset_both":   test_reset_both();
        "mix":          test_mix();
        "tag_wrap":     test_tag_wrap();

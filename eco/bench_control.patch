@@ -15,7 +15,7 @@
    // Synchronize both resets
    logic core_sync_first, core_sync;
    logic axi_sync_first, axi_sync;
-@@ -236,6 +244,7 @@
+@@ -244,6 +252,7 @@
  
    // Hold the register storage
    logic [7:0]  enable;
@@ -23,7 +23,7 @@
    logic [23:0] owner_row [8];
    logic [7:0]  error_bits;
    logic [7:0]  tag_error_flag;
-@@ -518,7 +527,7 @@
+@@ -526,7 +535,7 @@
                       queue[n][0][47:32] == incoming[n].tag;
        // Release the entry behind a matched head one cycle later, without a tag
        // check, while the station's own register still holds the pair bit.
@@ -32,7 +32,7 @@
        release_now[n] = match_now[n] || second_now[n];
        tag_error_now[n] = incoming[n].valid && incoming[n].mask[n] && queue_count[n] != 0 &&
                           queue[n][0][47:32] != incoming[n].tag;
-@@ -585,6 +594,9 @@
+@@ -593,6 +602,9 @@
      automatic logic head_ready = window_count != 0;
      automatic logic head_owned = head_ready && window[0].mask != 0;
      automatic logic behind_owned = window_count >= 2 && window[1].mask != 0;
@@ -42,7 +42,7 @@
  
      master_next = '0;
      busy_next = busy;
-@@ -596,7 +608,8 @@
+@@ -604,7 +616,8 @@
      if (phase == 4'd8) begin
        if (busy && arriving.mask != 0) begin
          master_next = arriving;
@@ -52,7 +52,7 @@
          // Retire a returning pair. Its second entry is the window head; load the
          // entry behind it and pop that one at the next edge.
          pair_back = 1'b1;
-@@ -605,7 +618,7 @@
+@@ -613,7 +626,7 @@
          busy_next = behind_owned;
          if (behind_owned) begin
            master_next = '{valid: 1'b1, tag: window[1].tag, mask: window[1].mask,
@@ -61,7 +61,7 @@
            deferred_next = 1'b1;
          end
        end else begin
-@@ -613,7 +626,7 @@
+@@ -621,7 +634,7 @@
          busy_next = 1'b0;
          if (head_owned) begin
            master_next = '{valid: 1'b1, tag: window[0].tag, mask: window[0].mask,
@@ -70,7 +70,7 @@
            window_pop = 1'b1;
            busy_next = 1'b1;
          end else if (head_ready) begin
-@@ -748,12 +761,13 @@
+@@ -762,12 +775,13 @@
      automatic logic [9:0] word = ar_addr[11:2];
      register_value = '0;
      case (word) inside
@@ -85,7 +85,7 @@
        [10'h010:10'h017]: register_value = {8'h00, owner_row[word[2:0]]};
        [10'h020:10'h03F]: register_value = counters[word[4:0]];
        default: register_value = '0;
-@@ -768,6 +782,7 @@
+@@ -782,6 +796,7 @@
      phase_copy <= toggle;
      if (core_reset) begin
        enable <= 8'hFF;
@@ -93,7 +93,7 @@
        for (int r = 0; r < 8; r++) owner_row[r] <= owner_row_reset(r);
        error_bits <= '0;
        tag_error_flag <= '0;
-@@ -786,6 +801,7 @@
+@@ -800,6 +815,7 @@
            case (write_word) inside
              10'h001: enable <= w_data[7:0];
              10'h003: errors_kept = error_bits & ~w_data[7:0];
@@ -128,7 +128,7 @@
    int    errors;
    bit    judging;
    bit    reset_checks;
-@@ -251,6 +257,20 @@
+@@ -252,6 +258,20 @@
    bit          background_axi;
    int          foreground;
  
@@ -149,7 +149,7 @@
    // Collect the figures
    bit     measuring;
    longint window_from, window_to, window_takes;
-@@ -621,6 +641,8 @@
+@@ -622,6 +642,8 @@
      end
      core_release = NEVER;
      first_take_after_reset = -1;
@@ -158,7 +158,7 @@
    endfunction
  
    function automatic void abort_axi();
-@@ -681,11 +703,31 @@
+@@ -683,11 +705,31 @@
      if (dut_bvalid && model_bvalid) compare("s_axi_bresp", -1, 64'(dut_bresp), 64'(model_bresp));
      compare("s_axi_rvalid", -1, 64'(dut_rvalid), 64'(model_rvalid));
      if (dut_rvalid && model_rvalid) begin
@@ -191,7 +191,7 @@
    // Keep every port quiet in reset
    function automatic void check_reset_quiet();
      bit core_quiet = !core_rst_n || cycle <= core_release;
-@@ -707,7 +749,8 @@
+@@ -711,7 +753,8 @@
        pa_next = make_descriptor(next_is_ordered());
        pa_pending = 1'b1;
      end
@@ -201,7 +201,7 @@
      if (pa_pending) pa_desc = pa_next;
  
      for (int n = 0; n < ENGINES; n++) begin
-@@ -846,6 +889,16 @@
+@@ -850,6 +893,16 @@
      wr_resp_cycle = cycle;
      if (wr_shadow && dut_bresp == OKAY && wr_addr >= ADDR_COUNTER && wr_addr < 12'h100)
        counter_writes.push_back('{apply: cycle, index: int'(wr_addr[6:2]), value: wr_data});
@@ -218,7 +218,7 @@
    endfunction
  
    // Take a work item
-@@ -998,6 +1051,14 @@
+@@ -1002,6 +1055,14 @@
        default: ;
      endcase
  
@@ -233,13 +233,14 @@
      ordered[j].answered[n] = 1'b1;
      ordered[j].released[n] = released;
      ordered[j].last_release = released;
-@@ -1274,8 +1335,25 @@
+@@ -1278,9 +1339,26 @@
        skew[n] = extremes ? ((n % 2 == 0) ? -8 : 8) : below(17) - 8;
    endfunction
  
 +  // In a run that writes CONTROL after every core reset, wait for a reset that
 +  // is only scheduled as well, so that the write follows it
    task automatic wait_released();
+     while (cycle <= core_fall_at || cycle <= axi_fall_at) tick();
 -    while (cycle < core_release + 40 || cycle < axi_release + 8) tick();
 +    while (cycle < core_release + 40 || cycle < axi_release + 8 ||
 +           (retire_off_run && cycle <= core_rise_at)) tick();
@@ -260,7 +261,7 @@
    endtask
  
    // Drive both resets high and then low before the first clock edge, so that the
-@@ -1315,7 +1393,13 @@
+@@ -1320,7 +1398,13 @@
    endtask
  
    function automatic void print_rate(string name, longint count, longint cycles);
@@ -275,7 +276,7 @@
    endfunction
  
    // Start the traffic
-@@ -1329,7 +1413,7 @@
+@@ -1334,7 +1418,7 @@
  
    function automatic void report_window_rotation();
      if (rotation_samples == 0) fail("no rotation sample in the window");
@@ -284,7 +285,7 @@
      note($sformatf("%0d rotation samples", rotation_samples));
    endfunction
  
-@@ -1350,12 +1434,13 @@
+@@ -1355,12 +1439,13 @@
      read_retired(retired_end, end_edge);
      note("measurement window closed");
  
@@ -302,7 +303,7 @@
      if (visible_max > 8) fail($sformatf("visible_cycles %0d over the limit of 8", visible_max));
      print_rate("retire_rate_pct", retired_end - retired_start, end_edge - start_edge);
      drain("workload");
-@@ -1428,12 +1513,18 @@
+@@ -1433,12 +1518,18 @@
        if (owners != 0 ? ordered[j].owners != owners : $countones(ordered[j].owners) != 1)
          fail($sformatf("ordinal %0d has owners %b", j, ordered[j].owners));
      span = visit_edge(last) - visit_edge(first);
@@ -327,7 +328,7 @@
    endtask
  
    // Retire nine empty-mask entries between two token slots
-@@ -1444,7 +1535,8 @@
+@@ -1449,7 +1540,8 @@
    // the master retires h and the first empty entry at L+9 and one empty entry
    // at each of the next eight edges, so the owner's first ordinal is the head
    // at the slot of L+18 and its release follows at L+19+owner. A window of four
@@ -337,7 +338,7 @@
    task automatic empty_run_before_pair(int holder, int owner);
      int held;
      longint load_edge;
-@@ -1467,7 +1559,7 @@
+@@ -1472,7 +1564,7 @@
      for (int j = held + 1; j <= held + 9; j++)
        if (ordered[j].owners != 0) fail($sformatf("ordinal %0d has owners %b", j, ordered[j].owners));
      check_release(held + 10, owner, load_edge + 19 + owner);
@@ -346,7 +347,7 @@
    endtask
  
    function automatic void check_release(int j, int n, longint wanted);
-@@ -1714,6 +1806,255 @@
+@@ -1719,6 +1811,255 @@
      drain("stray second after the reset");
    endtask
  
@@ -602,7 +603,7 @@
    // Time AXI transfers to one edge
    function automatic longint axi_edge_from(longint earliest);
      return is_axi_edge(earliest) ? earliest : earliest + 1;
-@@ -1811,8 +2152,8 @@
+@@ -1816,8 +2157,8 @@
    task automatic test_registers();
      logic [31:0] data, retired_before, retired_after;
      logic [1:0] resp;
@@ -613,7 +614,7 @@
      longint write_edge;
      bit seen;
  
-@@ -1825,6 +2166,7 @@
+@@ -1830,6 +2171,7 @@
      expect_register(ADDR_ERROR, 32'h0, "ERROR");
      expect_register(ADDR_RETIRED, 32'h0, "RETIRED");
      expect_register(ADDR_ACCEPTED, 32'h0, "ACCEPTED");
@@ -621,7 +622,7 @@
      for (int r = 0; r < 8; r++)
        expect_register(ADDR_OWNER_ROW + 12'(4 * r), {8'h00, default_owner_row(r)}, "OWNER_ROW");
      for (int i = 0; i < 32; i++) expect_register(ADDR_COUNTER + 12'(4 * i), 32'h0, "COUNTER");
-@@ -1988,6 +2330,81 @@
+@@ -2009,6 +2351,81 @@
      drain("registers after the tag error");
    endtask
  
@@ -703,7 +704,7 @@
    // Test each tile against each engine
    //
    // Map m gives tile column c of tile row r to engine (c + 3r + m) mod 8, so
-@@ -2076,9 +2493,12 @@
+@@ -2108,9 +2525,12 @@
      if (wr_resp != OKAY) fail("first write after the reset answered SLVERR");
      if (rd_resp != OKAY || rd_data !== {24'h0, shadow_enable})
        fail($sformatf("first read after the reset returned %0h (%0d)", rd_data, rd_resp));
@@ -718,7 +719,7 @@
    endtask
  
    function automatic void reset_traffic();
-@@ -2324,38 +2744,8 @@
+@@ -2356,38 +2776,8 @@
      end
    endtask
  
@@ -759,7 +760,7 @@
      noise_percent = 0;
      stall_percent = 50;
      counter_limit = ENGINE_COUNTERS;
-@@ -2420,14 +2810,47 @@
+@@ -2452,14 +2842,47 @@
          rq_granted_history[n][i] = 0;
        end
      end
@@ -812,7 +813,7 @@
      case (test_name)
        "workload":     test_workload();
        "stalls":       test_stalls();
-@@ -2436,6 +2859,7 @@
+@@ -2468,6 +2891,7 @@
        "collision":    test_collision();
        "registers": begin
          test_registers();
@@ -820,7 +821,7 @@
          tile_sweep();
          counter_sweep();
          reset_between("the collision cases");
-@@ -2448,19 +2872,84 @@
+@@ -2480,19 +2904,84 @@
        "tag_wrap":     test_tag_wrap();
        "eco_hold_second":  test_eco_hold_second();
        "eco_stray_second": test_eco_stray_second();

@@ -233,6 +233,14 @@ module primdist_model #(
   wire core_reset = !core_sync;
   wire axi_reset = !axi_sync;
 
+  // Bring the core reset to axi_clk for the AXI readies
+  // The AXI master stays out of a core reset, so a core reset may move the
+  // readies only at axi_clk edges: they are low from the second axi_clk edge
+  // after core_rst_n falls until the second axi_clk edge after the release.
+  logic core_seen_first, core_seen;
+
+  always @(posedge axi_clk) {core_seen, core_seen_first} <= {core_seen_first, core_reset};
+
   // Hold the register storage
   logic [7:0]  enable;
   logic [23:0] owner_row [8];
@@ -695,8 +703,14 @@ module primdist_model #(
   logic        read_step;
   logic [9:0]  write_word;
 
-  assign ordered_idle = unretired == 0 && release_valid == 0 && middle_valid == 0 &&
-                        !counter_in_valid;
+  // An ordered primitive taken at pa_* keeps ORDERED_IDLE low from the edge that
+  // takes it, also while it waits in the input buffer.
+  logic buffer_ordered;
+
+  assign buffer_ordered = (buffer_count != 0 && buffer[0][111]) ||
+                          (buffer_count == 2 && buffer[1][111]);
+  assign ordered_idle = unretired == 0 && !buffer_ordered && release_valid == 0 &&
+                        middle_valid == 0 && !counter_in_valid;
   assign table_full = unretired == 9'(TABLE_DEPTH);
   // The toggle and its core copy differ only in the core cycle that starts at an
   // axi_clk edge, whichever parity the core reset was released on.
@@ -812,9 +826,9 @@ module primdist_model #(
 
   // Drive the outputs
   assign pa_ready = ready_q && core_sync;
-  assign s_axi_awready = awready_q && axi_sync && core_sync;
-  assign s_axi_wready = wready_q && axi_sync && core_sync;
-  assign s_axi_arready = arready_q && axi_sync && core_sync;
+  assign s_axi_awready = awready_q && axi_sync && !core_seen;
+  assign s_axi_wready = wready_q && axi_sync && !core_seen;
+  assign s_axi_arready = arready_q && axi_sync && !core_seen;
   assign s_axi_bvalid = b_valid;
   assign s_axi_bresp = b_resp;
   assign s_axi_rvalid = r_valid;

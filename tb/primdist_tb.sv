@@ -140,6 +140,7 @@ module primdist_tb;
   // Schedule the resets
   longint core_fall_at, core_rise_at, axi_fall_at, axi_rise_at;
   longint core_release;
+  longint core_fell = -1;
   longint axi_release;
   int     skew [ENGINES];
   int     noise_percent;
@@ -630,6 +631,7 @@ module primdist_tb;
   function automatic void apply_resets();
     if (cycle == core_fall_at) begin
       core_rst_n = 1'b0;
+      core_fell = cycle;
       core_reset_asserted();
     end
     if (cycle == core_rise_at) begin
@@ -685,7 +687,9 @@ module primdist_tb;
   // Keep every port quiet in reset
   function automatic void check_reset_quiet();
     bit core_quiet = !core_rst_n || cycle <= core_release;
-    bit axi_quiet = !axi_rst_n || cycle < axi_release + 2 || !core_rst_n || cycle < core_release;
+    bit core_seen = cycle >= next_axi_edge(core_fell) + 2 &&
+                    (core_release == NEVER || cycle < next_axi_edge(core_release) + 2);
+    bit axi_quiet = !axi_rst_n || cycle < axi_release + 2 || core_seen;
     if (core_quiet && dut_pa_ready) fail("pa_ready high while the core domain is in reset");
     if (core_quiet && dut_rq_credit != 0)
       fail($sformatf("rq_credit %b while the core domain is in reset", dut_rq_credit));
@@ -1250,6 +1254,7 @@ module primdist_tb;
   endfunction
 
   task automatic wait_released();
+    while (cycle <= core_fall_at || cycle <= axi_fall_at) tick();
     while (cycle < core_release + 40 || cycle < axi_release + 8) tick();
   endtask
 
@@ -1682,6 +1687,22 @@ module primdist_tb;
     if (!seen) fail("ALMOST_FULL of FIFO 1 never read as set");
     drain("registers almost full");
 
+    note("ordered primitive waiting in the input buffer behind an almost-full FIFO");
+    // Fill FIFO 1 one primitive at a time, so that the input buffer is empty when
+    // the FIFO reaches the almost-full level
+    hold_credits[1] = 1'b1;
+    for (int i = 0; i < 400 && model.fifo_count[1] < 8'd120; i++) begin
+      directed.push_back(pack_descriptor(16'h0, 16'h0, 16'hFFFF, 16'hFFFF, 1'b0));
+      run_cycles(8);
+    end
+    if (model.fifo_count[1] < 8'd120) fail("FIFO 1 did not reach the almost-full level");
+    directed.push_back(engine_descriptor(0, 1'b1));
+    run_cycles(20);
+    read_register(ADDR_STATUS, data);
+    if (data[0] || !data[9])
+      fail($sformatf("STATUS reads %0h with an ordered primitive waiting behind FIFO 1", data));
+    drain("registers ordered primitive in the buffer");
+
     note("tag error at slice 6");
     bad_tag_next[6] = 1'b1;
     traffic(ORDER_PERCENT, BOX_LARGE, 50);
@@ -1800,16 +1821,27 @@ module primdist_tb;
 
   // Find the first AXI transfer edge
   function automatic longint first_axi_transfer();
-    longint ready_from = core_release > axi_release + 2 ? core_release : axi_release + 2;
+    longint core_ready = next_axi_edge(core_release) + 2;
+    longint ready_from = core_ready > axi_release + 2 ? core_ready : axi_release + 2;
     return next_axi_edge(ready_from);
   endfunction
 
   // Check transfers just after a reset
   task automatic transfers_after_reset(int index, logic [31:0] value, bit check_core);
-    longint wanted, valid_from;
+    longint wanted, valid_from, lag_end;
     wait_write_idle();
     wait_read_idle();
-    valid_from = cycle + 1;
+    // Check that a read taken before the readies follow a core reset is dropped
+    lag_end = next_axi_edge(core_fell) + 2;
+    if (core_release == NEVER && axi_release != NEVER && cycle + 1 < lag_end) begin
+      start_read(ADDR_ENABLE, cycle + 1);
+      wait_read_idle();
+      if (rd_lost || rd_resp != SLVERR || rd_data !== 32'h0)
+        fail($sformatf("read taken as the core reset began returned %0h (%0d)", rd_data,
+                       rd_resp));
+      note("read taken as the core reset began answered SLVERR");
+    end
+    valid_from = cycle + 1 > lag_end ? cycle + 1 : lag_end;
     start_write(ADDR_COUNTER + 12'(4 * index), value, 4'hF, valid_from, valid_from);
     start_read(ADDR_ENABLE, valid_from);
     wr_shadow = 1'b0;

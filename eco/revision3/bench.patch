@@ -1,6 +1,6 @@
 diff -ru a/tb/primdist_model.sv b/tb/primdist_model.sv
---- a/tb/primdist_model.sv
-+++ b/tb/primdist_model.sv
+--- a/tb/primdist_model.sv	2026-12-26 09:01:32.074830850 +0000
++++ b/tb/primdist_model.sv	2026-12-26 09:01:32.078002912 +0000
 @@ -220,9 +220,9 @@
    assign e7_of_valid = offset_out_valid[7];
    assign e7_of_data = offset_out_data[7];
@@ -14,7 +14,7 @@ diff -ru a/tb/primdist_model.sv b/tb/primdist_model.sv
    logic base_rules;
  
    initial base_rules = $test$plusargs("run_retire_off");
-@@ -761,7 +761,7 @@
+@@ -775,7 +775,7 @@
      automatic logic [9:0] word = ar_addr[11:2];
      register_value = '0;
      case (word) inside
@@ -23,7 +23,7 @@ diff -ru a/tb/primdist_model.sv b/tb/primdist_model.sv
        10'h001: register_value = {24'h0, enable};
        10'h002: register_value = {16'h0, almost_full, 6'h0, table_full, ordered_idle};
        10'h003: register_value = {24'h0, error_bits};
-@@ -782,7 +782,7 @@
+@@ -796,7 +796,7 @@
      phase_copy <= toggle;
      if (core_reset) begin
        enable <= 8'hFF;
@@ -33,8 +33,8 @@ diff -ru a/tb/primdist_model.sv b/tb/primdist_model.sv
        error_bits <= '0;
        tag_error_flag <= '0;
 diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
---- a/tb/primdist_tb.sv
-+++ b/tb/primdist_tb.sv
+--- a/tb/primdist_tb.sv	2026-12-26 09:01:32.074904187 +0000
++++ b/tb/primdist_tb.sv	2026-12-26 09:01:32.078079636 +0000
 @@ -24,7 +24,7 @@
    localparam logic [11:0] ADDR_CONTROL = 12'h018;
    localparam logic [11:0] ADDR_OWNER_ROW = 12'h040;
@@ -44,7 +44,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
    localparam logic [31:0] BASE_ID_VALUE = {16'h5044, 8'h01, 8'(ORQ_DEPTH)};
    localparam real WATCHDOG_NS = 150000.0;
  
-@@ -264,7 +264,6 @@
+@@ -265,7 +265,6 @@
    } control_step_t;
  
    bit            retire_off_run;
@@ -52,7 +52,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
    control_step_t control_steps [$];
    int            id_reads_excepted;
    int            control_reads_excepted;
-@@ -642,7 +641,6 @@
+@@ -643,7 +642,6 @@
      core_release = NEVER;
      first_take_after_reset = -1;
      control_steps.delete();
@@ -60,7 +60,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
    endfunction
  
    function automatic void abort_axi();
-@@ -749,8 +747,7 @@
+@@ -753,8 +751,7 @@
        pa_next = make_descriptor(next_is_ordered());
        pa_pending = 1'b1;
      end
@@ -70,7 +70,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      if (pa_pending) pa_desc = pa_next;
  
      for (int n = 0; n < ENGINES; n++) begin
-@@ -895,8 +892,9 @@
+@@ -899,8 +896,9 @@
                                  value: wr_data[0]});
    endfunction
  
@@ -81,7 +81,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      foreach (control_steps[i]) if (control_steps[i].from <= at) value = control_steps[i].value;
      return value;
    endfunction
-@@ -1335,25 +1333,35 @@
+@@ -1339,26 +1337,37 @@
        skew[n] = extremes ? ((n % 2 == 0) ? -8 : 8) : below(17) - 8;
    endfunction
  
@@ -89,17 +89,20 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
 -  // is only scheduled as well, so that the write follows it
 +  // Read CONTROL from the first AXI edge after a core reset, and ID behind it
 +  //
-+  // The read is offered from the reset's fall, or from the next cycle when the
-+  // reset is under way, so that a reset only scheduled is waited for as well.
-+  // It must be taken at the first AXI edge unless an earlier read held the port.
++  // The read is offered from the second AXI edge after the reset's fall, when
++  // the readies have followed the reset, or from the next cycle when that edge
++  // has passed, so that a reset only scheduled is waited for as well. It must be
++  // taken at the first AXI edge unless an earlier read held the port.
    task automatic wait_released();
+-    while (cycle <= core_fall_at || cycle <= axi_fall_at) tick();
 -    while (cycle < core_release + 40 || cycle < axi_release + 8 ||
 -           (retire_off_run && cycle <= core_rise_at)) tick();
 -    if (control_due) rewrite_control();
-+    longint offered;
++    longint offered, lag_end;
 +    foreground++;
 +    wait_read_idle();
-+    offered = cycle + 1 > core_fall_at ? cycle + 1 : core_fall_at;
++    lag_end = next_axi_edge(core_fall_at) + 2;
++    offered = cycle + 1 > lag_end ? cycle + 1 : lag_end;
 +    start_read(ADDR_CONTROL, offered);
 +    wait_read_idle();
 +    if (offered < first_axi_transfer())
@@ -133,7 +136,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
    endtask
  
    // Drive both resets high and then low before the first clock edge, so that the
-@@ -1573,6 +1581,7 @@
+@@ -1578,6 +1587,7 @@
      engines_full_rate();
      box_engine = 5;
      note($sformatf("every ordered primitive owned by engine %0d alone", box_engine));
@@ -141,7 +144,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      traffic(ORDER_ALL, BOX_ONE_ENGINE, 100);
      measure_retirement("cycles_per_retired", 8'(1 << box_engine));
      drain("single_owner one engine");
-@@ -1585,6 +1594,34 @@
+@@ -1590,6 +1600,34 @@
      empty_run_before_pair(2, 6);
    endtask
  
@@ -176,7 +179,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
    task automatic wait_for_retired(int j);
      int waited = 0;
      while (api_next <= j) begin
-@@ -1726,6 +1763,7 @@
+@@ -1731,6 +1769,7 @@
  
    // Let the owner hold only the head of a pair
    task automatic test_eco_hold_second();
@@ -184,7 +187,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      note("second request in time, one cycle late, and two rotations late");
      late_second(-3, 6);
      late_second(-2, 6);
-@@ -1756,6 +1794,7 @@
+@@ -1761,6 +1800,7 @@
      request_t stray;
      logic [31:0] retired_before, retired_after, status;
  
@@ -192,7 +195,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      queue_pair(1, owner, 5, k);
      directed.push_back(engine_descriptor(0, 1'b1));
      stray = to_send[owner][1];
-@@ -2003,20 +2042,29 @@
+@@ -2008,20 +2048,29 @@
      if (retired_before != 32'(k + 1) || retired_after != retired_before)
        fail($sformatf("RETIRED %0d and then %0d with the stray request at the head, expected %0d",
                       retired_before, retired_after, k + 1));
@@ -228,7 +231,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      check_release(k, 5, t);
      check_release(k + 1, 5, t + 1);
  
-@@ -2166,7 +2214,7 @@
+@@ -2171,7 +2220,7 @@
      expect_register(ADDR_ERROR, 32'h0, "ERROR");
      expect_register(ADDR_RETIRED, 32'h0, "RETIRED");
      expect_register(ADDR_ACCEPTED, 32'h0, "ACCEPTED");
@@ -237,7 +240,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      for (int r = 0; r < 8; r++)
        expect_register(ADDR_OWNER_ROW + 12'(4 * r), {8'h00, default_owner_row(r)}, "OWNER_ROW");
      for (int i = 0; i < 32; i++) expect_register(ADDR_COUNTER + 12'(4 * i), 32'h0, "COUNTER");
-@@ -2343,7 +2391,7 @@
+@@ -2364,7 +2413,7 @@
      engines_full_rate();
      claim_axi();
      note("CONTROL writes");
@@ -246,7 +249,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      write_register(ADDR_CONTROL, 32'h1);
      expect_register(ADDR_CONTROL, 32'h1, "CONTROL after writing 1");
      write_register(ADDR_CONTROL, 32'h0);
-@@ -2370,38 +2418,38 @@
+@@ -2391,38 +2440,38 @@
      end
      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after partial writes of 1");
  
@@ -297,16 +300,16 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
      release_axi();
    endtask
  
-@@ -2478,7 +2526,7 @@
-     wait_read_idle();
-     valid_from = cycle + 1;
+@@ -2510,7 +2559,7 @@
+     end
+     valid_from = cycle + 1 > lag_end ? cycle + 1 : lag_end;
      start_write(ADDR_COUNTER + 12'(4 * index), value, 4'hF, valid_from, valid_from);
 -    start_read(ADDR_ENABLE, valid_from);
 +    start_read(ADDR_CONTROL, valid_from);
      wr_shadow = 1'b0;
      while (core_release == NEVER || axi_release == NEVER) tick();
      wanted = first_axi_transfer();
-@@ -2491,14 +2539,13 @@
+@@ -2523,14 +2572,13 @@
      check_edge("first AXI write after the reset", wr_aw_edge, wanted);
      check_edge("first AXI read after the reset", rd_ar_edge, wanted);
      if (wr_resp != OKAY) fail("first write after the reset answered SLVERR");
@@ -326,7 +329,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
    endtask
  
    function automatic void reset_traffic();
-@@ -2856,6 +2903,7 @@
+@@ -2888,6 +2936,7 @@
        "stalls":       test_stalls();
        "all_ordered":  test_all_ordered();
        "single_owner": test_single_owner();
@@ -334,7 +337,7 @@ diff -ru a/tb/primdist_tb.sv b/tb/primdist_tb.sv
        "collision":    test_collision();
        "registers": begin
          test_registers();
-@@ -2924,7 +2972,7 @@
+@@ -2956,7 +3005,7 @@
          clear_bench();
          seed_random(seed_given);
          note($sformatf("seed %0d, core_clk period %0.5f ns%s", seed, period_ns,
