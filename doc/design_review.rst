@@ -14,7 +14,9 @@ cases marked G.
 A reading of the plan of the compact derivative added the cases marked J,
 and a reading of the plan of its speed grade the cases marked K. The cases
 marked L, from a reading of the plan of its power recovery, are in the
-section Review of the power recovery of the compact derivative below.
+section Review of the power recovery of the compact derivative below, and
+the cases marked M, two faults of the register slave shared by every level,
+in the section Register-slave faults of every level.
 
 .. list-table::
    :header-rows: 1
@@ -322,21 +324,17 @@ section Review of the power recovery of the compact derivative below.
        once. The reset runs fail, and an AXI transfer can be taken at the
        next edge during a core reset (case R4 again).
      - wrong result
-     - The readies stay a register ANDed with both synchronized resets.
-       Their ``core_clk`` path has one period less the 750 ps budget and
-       32 ps of uncertainty, about 107 ps. The reset synchronizers are
-       placed at the AXI pins, the core synchronizer's second stage is
-       clocked about 30 to 35 ps ahead of the registers' mean (trimmed on
-       the routed layout), and its clocked fall toward the readies is
-       declared false, with an assertion in the synchronizer that no clock
-       edge clears it. ``eN_rq_credit`` needed no change (+28 ps on the
-       routed trial).
+     - The readies are a register ANDed with the AXI reset and with the
+       core reset brought to ``axi_clk`` through two flops (case M1), so
+       they fall at once in an AXI reset and at the second ``axi_clk`` edge
+       after a core reset is asserted. The reset synchronizers are placed at
+       the AXI pins. ``eN_rq_credit`` stays ANDed with the core reset, since
+       the engines' link state is reset with ``core_rst_n``.
      - the locked reset runs ``reset_core``, ``reset_axi`` and
        ``reset_both``, and the bit-set run that repeats them, on the
-       grade's RTL (pass); ``make fast-assert-fault``, in which the bench
-       must stop on the synchronizer's assertion when the first stage
-       toggles (pass); the sign-off slack of the three ready outputs
-       (+35.4 ps setup at SS and +23.4 ps hold at FF, run 20)
+       grade's RTL (pass); the sign-off slack of the three ready outputs in
+       the grade's sign-off run (section Timing of every level's sign-off
+       record)
    * - G2
      - Speed grade: the first list of failing paths was taken on the
        base's layout, which lacks the revision's gates and flops, so the
@@ -682,3 +680,63 @@ The reading also noted that a macro clock earlier than the registers'
 eases hold at the macros' inputs at the cost of their input setup and of
 hold at the registers that capture their read data. The plan states that
 limit, and the macro clock was not moved.
+
+Register-slave faults of every level
+------------------------------------
+
+Both faults are in the sources that every level shares, so every level of
+releases 1.0 to 1.5 carries them. The layouts made after the fix (record
+Register-slave repair) do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The AXI readies were ANDed with the core reset synchronizer's output,
+       whose assertion is its asynchronous clear, so a core reset dropped
+       them at any point of an ``axi_clk`` cycle. The AXI master is not
+       reset by ``core_rst_n``. In a gate-level case a read offered just
+       after an ``axi_clk`` edge, with ``core_rst_n`` falling 50 or 300 ps
+       before the next edge and the master sampling ``s_axi_arready``
+       through 400 or 700 ps of wire, was counted as taken by the master
+       and not by the block, and no response came: the register bus hung.
+       Case G1 had kept the fall at once to avoid case R4.
+     - high
+     - Two ``axi_clk`` flops without a reset sample the core reset, and the
+       readies are ANDed with the second instead of the core reset. A core
+       reset lowers them at the second ``axi_clk`` edge after it is
+       asserted and raises them at the second ``axi_clk`` edge after its
+       release edge R. A transfer taken before they fall has its core step
+       in the reset, so it is dropped and answered SLVERR (a read returns 0),
+       and none completes OKAY and is lost (case R4). An AXI reset still
+       drops them at once. ``pa_ready`` and ``eN_rq_credit`` keep the fall
+       at once, because their partners' link state is reset with
+       ``core_rst_n`` and a core reset discards what the intake holds.
+     - the locked bench, whose model holds the readies low from the second
+       ``axi_clk`` edge after ``core_rst_n`` falls until the second
+       ``axi_clk`` edge after R and checks that a read offered before they
+       fall is answered SLVERR with data 0: runs ``reset_core``, ``mix``,
+       ``registers`` and the revision-2 and revision-3 runs named in the
+       interface's reset rules, on every level (failed on the sources
+       before the fix, pass after; record Register-slave repair); the new
+       path from the synchronizer to the first flop is timed as a
+       ``core_clk`` to ``axi_clk`` path at every level's sign-off
+   * - M2
+     - ``ORDERED_IDLE`` counted an ordered primitive only once it left the
+       input buffer. With FIFO 1 held at 120 items, an ordered primitive
+       taken at ``pa_*`` waited in the buffer while ``STATUS`` read
+       0x0000_0201, so a driver that waited for ``ORDERED_IDLE`` and wrote
+       the next stream's counter base moved that primitive's offset.
+     - low
+     - ``ORDERED_IDLE`` also requires that no valid entry of the input
+       buffer holds an ordered descriptor, so it is 0 from the edge that
+       takes an ordered primitive until it retires.
+     - the locked bench's run ``registers``, which holds this case (STATUS
+       must read 0x0000_0200), on every level (failed before the fix, pass
+       after; record Register-slave repair)

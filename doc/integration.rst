@@ -469,6 +469,17 @@ release the reset of the block and of every engine within 8 ``core_clk``
 cycles of each other, and an engine must wait 16 cycles after its own
 release before it sends its first work credit.
 
+``pa_ready`` and every ``eN_rq_credit`` fall at once when ``core_rst_n`` is
+asserted, between ``core_clk`` edges; that is safe only with the engines'
+link state reset with ``core_rst_n``, and a primitive that the geometry
+source offers as a core reset begins is lost, as is everything the intake
+holds. The AXI master may stay out of a core reset: a core reset moves
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` only just after
+``axi_clk`` edges (low from the second ``axi_clk`` edge after ``core_rst_n``
+falls until the second ``axi_clk`` edge after the release edge R), and a
+transfer taken before they fall is answered SLVERR. An AXI reset lowers them
+at once, so reset the AXI master with ``axi_rst_n``.
+
 Port budgets
 ~~~~~~~~~~~~
 

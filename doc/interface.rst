@@ -18,8 +18,10 @@ Every port except the AXI4-Lite group is synchronous to ``core_clk``. Edges of
 edge t and before edge t+1. An input is sampled at an edge, so a valid pulse
 that you drive in cycle t is taken at edge t+1. Every output changes only just
 after a ``core_clk`` edge (the AXI4-Lite outputs just after an ``axi_clk``
-edge), except the ready and credit outputs, which also fall at once when their
-domain's reset is asserted. A data output (``eN_wk_data``, ``eN_of_data``,
+edge), except ``pa_ready`` and every ``eN_rq_credit``, which also fall at once
+when ``core_rst_n`` falls, and the three AXI ready outputs, which also fall at
+once when ``axi_rst_n`` falls. A core reset moves the AXI readies only just
+after ``axi_clk`` edges. A data output (``eN_wk_data``, ``eN_of_data``,
 ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_bresp``) is defined only while its
 valid is high, and its value in other cycles is not specified.
 
@@ -536,9 +538,11 @@ Reads of other addresses return 0, and writes to them or to read-only
 registers are ignored. In the base this includes 0x018. Both answer OKAY. A write whose ``wstrb`` is not
 0b1111 is ignored and answered SLVERR.
 
-``ORDERED_IDLE`` is 1 when no ordered primitive that has left the input buffer
-is unretired and no release is on its way to the counter unit, so every
-counter holds its final value for that ordered work. ``TABLE_FULL`` is 1 when 256 ordered primitives are
+``ORDERED_IDLE`` is 1 when no ordered primitive taken at ``pa_*`` is
+unretired, whether it waits in the input buffer or has left it, and no release
+is on its way to the counter unit, so every counter holds its final value for
+that ordered work. It is 0 from the edge that takes an ordered primitive until
+that primitive retires. ``TABLE_FULL`` is 1 when 256 ordered primitives are
 unretired. ``ALMOST_FULL`` bit N is 1 when FIFO N holds 120 items or more.
 ``TAG_ERROR`` bit N is set when the token reaches slice N with N's mask bit
 set and the head of queue N carries another tag. The bit is set at the edge
@@ -548,11 +552,17 @@ AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
 
 The slave holds one write and one read at a time. ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are registers, low while either domain
-is in reset. After an AXI reset they are high again from the first ``axi_clk``
-edge after the AXI reset's release edge (the second ``axi_clk`` edge after
-``axi_rst_n`` rises). After a core reset they are high again in cycle R. AW and W may
-arrive together or apart. A write executes in the ``axi_clk`` cycle that
+``s_axi_wready`` and ``s_axi_arready`` are registers. Outside reset,
+``s_axi_awready`` is high when no write address is held, ``s_axi_wready``
+when no write data are held, and ``s_axi_arready`` when no read is held or
+waiting for its response. An AXI reset lowers all three at once, and they
+follow that rule again from the first ``axi_clk`` edge after the AXI reset's
+release edge (the second ``axi_clk`` edge after ``axi_rst_n`` rises). A core
+reset lowers all three just after the second ``axi_clk`` edge after
+``core_rst_n`` falls, and they follow that rule again from the second
+``axi_clk`` edge after R. A transfer taken before they fall, whose core step
+falls in the reset, is dropped (see Resets). AW and W may arrive together or
+apart. A write executes in the ``axi_clk`` cycle that
 starts at edge A when, after A, both its address and its data are held and
 no write response is waiting. It is applied to the registers at ``core_clk``
 edge A+1, and to a counter at edge A+2. Its response is on ``s_axi_bvalid``
@@ -615,11 +625,18 @@ two-stage synchronizer in its domain.
      - the AXI handshake state: held addresses and data, responses
      - every register and all core state
 
-While a domain is in reset, no port behind it takes a transfer: ``pa_ready``,
-every ``eN_rq_credit`` and the three AXI ready outputs are low, and
-``eN_wk_credit``, ``eN_rq_valid`` and ``pa_valid`` are ignored. A write or read
-that executes in an ``axi_clk`` cycle in which the core domain is in reset at
-its ``core_clk`` step is dropped and answered SLVERR (a read returns 0). A
+While the core domain is in reset, ``pa_ready`` and every ``eN_rq_credit``
+are low, falling at once when ``core_rst_n`` falls, and ``eN_wk_credit``,
+``eN_rq_valid`` and ``pa_valid`` are ignored. That fall between edges needs
+the engines' link state to be reset with ``core_rst_n``, and it loses nothing
+of the geometry source's that a core reset would keep, because a core reset
+discards what the intake holds. The three AXI ready outputs are low while
+``axi_rst_n`` is low, and in a core reset from the second ``axi_clk`` edge
+after ``core_rst_n`` falls until the second ``axi_clk`` edge after R (see
+AXI4-Lite timing), so the AXI master, which stays out of a core reset, sees
+every handshake at an ``axi_clk`` edge. A write or read that executes in an
+``axi_clk`` cycle in which the core domain is in reset at its ``core_clk``
+step is dropped and answered SLVERR (a read returns 0). A
 write whose core step came before an AXI reset is applied, and its response
 is lost with the reset.
 

@@ -95,10 +95,19 @@ Each domain has a ``reset_sync`` of two asynchronous-clear flops. The reset
 asserts at once and is released at the second clock edge after the input
 rises. Every other flop has a synchronous reset or none, because no ASAP7 scan
 flop has an asynchronous reset. Data registers have no reset. Their valid bits
-and all control state do. Ready and credit outputs are a register ANDed with
-the domain's synchronized reset, so they fall as soon as the reset is
-asserted. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are also
-ANDed with the core domain's reset, because the register storage is there.
+and all control state do. ``pa_ready`` and ``eN_rq_credit`` are a register
+ANDed with the core domain's synchronized reset, so they fall as soon as the
+reset is asserted; their partners' link state is reset with ``core_rst_n``.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are a register ANDed
+with the AXI domain's synchronized reset, which also resets the AXI master,
+and with the core domain's synchronized reset brought to ``axi_clk`` through
+two flops without a reset, because the register storage is in the core
+domain and the AXI master stays out of a core reset. A core reset therefore
+lowers the readies just after the second ``axi_clk`` edge after it is
+asserted and raises them just after the second ``axi_clk`` edge after its
+release edge. The first flop may go metastable at the asynchronous
+assertion, and the second gives it an ``axi_clk`` cycle; the release is a
+timed path between the two related clocks.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +608,7 @@ copy in the way that the revision's patches are applied to the base.
        settings and changes what differs
    * - flow scripts
      - the grade's own floorplan, clock tree, routing and timing ECO
-       scripts and the synchronizer's clock steps (``sync_clock.tcl``),
+       scripts and the clock steps they share (``sync_clock.tcl``),
        with links to the base's placement, report, final stage and bump
        scripts
    * - sign-off configuration
@@ -741,44 +750,22 @@ of the captured vector. The write bypass still compares the register
 write's index with the captured index in the release cycle, so a write that
 meets a release on one counter is applied first, exactly as before.
 
-The reset synchronizer gains an assertion, checked at every clock edge
-outside reset, that the second stage is never set while the first is clear.
-No clock edge can therefore clear the second stage, and only the
-asynchronous clear lowers it. The assertion backs the timing exception of
-the ready outputs below. No logic changes.
-
 Ready outputs at reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay a register
-ANDed with both synchronized resets, so they still fall at once when a reset
-is asserted (finding G1). Their ``core_clk`` path starts at the core reset
-synchronizer's second stage and has one core period less the 750 ps budget
-and 32 ps of uncertainty, about 107 ps, for the clock-to-output delay, the
-gate and the port buffer. Three measures keep it inside that window.
-
-* The reset synchronizers are placed in the register block's region, at the
-  AXI pins.
-* The clock tree stage clocks the core synchronizer's second stage about 30
-  to 35 ps ahead of the core registers' mean arrival. A buffer or delay cell
-  drives its clock pin, chosen from a list of sizes and from the net above
-  its leaf or a net higher up. The routing stage chooses again on the global
-  routes, and the timing ECO stage trims the choice on the extracted layout
-  between the readies' setup at SS and their hold at FF. The clock is
-  never taken more than 40 ps ahead, because port registers may lie at
-  most 5% of the period (44.4 ps) from the mean at sign-off.
-* ``constraints/reset_release.sdc`` declares false the clocked fall of the
-  second stage toward the three readies. That arc could only drop the
-  readies, which the asynchronous clear already does, and the reset ports'
-  bound of 500 ps times the clear. The synchronizer's assertion checks that
-  the arc never occurs.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` follow the core
+reset through the register block's two ``axi_clk`` flops, as in every level
+(section Clocks, resets and modes). The core reset synchronizer therefore
+reaches the readies only through a full ``core_clk`` to ``axi_clk`` path to
+the first flop, and the outputs start at ``axi_clk`` flops. The reset
+synchronizers are placed in the register block's region, at the AXI pins.
 
 Timing ECO stage
 ~~~~~~~~~~~~~~~~
 
 The grade's layout ends with a timing ECO stage
 (``flow/primdist-fast/eco.tcl``, ``make fast-eco``) on the routed layout
-(``6_final``). It trims the synchronizer's clock, repairs setup and hold at
+(``6_final``). It repairs setup and hold at
 SS and FF on the global routes with the unchanged cells locked in place,
 routes again the nets that changed, fills the rows and writes
 ``build/fast/pnr/7_eco``. That is the grade's final layout, which sign-off
@@ -880,7 +867,7 @@ SLVT at most 35%) and the compact's die goal of 14,900 um2.
        settings
    * - layout scripts
      - ``flow/primdist-compact-fast/``: the compact's stages with the
-       grade's synchronizer clock and timing ECO, the outline fixed to the
+       grade's timing ECO, the outline fixed to the
        compact's, and the grid changes of the floorplan page (section Speed
        grade of the compact derivative)
    * - sign-off configuration
@@ -893,10 +880,7 @@ The tile is the compact's, so the outline, core inset, every pin's edge,
 place and order, the layers and the bump map are the compact's, and
 ``make compact-fast-same-tile`` compares them with the compact's
 floorplan. The starting utilization after the scan swap, with the spares and
-taps, may reach 55.5%. The clock tree is the grade's, with the core reset
-synchronizer clocked ahead of the registers' mean by the smallest lead
-that closes the AXI readies, inside sign-off's port-register window of 5%
-of the period (44.4 ps). The flow times the ports as sign-off does, with
+taps, may reach 55.5%. The clock tree is the grade's. The flow times the ports as sign-off does, with
 the compact's alignment. The grid is strengthened where the drop map peaks,
 at the rail ends beside the macros, without moving a pad.
 

@@ -18,6 +18,7 @@ module intake (
   output logic [15:0]  tag,
   output logic [31:0]  accepted_total,
   output logic         unretired_zero,
+  output logic         buffer_ordered,
   output logic         table_full
 );
 
@@ -176,6 +177,9 @@ module intake (
 
   assign unretired_zero = unretired == 9'd0;
   assign table_full = unretired == 9'(TABLE_DEPTH);
+
+  // Flag an ordered descriptor among the held ones
+  assign buffer_ordered = ((buffer_count != 2'd0) && head[111]) || ((buffer_count == 2'd2) && second[111]);
 
   // Check the table bound
   always_ff @(posedge clk) begin

@@ -121,6 +121,7 @@ module primdist #(
   logic [15:0]  issue_tag;
   logic [31:0]  accepted_total;
   logic         unretired_zero;
+  logic         buffer_ordered;
   logic         table_full;
 
   logic [1:0]   spine_valid;
@@ -276,6 +277,7 @@ module primdist #(
     .tag            (issue_tag),
     .accepted_total (accepted_total),
     .unretired_zero (unretired_zero),
+    .buffer_ordered (buffer_ordered),
     .table_full     (table_full)
   );
 
@@ -401,7 +403,9 @@ module primdist #(
   );
 
   // Serve the registers
-  assign ordered_idle = unretired_zero && !(|release_busy) && !counter_busy;
+  // No ordered primitive is taken and unretired: none in the input buffer or the table,
+  // and no release or counter step under way
+  assign ordered_idle = unretired_zero && !buffer_ordered && !(|release_busy) && !counter_busy;
 
   regs #(
     .ORQ_DEPTH (ORQ_DEPTH)

@@ -11,57 +11,6 @@ set_thread_count $threads
 set out_dir $::env(PNR_DIR)
 set report_dir $::env(PNR_REPORTS)
 
-# Trim the reset synchronizer's clock to the smallest lead
-# Each candidate source and size moves the ready outputs' setup slack at the
-# slow corner and hold slack at the fast one by its change of arrival on the
-# global routes. The latest clock whose foreseen setup keeps sync_setup_target
-# and hold keeps sync_hold_target is kept, since each picosecond of lead is
-# port skew and costs hold. With none such, the largest smaller slack wins.
-proc trim_sync_lead {buffer ports slow fast estimate} {
-  set pin [get_pins $::cts(sync_register)/CLK]
-  set setup [port_slack $ports max $slow]
-  set hold [port_slack $ports min $fast]
-  {*}$estimate
-  set start_slow [clock_pin_arrival $pin $slow]
-  set start_fast [clock_pin_arrival $pin $fast]
-  set input [$buffer findITerm A]
-  set first [$input getNet]
-  set latest {}
-  set balanced [list $first [[$buffer getMaster] getName] $setup $hold $start_slow]
-  foreach source [list $first [net_above $first] [net_above [net_above $first]]] {
-    if {$source eq ""} {
-      continue
-    }
-    $input disconnect
-    $input connect $source
-    foreach master $::cts(sync_buffers) {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      {*}$estimate
-      set arrival [clock_pin_arrival $pin $slow]
-      set new_setup [expr {$setup - ($arrival - $start_slow)}]
-      set new_hold [expr {$hold + ([clock_pin_arrival $pin $fast] - $start_fast)}]
-      set candidate [list $source $master $new_setup $new_hold $arrival]
-      if {$new_setup >= $::eco(sync_setup_target) && $new_hold >= $::eco(sync_hold_target)
-          && (![llength $latest] || $arrival > [lindex $latest 4])} {
-        set latest $candidate
-      }
-      if {min($new_setup, $new_hold) > min([lindex $balanced 2], [lindex $balanced 3])} {
-        set balanced $candidate
-      }
-    }
-  }
-  set best [expr {[llength $latest] ? $latest : $balanced}]
-  lassign $best source master new_setup new_hold arrival
-  $input disconnect
-  $input connect $source
-  $buffer swapMaster [[ord::get_db] findMaster $master]
-  {*}$estimate
-  set mean [mean_clock_arrival core_clk $slow]
-  stage_log [format "reset synchronizer: %s on %s, %.1f ps before the mean at %s, ready setup %.1f ps at %s and hold %.1f ps at %s, foreseen %.1f and %.1f ps%s" \
-    $master [$source getName] [expr {$mean - [clock_pin_arrival $pin $slow]}] $slow $setup $slow $hold $fast \
-    $new_setup $new_hold [expr {[llength $latest] ? "" : ", no candidate keeps both targets"}]]
-}
-
 proc timing_line {label} {
   set line [format "%s: setup WNS %.1f ps at %s" $label [worst_slack -max -scene $::place(setup_corner)] \
     $::place(setup_corner)]
@@ -146,12 +95,6 @@ set before [cell_states]
 # Take out the fill and reopen the global routes
 remove_fillers
 global_route -start_incremental
-
-# Trim the reset synchronizer's clock to the smallest lead that keeps the readies
-set sync_buffer [lindex [insts_matching {^sync_clock_buffer}] 0]
-$sync_buffer setDoNotTouch 0
-trim_sync_lead $sync_buffer $eco(sync_outputs) $place(setup_corner) FF {estimate_parasitics -global_routing}
-$sync_buffer setDoNotTouch 1
 
 # Repair setup, then hold at both corners, on the global routes
 # Cells that repair leaves as they were stay where they are, so that only

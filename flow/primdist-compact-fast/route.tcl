@@ -64,12 +64,6 @@ if {abs($gap) > $cts(balance_tolerance)} {
 stage_log [format "balance on global routes: axi_clk mean insertion %.1f ps from core_clk's at %s" \
   $gap $cts(balance_corner)]
 
-# Choose the reset synchronizer's clock again on the global routes
-set sync_buffer [lindex [insts_matching {^sync_clock_buffer}] 0]
-$sync_buffer setDoNotTouch 0
-clock_sync_early $sync_buffer [mean_clock_arrival core_clk $cts(balance_corner)] $cts(balance_corner) $estimate
-$sync_buffer setDoNotTouch 1
-
 # Repair timing on the global routes
 # The port delays are aligned with sign-off's reading on these wires first.
 estimate_parasitics -global_routing

@@ -223,11 +223,6 @@ unset_dont_use $repair(hold_cells)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(max_buffer_percent)
 set_dont_use $repair(hold_cells)
 
-# Clock the core reset synchronizer early
-set sync_buffer [clock_sync_early "" [mean_clock_arrival core_clk $cts(balance_corner)] \
-  $cts(balance_corner) {estimate_parasitics -placement}]
-set_dont_touch [get_cells [$sync_buffer getName]]
-
 # Legalize
 detailed_placement
 check_placement -verbose

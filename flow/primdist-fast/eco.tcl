@@ -93,12 +93,6 @@ set before [cell_states]
 remove_fillers
 global_route -start_incremental
 
-# Trim the reset synchronizer's clock between the ready outputs' setup and hold
-set sync_buffer [lindex [insts_matching {^sync_clock_buffer}] 0]
-$sync_buffer setDoNotTouch 0
-trim_sync_clock $sync_buffer $eco(sync_outputs) $place(setup_corner) FF {estimate_parasitics -global_routing}
-$sync_buffer setDoNotTouch 1
-
 # Repair setup, then hold at both corners, on the global routes
 # Cells that repair leaves as they were stay where they are, so that only
 # new and resized cells are legalized.
