@@ -31,11 +31,15 @@ route_globally $report_dir/5_route_congestion "global route"
 # the placement left.
 set estimate {estimate_parasitics -global_routing}
 set gap [balance_gap axi_clk core_clk $cts(balance_corner) $estimate]
+# The clock tree stage holds them against repair, so each is freed while
+# it is sized.
 foreach inst [lreverse [insts_matching {^axi_clk_balance}]] {
   if {abs($gap) <= $cts(balance_tolerance)} {
     break
   }
+  $inst setDoNotTouch 0
   set gap [size_to_balance $inst axi_clk core_clk $cts(balance_corner) $estimate $cts(balance_sizes)]
+  $inst setDoNotTouch 1
 }
 stage_log [format "balance on global routes: axi_clk mean insertion %.1f ps from core_clk's at %s" \
   $gap $cts(balance_corner)]
