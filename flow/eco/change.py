@@ -212,12 +212,10 @@ def control():
         "reset": register("u_core_reset.stage_second", inverted=True),
         "write_low": function(write_low, WRITE_SUPPORT, cone=["u_regs.enable*", "u_regs.error*"]),
         "data0": register("u_regs.w_data[0]"),
-        "read_middle_zero": function(lambda r: ((read_word(r) >> 3) & 31) == 0, ["u_regs.read_word"],
-                                     cone=["u_regs.core_read_data*"]),
     }
     for bit in (0, 1, 2, 4):
         anchors[f"write_bit{bit}"] = register(f"u_regs.write_word[{bit}]")
-    for bit in (0, 1, 2, 8, 9):
+    for bit in range(10):
         anchors[f"read_bit{bit}"] = register(f"u_regs.read_word[{bit}]")
 
     steps = [
@@ -230,6 +228,11 @@ def control():
         gate("AND2x2", "control_d", A="control_hold", B="~reset"),
 
         # Read word 6 into bit 0, which is 0 there in the base
+        # Bits 7:3 of the read word are decoded here, because the base's read
+        # decode need not hold a net for them alone.
+        gate("NOR3x1", "read_middle_low_zero", A="read_bit3", B="read_bit4", C="read_bit5"),
+        gate("NOR2x1", "read_middle_high_zero", A="read_bit6", B="read_bit7"),
+        gate("AND2x2", "read_middle_zero", A="read_middle_low_zero", B="read_middle_high_zero"),
         gate("AND5x1", "read_control_word", A="read_middle_zero", B="~read_bit8", C="~read_bit9",
              D="read_bit2", E="read_bit1"),
         gate("AND3x1", "read_control", A="read_control_word", B="~read_bit0", C="retire_off"),

@@ -72,4 +72,7 @@ set spares(tie) TIELOx1_ASAP7_75t_R
 set spares(bin) 25.0
 set spares(least_share) 0.25
 set spares(macro_clearance) 6.0
-set spares(reach) 30.0
+# An island whose bin's logic centres in the macro field finds no free
+# row within 30 um, so islands reach up to 45 um; each still takes the
+# nearest free spot.
+set spares(reach) 45.0
