@@ -245,6 +245,8 @@ credits granted by the block.
   reset up to 8 ``core_clk`` cycles before or after the block. To avoid losing
   a credit pulse in that window, each side waits 16 cycles after its own reset
   release before it sends its first credit pulse.
+- An engine may send a request in the cycle in which its credit pulse is
+  high, and return a work credit in the cycle in which it takes the item.
 
 Timing at the ports
 -------------------
@@ -268,7 +270,9 @@ holds:
   after edge c-1 (the count includes writes and reads at that edge), or
 - the head is ordered and 256 ordered primitives are unretired after edge c.
 
-``pa_ready`` is low in cycle R and goes high in cycle R+1.
+``pa_ready`` is low in cycle R and goes high in cycle R+1. The block takes
+``pa_desc`` only in a cycle with ``pa_valid`` and ``pa_ready`` both high, so
+you may change or withdraw the offer while ``pa_ready`` is low.
 
 Work items
 ~~~~~~~~~~
@@ -282,8 +286,9 @@ and one credit is used. A credit pulse that you drive in cycle c counts from
 edge c+2 on, so it can release a read at edge c+3 at the earliest.
 
 At an idle port (empty FIFO, a credit available) the work item of a primitive
-taken at edge E is on ``eN_wk_valid`` in cycle E+7. That is the figure
-``visible_cycles`` (7, against the specification's limit of 8).
+taken at edge E is on ``eN_wk_valid`` in cycle E+7 when the intake does not
+stall it. That is the figure ``visible_cycles`` (7, against the
+specification's limit of 8), under the same condition.
 
 Box tests at edge t use the ``OWNER_ROW`` and ``ENABLE`` values that were
 written at or before edge t-2.
@@ -534,9 +539,10 @@ domain, so it is reset by ``core_rst_n`` alone.
      - 0
      - counter n (n = 0 to 31): a write sets it, a read returns its value
 
-Reads of other addresses return 0, and writes to them or to read-only
-registers are ignored. In the base this includes 0x018. Both answer OKAY. A write whose ``wstrb`` is not
-0b1111 is ignored and answered SLVERR.
+Reads of other addresses return 0 and answer OKAY. A write to them or to a
+read-only register whose ``wstrb`` is 0b1111 is ignored and answered OKAY.
+In the base this includes 0x018. A write whose ``wstrb`` is not 0b1111 is
+ignored and answered SLVERR at every address.
 
 ``ORDERED_IDLE`` is 1 when no ordered primitive taken at ``pa_*`` is
 unretired, whether it waits in the input buffer or has left it, and no release
@@ -574,8 +580,9 @@ from before the write.
 Where requests meet
 -------------------
 
-- A register write and a release on one counter in one cycle: the write is
-  applied first and the release acts on the written value, so the counter
+- A register write that executes at edge A and a release at edge A-1 on one
+  counter meet at the counter at edge A+2: the write is applied first and
+  the release acts on the written value, so the counter
   holds the written value plus the amount and the offset returned is the
   written value. Against releases still in the pipes (released but not yet
   applied), the order of a counter write is free. To make it definite, wait
@@ -584,9 +591,10 @@ Where requests meet
 - An engine disabled with owned ordered primitives outstanding: disabling
   engine N takes effect for box tests two edges after the write. Work items
   already in its FIFO are still delivered, and ordered primitives whose mask
-  already holds N still wait for N's requests. You must let engine N answer
-  every ordered item it has received before you stop it, or ordered
-  retirement stops there.
+  already holds N still wait for N's requests. Before you stop engine N, let
+  it take every item left in its FIFO and answer every ordered one. A FIFO
+  left with 120 items or more stalls the intake for every engine, and an
+  unanswered ordered item stops ordered retirement.
 - A request whose tag the token never carries: it blocks its queue. When the
   token next reaches that slice with the slice's mask bit set, ``TAG_ERROR``
   is set and nothing is released. Ordered retirement stops, the order table
@@ -637,8 +645,8 @@ AXI4-Lite timing), so the AXI master, which stays out of a core reset, sees
 every handshake at an ``axi_clk`` edge. A write or read that executes in an
 ``axi_clk`` cycle in which the core domain is in reset at its ``core_clk``
 step is dropped and answered SLVERR (a read returns 0). A
-write whose core step came before an AXI reset is applied, and its response
-is lost with the reset.
+write that executes at edge A is applied at A+1 even when an AXI reset is
+asserted in cycle A, and its response is lost with the reset.
 
 Speed grade of 1.125 GHz
 ------------------------
@@ -692,7 +700,7 @@ The testbench runs unchanged on the grade's RTL with a ``core_clk`` of
    * - ``rotation_cycles``
      - 9
      - at most 9
-   * - ``visible_cycles``
+   * - ``visible_cycles``, at an idle port when the intake does not stall
      - 7
      - at most 8
    * - ``broadcast_rate_pct``
@@ -762,5 +770,5 @@ behaves as in the speed grade above, cycle for cycle, with the same clocks
 and port budgets, and ``ID`` reads revision 2. Only its tile differs, and
 the tile is not seen at the ports. The testbench runs unchanged on its
 sources at 0.88889 ns and gives the grade's figures: 9 rotation cycles,
-7 visible cycles, a broadcast rate of 100% and 4.5 cycles per retired
+7 visible cycles at an idle port when the intake does not stall, a broadcast rate of 100% and 4.5 cycles per retired
 primitive on the single-owner stream (run 39).

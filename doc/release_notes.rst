@@ -460,7 +460,12 @@ layout of release 1.2 in runs 20 to 22.
      - 9.0 (random owners: 9.0)
      - 4.5 (random owners: 7.8)
      - 4.5 (random owners: 7.8)
-     - 9.0 after every core reset; 4.4 after a write of 0 (random owners: 7.9)
+     - 9.0 after every core reset; after a write of 0, 4.4 over the
+       testbench's window (the ordinals retired in 2,000 cycles from 800
+       cycles into the stream, the span between the first and last
+       retirement divided by their count and cut to one decimal), against
+       the stream's 4.5 of two retirements per 9-cycle rotation (random
+       owners: 7.9)
      - 4.5 (random owners: 7.8)
      - 4.5 (random owners: 7.8)
      - 4.5 (random owners: 7.8)

@@ -64,7 +64,9 @@ figures equal the README's:
      - 49.31
      - 1.83%
      - 26,093, 34,571
-     - 4.4 (after a write of 0)
+     - 4.4 (after a write of 0, over the testbench's window of 2,000
+       cycles from 800 cycles into the stream, cut to one decimal; the
+       stream's figure is 4.5, two retirements per 9-cycle rotation)
    * - compact derivative
      - +38.455
      - +7.160
