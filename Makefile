@@ -20,6 +20,7 @@ COMPACT_LP_CONFIG := signoff/primdist-compact-lp.toml
 .PHONY: check-function-fast check-early-fast signoff-fast check-function-fast-eco signoff-fast-eco ci-mask-selftest
 .PHONY: signoff-scripts signoff-scripts-eco readme-picture eco-picture
 .PHONY: check-early-compact signoff-compact check-early-compact-fast signoff-compact-fast check-early-compact-lp signoff-compact-lp
+.PHONY: check-function-compact-lp
 
 help:
 	@echo "targets: bench bench-eco model synth floorplan place picture equiv check-targets ci"
@@ -35,7 +36,7 @@ ci: check-function check-function-eco place equiv check-early check-targets \
 	check-function-fast fast-place check-early-fast check-targets-fast check-function-fast-eco ci-mask-selftest \
 	compact-src compact-place check-early-compact check-targets-compact \
 	compact-fast-src compact-fast-place check-early-compact-fast check-targets-compact-fast \
-	compact-lp-src compact-lp-place check-early-compact-lp check-targets-compact-lp
+	compact-lp-src compact-lp-place check-early-compact-lp check-targets-compact-lp check-function-compact-lp
 
 check-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
@@ -51,6 +52,10 @@ check-function-fast: views fast-src
 # Revision 3's function checks, on its patched copy of the grade
 check-function-fast-eco: views fast-eco-src
 	signoff run $(FAST_ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-function-fast-eco -j 4
+
+# The power recovery's function checks, on the compact's sources with its own patch
+check-function-compact-lp: views compact-lp-src
+	signoff run $(COMPACT_LP_CONFIG) --only lock,design,bench --out build/signoff/ci-function-compact-lp -j 4
 
 # The mask list's self-test on a small layout of the kit's cells
 ci-mask-selftest:

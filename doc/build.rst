@@ -87,6 +87,10 @@ committed files by make, into ``build/``.
        sources with the byte comparison and its self-test, the level's
        patch applied to a second copy, and its layout to placement and to
        GDS (``build/compact-lp/``)
+   * - ``make check-function-compact-lp``
+     - the power recovery's design and testbench checks
+       (``signoff/primdist-compact-lp.toml`` with ``--only
+       lock,design,bench``) on the compact's sources with its own patch
    * - ``make check-early-compact-lp``, ``check-targets-compact-lp``
      - ``signoff run --early`` on its placement, and the target check, the
        utilization limit's self-test and the same-tile check against the

@@ -724,9 +724,10 @@ Open items
   copy of the grade's and revision 3's netlists, because the equivalence
   checker gave no answer with the spare flops in; the spare check holds
   those cells to their islands, ties and chains.
-- The grade's mutants and coverage run in every whole sign-off run, not in
-  CI, to keep CI near 20 minutes; CI runs the grade's testbench, placement,
-  early sign-off and target checks.
+- The mutants and coverage of the grade, of revision 3 and of the power
+  recovery run in every whole sign-off run, not in CI, to keep CI near 20
+  minutes; CI runs each one's testbench, on its own patched sources, and
+  its placement, early sign-off and target checks.
 - ``scan_en`` has no arc in any timing model, because each mode holds it
   constant, so no hand-off view times its switch between shift and capture.
 - The pipeline model does not hold ``RUN_RETIRE_OFF``: with one write its
