@@ -47,6 +47,35 @@ for line in open(args.def_file):
         places[match.group(1).replace("\\", "")] = (int(match.group(3)) / scale, int(match.group(4)) / scale)
 
 
+# Read the routing layers of each net from the DEF's NETS section
+# A revision that changes masks up to M4 alone may only reconnect nets
+# whose wires lie on those layers.
+wire_layers = {}
+in_nets = False
+net_name = None
+for line in open(args.def_file):
+    if line.startswith("NETS "):
+        in_nets = True
+        continue
+    if in_nets and line.startswith("END NETS"):
+        break
+    if not in_nets:
+        continue
+    match = re.match(r"\s*- (\S+)", line)
+    if match:
+        net_name = match.group(1).replace("\\", "")
+        wire_layers.setdefault(net_name, set())
+    if net_name is not None:
+        wire_layers[net_name].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", line))
+        if line.rstrip().endswith(";"):
+            net_name = None
+TOP_LAYER = 4
+
+
+def wired_below_m5(net):
+    return all(int(layer[1:]) <= TOP_LAYER for layer in wire_layers.get(net, set()))
+
+
 def find(pattern):
     found = [name for name in instances if re.fullmatch(pattern, name)]
     if len(found) != 1:
@@ -105,14 +134,19 @@ while queue:
         queue.append(out)
 
 # Take the reset asserted low from the tree buffer nearest the register
-# The synchronizer's own output net drives the AXI readies, so it is never
-# loaded further.
+# whose net is wired on M1 to M4 alone. The synchronizer's own output net
+# drives the core reset's axi_clk flops, so it is never loaded further.
 flop = find(r"u_regs\.run_retire_off\S*")
 data_net = instances[flop][1]["D"]
 candidates = [net for net, level in polarity.items()
               if level == "low" and net != sync_net and drivers[net][0] in places]
 if not candidates:
     sys.exit("edits: FAIL no reset tree net asserted low")
+candidates = [net for net in candidates if wired_below_m5(net)]
+if not candidates:
+    sys.exit("edits: FAIL no reset tree net asserted low is wired on M1 to M4 alone")
+if not wired_below_m5(data_net):
+    sys.exit(f"edits: FAIL the flop's D net {data_net} is wired above M4")
 reset_net = min(candidates, key=lambda net: distance(drivers[net][0], flop))
 reset_buffer = drivers[reset_net][0]
 print(f"edits: {flop} D on {data_net}, reset from {reset_buffer} ({instances[reset_buffer][0]}) on {reset_net}, "
