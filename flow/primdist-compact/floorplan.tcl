@@ -79,6 +79,25 @@ proc size_outline {} {
   return [list $width $height]
 }
 
+# Take the fixed rectangle when the settings give one, else size it
+# A fixed rectangle must still give the utilization within its tolerance.
+proc outline_size {} {
+  if {![info exists ::floorplan(width)]} {
+    return [size_outline]
+  }
+  set width $::floorplan(width)
+  set height $::floorplan(height)
+  set area [instance_area]
+  set fill [expr {100.0 * [outline_fill $width $height $area]}]
+  stage_log [format "outline %.3f x %.3f um (fixed), die %.1f um2, aspect %.3f, cells and macros %.1f um2, %.2f%% with taps" \
+    $width $height [expr {$width * $height}] [expr {$width / $height}] $area $fill]
+  if {$fill < $::floorplan(utilization) - $::floorplan(utilization_tolerance) || $fill > $::floorplan(utilization)} {
+    error [format "the fixed rectangle gives %.2f%%, outside %.1f%% to %.1f%%" $fill \
+      [expr {$::floorplan(utilization) - $::floorplan(utilization_tolerance)}] $::floorplan(utilization)]
+  }
+  return [list $width $height]
+}
+
 proc make_floorplan {width height} {
   set shapes [outline_polygons $width $height]
   initialize_floorplan -die_area [dict get $shapes die] -core_area [dict get $shapes core] -site $::site
@@ -87,12 +106,12 @@ proc make_floorplan {width height} {
 # Size the die with the scan flops and the spares in
 # The first floorplan only carries the swap and the spares, whose areas the
 # sizing needs.
-lassign [size_outline] width height
+lassign [outline_size] width height
 make_floorplan $width $height
 source [require_file $::env(PNR_SCAN_DIR)/swap.tcl "scan swap script"]
 source $script_dir/../primdist-fast/spares.tcl
 spare_cells::create
-lassign [size_outline] scan_width scan_height
+lassign [outline_size] scan_width scan_height
 if {$scan_width != $width || $scan_height != $height} {
   set width $scan_width
   set height $scan_height

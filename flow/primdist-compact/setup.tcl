@@ -14,6 +14,10 @@ set floorplan(aspect_max) 2.0
 set floorplan(aspect_sizing) 1.55
 set floorplan(die_max) 14900.0
 unset floorplan(notch_x) floorplan(notch_y)
+# The rectangle that the sizing gave for release 1.4 is the compact's tile,
+# which chips integrate and the compact's levels share, so it is fixed.
+set floorplan(width) 149.040
+set floorplan(height) 98.820
 
 # Floorplan: macros
 # Each band holds two columns of two. The inner column of each band holds
