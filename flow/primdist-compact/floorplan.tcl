@@ -80,8 +80,9 @@ proc size_outline {} {
 }
 
 # Take the fixed rectangle when the settings give one, else size it
-# A fixed rectangle must still give the utilization within its tolerance.
-proc outline_size {} {
+# A fixed rectangle must still give the utilization within its tolerance
+# once the scan flops and spares are in (final 1).
+proc outline_size {final} {
   if {![info exists ::floorplan(width)]} {
     return [size_outline]
   }
@@ -91,7 +92,8 @@ proc outline_size {} {
   set fill [expr {100.0 * [outline_fill $width $height $area]}]
   stage_log [format "outline %.3f x %.3f um (fixed), die %.1f um2, aspect %.3f, cells and macros %.1f um2, %.2f%% with taps" \
     $width $height [expr {$width * $height}] [expr {$width / $height}] $area $fill]
-  if {$fill < $::floorplan(utilization) - $::floorplan(utilization_tolerance) || $fill > $::floorplan(utilization)} {
+  if {$final && ($fill < $::floorplan(utilization) - $::floorplan(utilization_tolerance)
+                 || $fill > $::floorplan(utilization))} {
     error [format "the fixed rectangle gives %.2f%%, outside %.1f%% to %.1f%%" $fill \
       [expr {$::floorplan(utilization) - $::floorplan(utilization_tolerance)}] $::floorplan(utilization)]
   }
@@ -106,12 +108,12 @@ proc make_floorplan {width height} {
 # Size the die with the scan flops and the spares in
 # The first floorplan only carries the swap and the spares, whose areas the
 # sizing needs.
-lassign [outline_size] width height
+lassign [outline_size 0] width height
 make_floorplan $width $height
 source [require_file $::env(PNR_SCAN_DIR)/swap.tcl "scan swap script"]
 source $script_dir/../primdist-fast/spares.tcl
 spare_cells::create
-lassign [outline_size] scan_width scan_height
+lassign [outline_size 1] scan_width scan_height
 if {$scan_width != $width || $scan_height != $height} {
   set width $scan_width
   set height $scan_height
