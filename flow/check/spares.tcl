@@ -415,7 +415,18 @@ for {set index 0} {$index < $spares(islands)} {incr index} {
     } else {
       set expected "position [expr {$position - 1}] of chain $chain, which is not listed"
     }
-    set found [expr {$si_net eq "NULL" ? "no net" : [end_name [lindex [trace_back $si_net buffer] 0]]}]
+    # Repair may put buffers or inverter pairs on the chain's net, which
+    # keep the shifted value; an odd count of inverters would invert it.
+    if {$si_net eq "NULL"} {
+      set found "no net"
+      set flips 0
+    } else {
+      lassign [trace_back $si_net {buffer inverter}] end flips
+      set found [end_name $end]
+      if {$flips % 2} {
+        append found " through an odd count of inverters ($flips)"
+      }
+    }
     set si_good [expr {$found eq $expected}]
     if {!$si_good} {
       spare_fault scan_in $name "SI is driven by $found, chain $chain position $position wants $expected"

@@ -126,6 +126,26 @@ foreach iterm [$qn_net getITerms] {
 $qn disconnect
 plant scan_out $name "left out of its chain"
 
+# Feed a spare flop's SI through one inverter
+# The chain then shifts the complement into it, which the check must catch
+# while it passes buffers and inverter pairs that repair puts on the net.
+set name [pick_spare flop_0 8]
+set flop [find_inst $name]
+set si [$flop findITerm SI]
+set si_net [$si getNet]
+if {$si_net eq "NULL"} {
+  error "spoil: $name is not stitched"
+}
+set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster INVx1_ASAP7_75t_R] spoil_si_inverter]
+$inverter setLocation {*}[$flop getLocation]
+$inverter setPlacementStatus PLACED
+set inverted [odb::dbNet_create [block] spoil_si_inverted]
+$si disconnect
+[$inverter findITerm A] connect $si_net
+[$inverter findITerm Y] connect $inverted
+$si connect $inverted
+plant scan_in $name "SI through one inverter"
+
 # Read bit 0 of the revision from the other tie of its pair
 set pair [lmap kind {high low} {find_inst "u_regs.u_revision.g_bit\[0\].u_$kind"}]
 set loads {}
