@@ -58,4 +58,12 @@ set eco(hold_margin) 7.0
 # it the tree has more, smaller buffers: the flow's estimate at the clock
 # tree fell from 2.90 to 2.70 mW on the workload's activity.
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set cts(options) {}
+# The builder keeps back a reserve for what cells and routing add to the
+# skew (46 ps on the repaired placement). Under the base's 30 ps limit that
+# reserve took the whole limit, and the builder split the leaves into small
+# clusters: 1,371 buffers, 2.89 mW at sign-off. A 50 ps limit, with no tree
+# waiting for a later one to spare hold cells, gave 890 buffers and 0.44 mW
+# less on the flow's estimate at the clock tree stage, at +38.9 ps of setup
+# and +10.7 ps of hold at FF there.
+set cts(max_skew) 50
+set cts(options) {-no_tree_balance}
