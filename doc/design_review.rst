@@ -332,9 +332,9 @@ in the section Register-slave faults of every level.
        the engines' link state is reset with ``core_rst_n``.
      - the locked reset runs ``reset_core``, ``reset_axi`` and
        ``reset_both``, and the bit-set run that repeats them, on the
-       grade's RTL (pass); the sign-off slack of the three ready outputs in
-       the grade's sign-off run (section Timing of every level's sign-off
-       record)
+       grade's RTL (pass); the grade's sign-off on the repaired layout, whose
+       ready outputs now start at ``axi_clk`` flops (pass, run 56; record
+       Register-slave repair)
    * - G2
      - Speed grade: the first list of failing paths was taken on the
        base's layout, which lacks the revision's gates and flops, so the

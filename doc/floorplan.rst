@@ -590,9 +590,14 @@ at many aspects (design review, finding J1). The script stops with an error
 when the smallest die exceeds 14,900 um2, the specification's goal, or when
 its fill falls more than 0.5 points below the target.
 
-A first outline is sized from the synthesized netlist (142.560 um by
-93.960 um), and the outline is sized again after the scan swap and the
-spare cells. The floorplan run gave these figures.
+The sizing gave 149.040 um by 98.820 um for release 1.4, and that rectangle
+is now the compact's tile: chips integrate it, and the compact's grade and
+power recovery share it. The settings give it (``floorplan(width)`` and
+``floorplan(height)``), so the script no longer sizes an outline; it checks
+that the rectangle gives 54.5% to 55% after the scan swap and the spare
+cells, and stops otherwise. The sizing run of release 1.4 gave these
+figures; on the repaired RTL of release 1.6 the same rectangle gives 54.86%
+by the stage's tap estimate and 54.65% with the placed taps.
 
 =============================================  ==============
 Item                                           Area (um2)
@@ -751,11 +756,13 @@ The derivative carries the grade's spare cells by the grade's rule
 about 1% of the placed instances, and reads ``ID`` bits 15:8 from eight
 kept tie pairs (``u_regs.u_revision``), which give revision 2. The
 floorplan stage creates the cells right after the scan swap, so they count
-in the 54.70%. The placement stage places them after the first global
+in the starting utilization. The placement stage places them after the first global
 placement with the grade's settings (bins of 25 um, a quarter of the mean
-bin's logic, at least 6 um from every macro) and writes them with the tie
-pairs to ``build/compact/pnr/spares.tsv``. In the first placement run no
-island stands in a macro channel, and the tie pairs stand in the register
+bin's logic, at least 6 um from every macro), each island at the nearest
+free run of sites within 45 um of its target (30 um in the grade),
+since a target can fall in the macro field with no free row within 30 um,
+and writes them with the tie pairs to ``build/compact/pnr/spares.tsv``. In
+the first placement run no island stands in a macro channel, and the tie pairs stand in the register
 block's region.
 
 Power grid and bumps

@@ -89,6 +89,17 @@ its write of ``RUN_RETIRE_OFF`` would be ignored without an error. Do not
 build a part from those views. Revision 1 in ``ID`` then always means the
 base.
 
+The views of releases 1.0 to 1.5 carry two faults of the register slave
+(Design review, cases M1 and M2), which the layouts made from the repaired
+sources do not (record Register-slave repair), and both read the same
+``ID``. In a part built from the earlier views a core reset can drop the
+AXI readies between ``axi_clk`` edges and hang an AXI master that stays out
+of the core reset, so assert ``axi_rst_n`` with every ``core_rst_n`` there;
+and ``ORDERED_IDLE`` can read 1 while an ordered primitive waits in the
+input buffer behind a stall, so a counter write made on that reading can
+reach that primitive's request. Revision 3's metal change is made on the
+repaired grade's layout, and its masks fit that layout alone.
+
 In the revision, ``RUN_RETIRE_OFF`` is cleared by every core reset, so run
 retirement is on again after one. If the driver uses the bit, it must write
 ``CONTROL`` after every core reset and wait for the write's response before

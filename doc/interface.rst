@@ -685,8 +685,10 @@ picoseconds, so they take a larger share of the shorter cycle.
 
 The delays count from the mean clock arrival at the block's port registers.
 The reset minimum low times are given in cycles, so ``core_rst_n`` must be
-low for 4 ``core_clk`` cycles of the grade's clock (3.56 ns). The readies
-and credits still fall at once when their domain's reset is asserted.
+low for 4 ``core_clk`` cycles of the grade's clock (3.56 ns). The AXI
+readies follow a core reset at ``axi_clk`` edges and fall at once in an AXI
+reset, and ``pa_ready`` and the request credits fall at once in a core
+reset, as in the revision.
 
 The testbench runs unchanged on the grade's RTL with a ``core_clk`` of
 0.88889 ns, and all 12 of its runs pass with these figures:
@@ -714,7 +716,7 @@ Revision 3 of the speed grade
 -----------------------------
 
 Revision 3 (``primdist-fast-eco``) is the speed grade with two changes, made
-in metal on the grade's layout of release 1.3:
+in metal on the grade's layout:
 
 - ``RUN_RETIRE_OFF`` is 1 after a core reset, so the grade orders exactly as
   the base until the driver turns run retirement on.

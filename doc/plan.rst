@@ -683,7 +683,8 @@ its 20,010 endpoints, 1,131 have less than 177.8 ps of slack at
      - +111.8 ps
      - -66.0 ps
      - core reset synchronizer through a gate to the outputs
-     - keep the fall at reset and shorten the path (finding G1)
+     - bring the core reset to ``axi_clk`` through two flops, so that the
+       outputs start at ``axi_clk`` flops (findings G1 and M1)
    * - ``eN_rq_credit``
      - 8
      - +135.8 ps

@@ -636,3 +636,87 @@ that the stage was not reached.
      - DEF and netlist equal to run 49's; SIGNOFF PASS with the record; own checks pass but the interval self-test (no compact grade layout in the clone)
      - 14,197, 54.96% at the floorplan
      - Power recovery of the compact derivative
+   * - 52
+     - 68db8d4
+     - 8
+     - signoff --only lock,design,bench on every level's repaired sources
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Register-slave repair
+   * - 53
+     - dd77ee9
+     - 8
+     - make check-function-compact-lp in a fresh clone with a planted storage-reset fault
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench failed, 5 of 16 items, as it must
+     - -
+     - Register-slave repair
+   * - 54
+     - 74bff6c
+     - 8
+     - primdist: layout and signoff --record, own checks
+     - 34,174
+     - +57.8 / 0 (sign-off)
+     - +475.5 (sign-off)
+     - +5.6 FF (sign-off)
+     - 150
+     - 0 router violations, drc pass, drop 1.69% / 1.26%
+     - 16,867, 45.80% at the floorplan
+     - Register-slave repair
+   * - 55
+     - 74bff6c
+     - 8
+     - primdist-eco: gate patch and ECO layout on run 54's base, signoff --record, own checks
+     - 34,387
+     - +45.3 / 0 (sign-off)
+     - +475.5 (sign-off)
+     - +5.6 FF (sign-off)
+     - -
+     - 0 router violations, drc pass, drop 1.69% / 1.21%
+     - as run 54
+     - Register-slave repair
+   * - 56
+     - 74bff6c
+     - 8
+     - primdist-fast: layout and signoff --record, own checks
+     - 36,699
+     - +47.5 / 0 (sign-off)
+     - +463.5 (sign-off)
+     - +6.3 FF (sign-off)
+     - 111
+     - 0 router violations, drc pass, drop 1.90% / 1.19%
+     - 16,867, 46.11% at the floorplan
+     - Register-slave repair
+   * - 57
+     - 74bff6c
+     - 8
+     - primdist-fast-eco: metal change on run 56's grade, signoff --record, own checks
+     - 36,699
+     - +47.5 / 0 (sign-off)
+     - +463.5 (sign-off)
+     - +6.3 FF (sign-off)
+     - -
+     - 0 router violations, drc pass, drop 1.90% / 1.19%
+     - as run 56
+     - Register-slave repair
+   * - 58
+     - 74bff6c
+     - 8
+     - primdist-compact: layout and signoff --record, own checks
+     - 34,062
+     - +62.7 / 0 (sign-off)
+     - +476.1 (sign-off)
+     - +6.2 FF (sign-off)
+     - 110
+     - 0 router violations, drc pass, drop 1.46% / 1.19%
+     - 14,197, 54.65% at the floorplan
+     - Register-slave repair
