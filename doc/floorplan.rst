@@ -433,33 +433,12 @@ for the base, so it may reach 46.5%. ``make fast-same-tile`` holds the
 outline, the core and the pins' edges and order, on the floorplan and on
 the placement, to the base's floorplan.
 
-Two things differ from the base's floorplan and clock tree:
-
-=======================  =================================================
-Item                     Speed grade
-=======================  =================================================
-south region             also holds the two reset synchronizers
-                         (``u_core_reset``, ``u_axi_reset``), so that they
-                         stand at the AXI pins whose ready outputs pass
-                         their gates
-synchronizer clock       a buffer or delay cell (``sync_clock_buffer``)
-                         drives the clock pin of the core synchronizer's
-                         second stage about 33 ps ahead of the core
-                         registers' mean arrival
-=======================  =================================================
-
-The clock tree stage inserts that buffer after the tree is built. It takes
-the net above the synchronizer's leaf, or one or two levels higher, and a
-size from a list of buffers (``BUFx2`` to ``BUFx6f``) and delay cells
-(``HB1`` to ``HB3``), whichever gives the arrival nearest 33 ps before the
-mean. An arrival more than 40 ps ahead is never taken, because port
-registers may lie at most 5% of the period (44.4 ps) from the mean at
-sign-off. The tree's levels lie about 35 ps apart, so the delay cells fill
-the steps between them. The routing stage chooses again on the global
-routes, and the timing ECO stage trims the choice on the extracted layout
-between the readies' setup at SS and their hold at FF. The routing stage
-can also add one more buffer at the ``axi_clk`` port when the sizes of the
-port's buffers leave the means of the two clocks more than 5 ps apart.
+One thing differs from the base's floorplan: the south region also holds
+the two reset synchronizers (``u_core_reset``, ``u_axi_reset``), so that they
+stand at the AXI pins, where the core reset reaches the ready outputs'
+``axi_clk`` flops. The routing stage can add one more buffer at the
+``axi_clk`` port when the sizes of the port's buffers leave the means of the
+two clocks more than 5 ps apart.
 
 The power grid is the base's. The final stage and sign-off count 3.6 mW per
 macro, the specified 3 mW scaled with the clock. The floorplan stage writes
@@ -472,8 +451,7 @@ table macros.
 
 The grade's final layout is ``build/fast/pnr/7_eco``, written by the timing
 ECO stage (``flow/primdist-fast/eco.tcl``) on the routed layout
-``6_final``. The stage takes out the fill, trims the synchronizer's clock,
-repairs setup and then hold at SS and FF on the global routes with the
+``6_final``. The stage takes out the fill, repairs setup and then hold at SS and FF on the global routes with the
 unchanged cells locked in place, and routes again the nets that it touched.
 It then fills the rows, checks the placement and the supplies, and writes
 the database, DEF, netlist and reports ``7_eco_*``.
@@ -708,9 +686,7 @@ band as in the base. The middle stripes (slices 1, 2, 5 and 6) lie beside
 both macro columns and have about 510 to 520 um2 of rows, so they fill to
 about 70%, against about 51% in the end stripes with about 710 um2. Every
 region is under the 85% stop. The south region holds the register block
-alone. In the grade it also holds the reset synchronizers, to keep them at
-the AXI pins for the early synchronizer clock, which the derivative does not
-use (see Clock tree and placement below).
+alone. In the grade it also holds the reset synchronizers, at the AXI pins.
 
 Pins
 ~~~~
@@ -840,12 +816,8 @@ Clock tree and placement
 
 The clock tree is built as in the base, as one bounded-skew tree from each
 port with every gated net listed and the port registers on ungated leaves
-within the 30 ps window around their mean arrival. The grade clocks the
-core reset synchronizer early to close the AXI readies. The derivative does
-not, because at 1066.67 ps the readies have about 285 ps after the 750 ps
-port budget and the uncertainty. The early clock would put the synchronizer
-33 to 40 ps ahead of the mean, outside that window, and cost hold at FF
-(design review, finding J4).
+within the 30 ps window around their mean arrival. The AXI readies start at
+``axi_clk`` flops, so no clock of the tree is moved for them.
 
 The first placement (``3_place_timing.txt``) reads a setup WNS at SS of
 +20.2 ps in func and +485.0 ps in shift, with no negative slack and a hold
@@ -878,9 +850,9 @@ with ``make compact-fast-floorplan``, ``compact-fast-place``,
 ``compact-fast-eco``, into ``build/compact-fast/pnr/``. The settings are in
 ``flow/primdist-compact-fast/setup.tcl``, which sources the compact's
 settings and adds the grade's (3.6 mW per macro, the south region with the
-reset synchronizers, the synchronizer clock and the timing ECO) and the grid
-below. Figures in this section come from run 39, the level's signed-off
-layout.
+reset synchronizers and the timing ECO) and the grid below. Figures in this
+section come from run 39, the level's signed-off layout before the
+register-slave repair; run 59 signed off its repaired layout.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -960,31 +932,16 @@ VDD and a clock buffer beside table bank 0 on VSS.
 .. image:: images/compact_fast_drop.png
    :alt: static drop of VDD and VSS over the core of primdist-compact-fast
 
-Clock tree and synchronizer lead
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
 The tree is the grade's, with the compact's port alignment in the clock,
-route, ECO and report stages. The grade clocked the core reset synchronizer
-33 ps ahead of the mean, which left the readies 24 ps of setup at sign-off
-here and put the synchronizer 32.8 ps from the mean, with 11.6 ps left of
-sign-off's 44.4 ps window (run 35). The level starts the tree at 20 ps,
-and its timing ECO (``flow/primdist-compact-fast/eco.tcl``) takes the latest
-clock among the candidate sources and sizes that still leaves the readies
-10 ps of setup at SS and 10 ps of hold at FF, as foreseen on the global
-routes.
-
-=============================  ============  ==================
-Item                           Run 35        Run 39
-=============================  ============  ==================
-Lead at SS                     32.8 ps       24.4 ps
-Margin to the 44.4 ps window   11.6 ps       20.0 ps
-Readies' setup at SS           +24.1 ps      +15.9 ps
-Readies' hold at FF            +22.5 ps      +29.7 ps
-=============================  ============  ==================
-
-The project's port-register skew check
-(``make compact-fast-port-skew``) holds every port register to the same
-44.4 ps at SS, TT and FF and reads the same 24.4 ps at SS.
+route, ECO and report stages. Before the register-slave repair the level
+clocked the core reset synchronizer ahead of the registers' mean to close
+the AXI readies (24.4 ps in run 39); the readies now start at ``axi_clk``
+flops, and no clock is moved for them. The project's port-register skew
+check (``make compact-fast-port-skew``) holds every port register to
+44.4 ps at SS, TT and FF.
 
 Congestion
 ~~~~~~~~~~

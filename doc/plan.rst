@@ -885,9 +885,10 @@ taps, may reach 55.5%. The clock tree is the grade's. The flow times the ports a
 the compact's alignment. The grid is strengthened where the drop map peaks,
 at the rail ends beside the macros, without moving a pad.
 
-No RTL change was needed. The first placement missed only on the three AXI
-readies, which the synchronizer's clock closes, and every other group had
-at least 90 ps at placement (record Speed grade of the compact derivative).
+The level needed no RTL change of its own. Its first placement, before the
+register-slave repair, missed only on the three AXI readies, and every other
+group had at least 90 ps at placement (record Speed grade of the compact
+derivative); the readies now start at ``axi_clk`` flops.
 
 Power recovery of the compact derivative
 ----------------------------------------

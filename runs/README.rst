@@ -720,3 +720,63 @@ that the stage was not reached.
      - 0 router violations, drc pass, drop 1.46% / 1.19%
      - 14,197, 54.65% at the floorplan
      - Register-slave repair
+   * - 59
+     - 74bff6c
+     - 8
+     - primdist-compact-fast: layout and signoff --record, own checks
+     - 38,282
+     - +7.6 / 0 (sign-off)
+     - +469.2 (sign-off)
+     - +5.5 FF (sign-off)
+     - 61
+     - 0 router violations, drc pass, drop 0.70% / 0.86%
+     - 14,197, 54.72% at the floorplan
+     - Register-slave repair
+   * - 60
+     - 74bff6c
+     - 8
+     - primdist-compact-lp: layout and signoff --record
+     - 36,214
+     - +70.0 / 0 (sign-off)
+     - +470.4 (sign-off)
+     - +9.3 FF (sign-off)
+     - 79
+     - goals failed: power 39.806 mW over 39.66; every other check passed
+     - 14,197, 54.78% at the floorplan
+     - Register-slave repair
+   * - 61
+     - c8e80bf
+     - 8
+     - primdist-compact-lp: tree at a 50 ps skew limit, layout and signoff --record, own checks
+     - 35,826
+     - +24.1 / 0 (sign-off)
+     - +468.0 (sign-off)
+     - +10.8 FF (sign-off)
+     - 70
+     - 0 router violations, drc pass, drop 1.66% / 1.31%, 39.34 mW
+     - 14,197, 54.78% at the floorplan
+     - Register-slave repair
+   * - 62
+     - 74bff6c, then c8e80bf
+     - 8
+     - fresh clone: all seven layouts rebuilt by make
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEF and netlist of every level equal to runs 54 to 59 and 61
+     - -
+     - Register-slave repair
+   * - 63
+     - 8bd6494
+     - 8
+     - .ci/run in a fresh clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 25 steps in 1,793 s on a shared machine
+     - -
+     - Register-slave repair

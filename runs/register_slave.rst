@@ -115,3 +115,154 @@ the layout that the flows of commit 74bff6c build (run 62).
   on the compact repair had put an inverter pair before
   ``spare_22_flop_0``'s scan input. It now follows inverters too and fails
   on an odd count, and its self-test plants one inverter (commit 501b71c).
+
+The verdicts and figures, from each run's ``report.json`` (excerpts in
+``runs/register_slave_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Setup (SS), hold (FF)
+     - Power (mW)
+     - Drop (VDD, VSS)
+     - Placed cells
+   * - 54
+     - ``primdist``
+     - SIGNOFF PASS
+     - +57.8 ps, +5.6 ps
+     - 41.354
+     - 1.69%, 1.26%
+     - 34,174
+   * - 55
+     - ``primdist-eco``
+     - SIGNOFF PASS
+     - +45.3 ps, +5.6 ps
+     - 41.401
+     - 1.69%, 1.21%
+     - 34,387
+   * - 56
+     - ``primdist-fast``
+     - SIGNOFF PASS
+     - +47.5 ps, +6.3 ps
+     - 49.413
+     - 1.90%, 1.19%
+     - 36,699
+   * - 57
+     - ``primdist-fast-eco``
+     - SIGNOFF PASS
+     - +47.5 ps, +6.3 ps
+     - 49.413
+     - 1.90%, 1.19%
+     - 36,699
+   * - 58
+     - ``primdist-compact``
+     - SIGNOFF PASS
+     - +62.7 ps, +6.2 ps
+     - 41.318
+     - 1.46%, 1.19%
+     - 34,062
+   * - 59
+     - ``primdist-compact-fast``
+     - SIGNOFF PASS
+     - +7.6 ps, +5.5 ps
+     - 49.386
+     - 0.70%, 0.86%
+     - 38,282
+   * - 60
+     - ``primdist-compact-lp``
+     - SIGNOFF FAIL (goals: power_mw)
+     - +70.0 ps, +9.3 ps
+     - 39.806
+     - 1.46%, 1.18%
+     - 36,214
+   * - 61
+     - ``primdist-compact-lp``
+     - SIGNOFF PASS
+     - +24.1 ps, +10.8 ps
+     - 39.342
+     - 1.66%, 1.31%
+     - 35,826
+
+Every run but run 60 gave SIGNOFF PASS with every goal met; each recorded
+its figures in ``runs/signoff.csv``, so the record check of these runs is
+N/A (figures written, not compared), and run 61's record replaced run 60's.
+The revision's ECO changed 0.0% of the base's cells by sign-off's
+``eco_changed_pct``, and revision 3's ``frozen`` check passed with
+``cells_removed`` 1, the open low tie of ``ID`` bit 8, as before.
+
+Runs 60 and 61: the power recovery's clock tree
+-----------------------------------------------
+
+Run 60 failed one item: ``goals`` with ``power_mw`` 39.806 mW against the
+locked 39.66 mW. Sign-off's instance power split
+(``flow/power/power_split.py``) put 1,402 buffers and 2.892 mW in the
+clock tree, against 916 buffers and 2.51 mW in run 49. The clock tree
+stage's log gave the cause: the builder kept back 46 ps of the skew for
+what cells and routing add, which took the whole 30 ps limit
+(``CTS-0911``), and built 1,371 buffers for ``core_clk`` with leaves of 4
+to 10 sinks. Judged at the clock tree stage on run 60's placement, with the
+flow's estimate on run 60's workload activity, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Buffers (core_clk)
+     - Cells (mW)
+     - Clock network (mW)
+     - Setup (SS), hold (FF)
+   * - 30 ps limit (run 60's)
+     - 1,371
+     - 8.465
+     - 3.066
+     - +64.7 ps, +10.9 ps
+   * - 30 ps limit, ``-no_tree_balance``
+     - 1,371
+     - not estimated
+     - not estimated
+     - not reported
+   * - 50 ps limit
+     - 1,119
+     - 8.158
+     - 2.768
+     - +51.8 ps, +9.8 ps
+   * - 40 ps limit
+     - 1,119
+     - not estimated
+     - not estimated
+     - not reported
+   * - 50 ps limit, ``-no_tree_balance``
+     - 890
+     - 8.030
+     - 2.647
+     - +38.9 ps, +10.7 ps
+
+The last became the level's tree (commit c8e80bf). Run 61 rebuilt the
+level from the clock tree stage at eight threads and signed it off: the
+tree has 919 buffers and 2.465 mW by the same split, and the level draws
+39.34 mW.
+
+Run 62: the layouts rebuilt in a fresh clone
+--------------------------------------------
+
+A fresh clone of commit 74bff6c with the lock beside it and an empty build
+folder ran ``make final views eco-synth eco-layout fast-gds fast-eco-synth
+fast-eco-layout fast-eco-gds compact-gds compact-fast-gds compact-lp-gds``
+(exit 0). The DEF and netlist of the base, the revision, the grade,
+revision 3, the compact and its grade equal byte for byte those signed off
+in runs 54 to 59. The same clone, pulled to commit c8e80bf, ran ``make
+compact-lp-gds`` (exit 0), and the power recovery's DEF and netlist equal
+those of run 61.
+
+Run 63: CI in a fresh clone
+---------------------------
+
+``.ci/run`` in a fresh clone of commit 8bd6494 passed 25 of 25 steps, the
+new ``check-function-compact-lp`` among them (468 s), and exited 0. The
+lanes took 1,793 s while a sign-off run with ``-j 12`` and the own checks
+of the compact levels shared the machine. The commit holds every flow and
+RTL change of runs 54 to 61; later commits change documents, records and
+pictures only.
