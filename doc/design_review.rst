@@ -625,7 +625,7 @@ port window of 53.3 ps is sign-off's.
      - the count of gates with a repeated input in the final netlist
        (``make compact-lp-repeated-inputs``), 5,588 against the compact's
        5,478, and sign-off's ``hold_slack_ns`` goal of at least 6 ps:
-       +11.1 ps at FF (run 49)
+       +11.1 ps at FF (run 49) and +10.8 ps on the repaired layout (run 61)
    * - L2
      - Power recovery of the compact derivative: in the first plan the
        route stage repaired hold to 5 ps and the timing ECO to 4 ps, while
@@ -642,7 +642,7 @@ port window of 53.3 ps is sign-off's.
        layout (``make compact-lp-hold-table``,
        ``runs/compact_lp_hold_margins.tsv``): worst +0.67 to +3.91 ps near
        the floor, and sign-off's ``hold_slack_ns`` of at least 6 ps:
-       +11.1 ps at FF (run 49)
+       +11.1 ps at FF (run 49) and +10.8 ps on the repaired layout (run 61)
    * - L3
      - Power recovery of the compact derivative: the owner rows and the
        engine enables are idle at the workload but load only on a register
@@ -657,7 +657,7 @@ port window of 53.3 ps is sign-off's.
        term from the register storage's gate
        (``tests/cases/compact_lp_storage_no_reset.patch``, a ``[[fault]]``
        of ``signoff/primdist-compact-lp.toml``), which the bench must
-       catch, all passed and the fault caught (run 49), and among the
+       catch, all passed and the fault caught (runs 49 and 61), and among the
        level's own checks the four-state check
        (``make compact-lp-xcheck``) and the port-trace comparison's
        self-test, which must find a port difference when the credit wait's
@@ -674,7 +674,8 @@ port window of 53.3 ps is sign-off's.
      - the floorplan stage's limit and the level's floorplan target check
        after its RTL patch (``make check-targets-compact-lp``) with its
        self-test: 54.96% on the stage's estimate of the taps and 54.76%
-       with the placed taps (run 49)
+       with the placed taps (run 49), 54.99% and 54.78% on the repaired RTL
+       (run 61)
 
 The reading also noted that a macro clock earlier than the registers'
 eases hold at the macros' inputs at the cost of their input setup and of

@@ -19,29 +19,47 @@ a synchronous reset opens in reset. The clock tree is built without BUFx12f
 buffers, hold margins are set by endpoint group, and the routed layout goes
 through a power recovery stage and a timing ECO on sign-off's parasitics.
 
-The level signed off in run 49 with 39.40 mW at the workload (goal at most
-39.66 mW), its cells drawing 7.99 mW against the compact's 9.68 mW (17.5%
-less), setup +23.6 ps at SS, hold +11.1 ps at FF, a drop of 1.35% and
-1.36%, 14,728 um2 at 54.96% starting utilization and 35,715 placed cells.
-An idle interval and the ``all_ordered`` test draw 4.7% and 4.2% less than
-on the compact. The six released levels are unchanged.
+Release 1.6 also repairs two faults of the register slave that every level
+of releases 1.0 to 1.5 carries (design review, cases M1 and M2). A core
+reset now moves ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+only just after ``axi_clk`` edges, through two ``axi_clk`` flops that
+sample the core reset, so an AXI master that stays out of a core reset
+sees the same handshakes as the block; and ``ORDERED_IDLE`` stays 0 while
+an ordered primitive waits in the input buffer. The locked testbench holds
+both rules. The repair is in the shared sources, so all seven levels were
+laid out again from them: the base, the grade, the compact derivative, its
+grade and its power recovery by their flows, the run-retirement revision
+by its gate patch on the new base, and revision 3 by its metal change on
+the new grade. The grade's early clock of the core reset synchronizer, its
+trim and the reset-release false path, which served the old ready path,
+are gone. The compact's tile is fixed at the rectangle of release 1.4,
+which the compact's levels share. Each level signed off again in runs 54
+to 61 (record Register-slave repair); the figures are in the README and in
+the table Repaired layouts below.
 
-The release is not yet declared. ``make signoff`` of the seven levels and
-``make handoff`` in a fresh clone with an empty build folder, and
-``signoff run --release`` on each level, have not been run at a commit of
-this level; until they pass, release 1.5 (commit a5c377c) is the latest
-release. A fresh clone rebuilt the level's layout equal, byte for byte,
-to run 49's and signed it off with the record check passing (run 51), and
-``.ci/run`` passed its 24 steps in 10.4 minutes in a fresh clone of commit
-60a652a, with the level's source comparison, placement, early sign-off and
-target checks in the layout lane. The drc draws on the new layout are in
-run 50.
+On its repaired layout the power recovery signed off in run 61 with
+39.34 mW at the workload (goal at most 39.66 mW), its cells drawing 7.93 mW
+against the repaired compact's 9.90 mW (run 58), setup +24.1 ps at SS, hold
++10.8 ps at FF, a drop of 1.66% and 1.31%, 14,728 um2 at 54.78% starting
+utilization and 35,826 placed cells.
+
+The release is not yet declared. ``make signoff`` of the seven levels,
+``make handoff`` and ``signoff run --release`` on each level have not been
+run in a fresh clone at a commit that holds the repair; until they pass,
+release 1.5 (commit a5c377c) is the latest release. A fresh clone of
+commit 74bff6c with an empty build folder rebuilt six of the layouts equal,
+byte for byte in DEF and netlist, to those signed off in runs 54 to 59,
+and the same clone, pulled to commit c8e80bf, rebuilt the power recovery's
+layout of run 61 (run 62). The power recovery's first layout on the
+repaired sources drew 39.806 mW at sign-off, above its goal (run 60); a
+clock tree setting for its placement took it back under the goal (run 61).
 
 .. image:: images/compact_lp_layout.png
    :alt: final layout of the power-recovered compact derivative in the compact's rectangle
 
-The level's ECO layout of run 49 (``make compact-lp-picture``), and the
-cells' power by region beside the compact's (``make compact-lp-power-map``):
+The level's ECO layout of run 61 (``make compact-lp-picture``), and the
+cells' power by region beside the compact's on the layouts of runs 31 and
+49, before the repair (``make compact-lp-power-map``):
 
 .. image:: images/compact_lp_power.png
    :alt: power density of the cells of the compact derivative and of its power recovery in 5 um bins, on one colour scale
@@ -280,6 +298,99 @@ Closure findings on the signed-off base layout.
 
 Targets and measured results
 ----------------------------
+
+The table Repaired layouts gives each level's figures on its layout of the
+repaired sources of release 1.6 (runs 54 to 61, record Register-slave
+repair), against the same targets as below. Starting utilization is the
+floorplan stage's, after the scan swap with spares and placed taps.
+
+.. list-table:: Repaired layouts
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Setup (func, SS)
+     - Hold (FF)
+     - Power (mW)
+     - Drop (VDD, VSS)
+     - Placed cells
+     - Starting utilization
+     - SLVT share
+     - Testbench, mutants, coverage
+   * - ``primdist`` (base)
+     - 54
+     - +57.8 ps
+     - +5.6 ps
+     - 41.35
+     - 1.69%, 1.26%
+     - 34,174
+     - 45.80%
+     - 0.4%
+     - 10 runs pass, 29 of 30 mutants, 100% of lines
+   * - ``primdist-eco`` (run-retirement revision)
+     - 55
+     - +45.3 ps
+     - +5.6 ps
+     - 41.40
+     - 1.69%, 1.21%
+     - 34,387
+     - (the base's)
+     - 0.4%
+     - 12 runs pass, 29 of 30 mutants, 100% of lines
+   * - ``primdist-fast`` (speed grade)
+     - 56
+     - +47.5 ps
+     - +6.3 ps
+     - 49.41
+     - 1.90%, 1.19%
+     - 36,699
+     - 46.11%
+     - 7.3%
+     - 12 runs pass, 29 of 30 mutants, 100% of lines
+   * - ``primdist-fast-eco`` (revision 3 of the grade)
+     - 57
+     - +47.5 ps
+     - +6.3 ps
+     - 49.41
+     - 1.90%, 1.19%
+     - 36,699
+     - (the grade's)
+     - 7.3%
+     - 12 runs pass, 29 of 30 mutants, 100% of lines
+   * - ``primdist-compact`` (compact derivative)
+     - 58
+     - +62.7 ps
+     - +6.2 ps
+     - 41.32
+     - 1.46%, 1.19%
+     - 34,062
+     - 54.65%
+     - 2.1%
+     - 12 runs pass, 29 of 30 mutants, 100% of lines
+   * - ``primdist-compact-fast`` (speed grade of the compact)
+     - 59
+     - +7.6 ps
+     - +5.5 ps
+     - 49.39
+     - 0.70%, 0.86%
+     - 38,282
+     - 54.72%
+     - 7.0%
+     - 12 runs pass, 29 of 30 mutants, 100% of lines
+   * - ``primdist-compact-lp`` (power recovery)
+     - 61
+     - +24.1 ps
+     - +10.8 ps
+     - 39.34
+     - 1.66%, 1.31%
+     - 35,826
+     - 54.78%
+     - 0.1%
+     - 12 runs pass, 29 of 30 mutants, 100% of lines
+
+
+The full table below gives the figures of the layouts before the repair,
+which releases 1.1 to 1.5 and run 49 signed off.
 
 The run-retirement column gives the revision of release 1.1, the grade
 column the speed grade ``primdist-fast`` as laid out with spare cells in
@@ -523,6 +634,15 @@ layout of release 1.2 in runs 20 to 22.
 Closed
 ------
 
+- The register slave's two faults of releases 1.0 to 1.5 (design review,
+  cases M1 and M2): a core reset moves the AXI readies only at ``axi_clk``
+  edges, and ``ORDERED_IDLE`` counts an ordered primitive in the input
+  buffer. The locked testbench, which failed on the earlier sources as its
+  locked pending list gave, passes on every level (run 52), and every level
+  signed off again on its repaired layout with its own checks (runs 54 to
+  61). CI now also runs the power recovery's testbench on its patched
+  sources (runs 53 and 63).
+
 - Release 1.4's hand-off was built at a later commit than its clean
   ``make signoff``. Release 1.5's ``make signoff`` and ``make handoff`` both
   exited 0 in one clean clone at commit a5c377c, with nothing changed
@@ -608,9 +728,13 @@ Open items
 
 - Release 1.6 is not declared: the fresh-clone ``make signoff`` of seven
   levels, ``make handoff`` and ``signoff run --release`` on each level have
-  not been run at a commit that holds ``primdist-compact-lp``.
-- DRC of ``primdist-compact-lp``: 27 draws found no violation and covered
-  137 of its 150 windows. Windows 0,1, 0,2 and 0,5 hold no cell; 5,5, 6,6,
+  not been run at a commit that holds the register-slave repair, and no
+  hand-off view of the repaired layouts has been built.
+- The repaired layouts of runs 54 to 61 have had only each sign-off's own
+  drc check (pass); the drc draws and window counts below were made on the
+  layouts before the repair.
+- DRC of ``primdist-compact-lp`` on run 49's layout: 27 draws found no
+  violation and covered 137 of its 150 windows. Windows 0,1, 0,2 and 0,5 hold no cell; 5,5, 6,6,
   11,3, 11,5, 13,0, 13,1, 13,2, 13,4, 13,5 and 13,6 hold 1 to 75 logic
   cells each and were never drawn (record DRC coverage of both layouts,
   section Release 1.6).
@@ -628,8 +752,8 @@ Open items
   below the floor plus the scan inputs' difference before rounding; those
   paths read +12.1 ps at sign-off in run 31.
 - On its own extraction the flow reads ``primdist-compact-lp``'s setup at
-  +5.0 ps after the timing ECO, where sign-off reads +23.6 ps; the ECO
-  judged setup on sign-off's parasitics (+23.2 ps before it).
+  +16.8 ps after the timing ECO, where sign-off reads +24.1 ps (run 61);
+  the ECO judges setup on sign-off's parasitics.
 - The power recovery stage gained only about 0.01 mW (run 46), since the
   logic it can size draws about 1.3 mW and most of it lies on paths near its
   setup margin.
