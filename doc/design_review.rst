@@ -624,7 +624,8 @@ port window of 53.3 ps is sign-off's.
        Power recovery of the compact derivative).
      - the count of gates with a repeated input in the final netlist
        (``make compact-lp-repeated-inputs``), 5,588 against the compact's
-       5,478, and sign-off's ``hold_slack_ns`` goal of at least 6 ps:
+       5,478 (run 49) and 5,385 on the repaired layout (run 61), and
+       sign-off's ``hold_slack_ns`` goal of at least 6 ps:
        +11.1 ps at FF (run 49) and +10.8 ps on the repaired layout (run 61)
    * - L2
      - Power recovery of the compact derivative: in the first plan the

@@ -743,10 +743,11 @@ Open items
   ``make signoff-compact-lp`` alone from an empty build folder stops there
   (run 51), while ``make signoff`` builds and signs off that level first.
 - ``primdist-compact-lp`` maps no gate with a repeated input to a smaller
-  gate, as finding L1 asked: none of the patterns in its netlist (5,588
-  gates, 4,183 of them ``AO32x1`` with A2 tied to A3) has a smaller gate
-  without the repeated input in the kit, and the tile leaves no room for
-  the larger ones. The stages keep the flow's faster reading of such gates
+  gate, as finding L1 asked: none of the patterns in its netlist of run 49
+  (5,588 gates, 4,183 of them ``AO32x1`` with A2 tied to A3) has a smaller
+  gate without the repeated input in the kit, and the tile leaves no room
+  for the larger ones. The repaired layout of run 61 holds 5,385 such
+  gates, whose patterns were counted but not read one by one. The stages keep the flow's faster reading of such gates
   for hold.
 - The hold margins of the master and the register block are 8.5 ps, 0.02 ps
   below the floor plus the scan inputs' difference before rounding; those
