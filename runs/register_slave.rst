@@ -266,3 +266,27 @@ lanes took 1,793 s while a sign-off run with ``-j 12`` and the own checks
 of the compact levels shared the machine. The commit holds every flow and
 RTL change of runs 54 to 61; later commits change documents, records and
 pictures only.
+
+Own checks
+----------
+
+Each level's own checks ran on its repaired layout in the working build
+(``make signoff-scripts``, ``signoff-scripts-eco``, ``-fast``,
+``-fast-eco``, ``-compact``, ``-compact-fast`` and ``-compact-lp``). All
+passed, with each self-test failing on its spoiled input as it must, for
+the base, the revision, the grade (scan shift of all 16 chains, the
+four-state check, equivalence, SLVT 7.3%, the assertion fault, spares),
+revision 3 (equivalence without the spares, masks and their self-test,
+same instances), the compact and its grade (targets, same tile, scan,
+four-state, equivalence, spares, clocks, port skew, and the ports against
+a sign-off timing run, where the readies read within 0.07 ps of sign-off).
+
+The power recovery's checks passed up to and including the port comparison
+and the repeated-input count (5,385 gates): targets and same tile, scan,
+four-state, equivalence, SLVT 0.1%, spares, clocks, port skew (14.8 ps in a
+53.3 ps window at SS) and its self-test. Its port-trace comparison of the
+RTL with the patched RTL and its interval power comparison had not finished
+at this landing: the trace benches' Verilator
+builds spend over half an hour on one generated file, and a second build
+of the same bench, started by hand to save time, met the make run's in one
+folder, so the make run was stopped at the trace step.
