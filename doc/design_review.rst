@@ -662,7 +662,8 @@ port window of 53.3 ps is sign-off's.
        level's own checks the four-state check
        (``make compact-lp-xcheck``) and the port-trace comparison's
        self-test, which must find a port difference when the credit wait's
-       gate loses its reset term
+       gate loses its reset term, and found one (run 64 on the repaired
+       sources)
    * - L4
      - Power recovery of the compact derivative: the compact's floorplan
        check holds the utilization to 54.5 to 55.0%, and the compact reads

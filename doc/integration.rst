@@ -847,8 +847,9 @@ reset values load as in the compact.
 Power is signed off at the workload alone. The level's own check compares
 an idle interval and the ordered-heavy test ``all_ordered`` with the
 compact, with the layout tool's power analysis on sign-off's parasitics,
-and fails if either interval rises (``make compact-lp-power-compare``). Its
-figures are in the record Power recovery of the compact derivative.
+and fails if either interval rises (``make compact-lp-power-compare``). On
+the present layout it reads 1.94 mW less idle and 1.88 mW less in
+``all_ordered`` (record Register-slave repair, run 65).
 
 ``make handoff-compact-lp`` builds its views from its ECO layout
 (``build/compact-lp/pnr/8_eco``) into ``build/handoff/compact-lp/``: the

@@ -639,10 +639,12 @@ Closed
   edges, and ``ORDERED_IDLE`` counts an ordered primitive in the input
   buffer. The locked testbench, which failed on the earlier sources as its
   locked pending list gave, passes on every level (run 52), and every level
-  signed off again on its repaired layout (runs 54 to 61) and passed its own
-  checks, but for the power recovery's port-trace and interval-power
-  comparisons, not yet run on its repaired layout (see Open items). CI now also runs the power recovery's testbench on its patched
-  sources (runs 53 and 63).
+  signed off again on its repaired layout (runs 54 to 61) and passed all of
+  its own checks there, the power recovery's port-trace comparison (12 of
+  12 runs equal at every port and cycle) and interval power comparison (no
+  interval rises) among them, each with its self-test (runs 64 and 65). CI
+  now also runs the power recovery's testbench on its patched sources (runs
+  53 and 63).
 
 - Release 1.4's hand-off was built at a later commit than its clean
   ``make signoff``. Release 1.5's ``make signoff`` and ``make handoff`` both
@@ -731,10 +733,6 @@ Open items
   levels, ``make handoff`` and ``signoff run --release`` on each level have
   not been run at a commit that holds the register-slave repair, and no
   hand-off view of the repaired layouts has been built.
-- The power recovery's port-trace comparison (RTL against the patched RTL
-  on the 12 bench runs) and its interval power comparison (idle and
-  ``all_ordered`` against the compact) have not been run on the repaired
-  layout and sources (record Register-slave repair, section Own checks).
 - The repaired layouts of runs 54 to 61 have had only each sign-off's own
   drc check (pass); the drc draws and window counts below were made on the
   layouts before the repair.

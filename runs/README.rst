@@ -780,3 +780,27 @@ that the stage was not reached.
      - 25 of 25 steps in 1,793 s on a shared machine
      - -
      - Register-slave repair
+   * - 64
+     - a99d370
+     - 8
+     - primdist-compact-lp: port traces of the RTL against the patched RTL, and the self-test
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs equal at all 93 ports over 288,160 cycles; the self-test's copy differs in 6
+     - -
+     - Register-slave repair
+   * - 65
+     - a99d370
+     - 8
+     - primdist-compact-lp: interval power against the compact, and the self-test
+     - -
+     - -
+     - -
+     - -
+     - -
+     - idle -1.936 mW, all_ordered -1.881 mW; the self-test fails on the grade's rise
+     - -
+     - Register-slave repair

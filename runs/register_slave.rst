@@ -286,7 +286,84 @@ and the repeated-input count (5,385 gates): targets and same tile, scan,
 four-state, equivalence, SLVT 0.1%, spares, clocks, port skew (14.8 ps in a
 53.3 ps window at SS) and its self-test. Its port-trace comparison of the
 RTL with the patched RTL and its interval power comparison had not finished
-at this landing: the trace benches' Verilator
+at the landing of commit a99d370: the trace benches' Verilator
 builds spend over half an hour on one generated file, and a second build
 of the same bench, started by hand to save time, met the make run's in one
-folder, so the make run was stopped at the trace step.
+folder, so the make run was stopped at the trace step. Runs 64 and 65 ran
+them to the end.
+
+Run 64: port traces of the power recovery's RTL
+-----------------------------------------------
+
+``make compact-lp-trace-compare compact-lp-trace-selftest`` in the working
+build at commit a99d370 (no file changed), with the repaired sources. The
+two trace benches built in the last session were current by their build
+commands and inputs, so only the self-test's bench was built (Verilator,
+4 jobs, 2,777 s, 2,678 s of it compiling one generated file of 197 MB).
+
+- ``compact-lp-trace-compare``: the 12 bench runs of the compact's
+  description, the same as the power recovery's, each run on the compact's
+  RTL and on the patched RTL with the port monitor bound in. All 93 ports
+  (1,471 bits) were equal at every cycle of every run, 288,160 cycles in
+  all, and every bench passed on both sides. The 800 randomly initialized
+  variables of the compact draw the same values on both sides; the patched
+  RTL has 47 more (its clock gates' enables and gated clocks). PASS.
+- ``compact-lp-trace-selftest``: the same comparison against a copy of the
+  patched RTL whose credit-wait gate no longer opens in reset. Six of the
+  12 runs differ (first at cycle 510 of ``reset_core``, where the slices
+  grant request credits at once after a later core reset), and the bench
+  fails on those six. PASS: the comparison found the difference, as it
+  must.
+
+Run 65: interval power of the power recovery against the compact
+----------------------------------------------------------------
+
+``make compact-lp-power-selftest``, then ``make compact-lp-power-compare``,
+in the same build. The idle and ``all_ordered`` reports of the compact
+(run 58's layout and parasitics) and of the power recovery (run 61's) had
+been written by the make run of the last session before it was stopped;
+their content stamps (netlist, database, parasitics, constraints and
+Liberty) matched, so make read them again and did not remake them. The
+self-test's level, the compact's grade (run 59's layout and parasitics),
+was simulated and reported in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Figure
+     - ``primdist-compact`` (mW)
+     - ``primdist-compact-lp`` (mW)
+     - Change
+   * - idle
+     - total, macro view + 3 mW per macro
+     - 37.367
+     - 35.431
+     - -1.936 (-5.18%)
+   * - idle
+     - total, the flow's macro Liberty
+     - 57.804
+     - 55.868
+     - -1.936 (-3.35%)
+   * - ``all_ordered``
+     - total, macro view + 3 mW per macro
+     - 39.329
+     - 37.448
+     - -1.881 (-4.78%)
+   * - ``all_ordered``
+     - total, the flow's macro Liberty
+     - 59.767
+     - 57.885
+     - -1.881 (-3.15%)
+
+Clock power fell from 2.478 to 1.862 mW idle and from 2.828 to 2.242 mW in
+``all_ordered``, register power from 3.582 to 2.270 and from 4.460 to 3.204
+mW; every report annotated 100% of the nets. No interval rises: PASS. The
+self-test, with the compact's grade as the level after the compact, failed
+on a rise in both intervals and both figures (idle 37.367 to 37.401 mW,
+``all_ordered`` 39.329 to 39.392 mW with the view) and on nothing else, as
+it must: PASS. The figures are the layout tool's power at TT on sign-off's
+parasitics, estimates for the macros.
+
+With runs 64 and 65, every level has passed all of its own checks on its
+repaired layout.
