@@ -731,8 +731,10 @@ Open items
 
 - Release 1.6 is not declared: the fresh-clone ``make signoff`` of seven
   levels, ``make handoff`` and ``signoff run --release`` on each level have
-  not been run at a commit that holds the register-slave repair, and no
-  hand-off view of the repaired layouts has been built.
+  not been run at a commit that holds the register-slave repair. ``make
+  handoff`` built every view of the seven repaired layouts in the working
+  build and exited 0 (run 66), but those views are not released, and the
+  integration notes keep release 1.5's checksums.
 - The repaired layouts of runs 54 to 61 have had only each sign-off's own
   drc check (pass); the drc draws and window counts below were made on the
   layouts before the repair.

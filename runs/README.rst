@@ -804,3 +804,15 @@ that the stage was not reached.
      - idle -1.936 mW, all_ordered -1.881 mW; the self-test fails on the grade's rise
      - -
      - Register-slave repair
+   * - 66
+     - 64840bd
+     - 8
+     - make handoff of the seven repaired layouts in the working build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - exit 0 after 1,350 s; every view's read-back check and each spare and mask self-test passed
+     - -
+     - Register-slave repair

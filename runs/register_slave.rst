@@ -367,3 +367,61 @@ parasitics, estimates for the macros.
 
 With runs 64 and 65, every level has passed all of its own checks on its
 repaired layout.
+
+Run 66: hand-off views of the repaired layouts
+----------------------------------------------
+
+``make handoff -j 2`` in the working build at commit 64840bd (the flow and
+sources of runs 54 to 61) built the views of all seven levels from the
+layouts signed off in runs 54 to 61 and exited 0 after 1,350 s, on a
+machine shared with four drc draws. Every read-back check of the views
+passed (LEF, pins, supplies, obstructions, SDC, parasitics, Liberty), and
+each spare-list and mask-list self-test caught its planted faults. This is
+not the release hand-off: the views were built in the working build, not
+in a fresh clone after ``make signoff``, so their checksums are not
+entered in the integration notes, which keep those of release 1.5.
+
+The models' own summaries (functional mode, the layout tool's timer on the
+view constraints, which leave out the boundary's driving cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS SS (ps)
+     - Hold WNS FF (ps)
+     - Mean core_clk insertion SS / FF (ps)
+   * - ``primdist``
+     - +65.8
+     - +3.6
+     - 217.7 / 129.8
+   * - ``primdist-eco``
+     - +44.8
+     - +3.6
+     - 217.9 / 129.9
+   * - ``primdist-fast``
+     - +29.8
+     - +4.3
+     - 208.3 / 125.0
+   * - ``primdist-fast-eco``
+     - +29.8
+     - +4.3
+     - 208.3 / 125.0
+   * - ``primdist-compact``
+     - +62.3
+     - +0.8
+     - 209.1 / 125.9
+   * - ``primdist-compact-fast``
+     - +29.4
+     - +3.4
+     - 188.2 / 114.5
+   * - ``primdist-compact-lp``
+     - +23.5
+     - +9.1
+     - 221.7 / 126.5
+
+These are the views' timer readings, not sign-off's, whose figures are in
+the runs above. Their hold figures lie 1.7 to 5.4 ps under sign-off's at FF;
+the layout tool's timer is known to read some hold paths worse than
+sign-off (release notes, Open items), but these paths were not compared
+one by one.
