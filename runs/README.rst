@@ -816,3 +816,15 @@ that the stage was not reached.
      - exit 0 after 1,350 s; every view's read-back check and each spare and mask self-test passed
      - -
      - Register-slave repair
+   * - 67
+     - 8a93110
+     - 8
+     - .ci/run in a fresh clone, with the compact levels in a lane of their own
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 25 steps in 1,262 s
+     - -
+     - Register-slave repair

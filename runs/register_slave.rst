@@ -425,3 +425,18 @@ the runs above. Their hold figures lie 1.7 to 5.4 ps under sign-off's at FF;
 the layout tool's timer is known to read some hold paths worse than
 sign-off (release notes, Open items), but these paths were not compared
 one by one.
+
+Run 67: CI with a lane for the compact levels
+---------------------------------------------
+
+Commit 0c78396 splits CI's layout lane in two: the base's and the grade's
+placement chains in one, the compact levels' chains and the power
+recovery's function check in the other. ``.ci/run`` in a fresh clone of
+commit 8a93110 (which adds only records to 0c78396), with an empty home,
+passed 25 of 25 steps and exited 0 in 1,262 s (21.0 min; the lanes ended
+after 1,255 s). The machine ran one drc draw on four threads for the first
+few minutes and nothing else. The compact lane was the longest (1,251 s,
+490 s of it the power recovery's function check), then the revision lane
+(1,094 s), the grade lane (1,000 s) and the base's and the grade's layout
+lane (471 s). Run 63 had taken 1,793 s with one layout lane, on a machine
+shared with a sign-off run.
