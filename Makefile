@@ -6,7 +6,7 @@ THREADS ?= 8
 
 # Load stage rules
 include $(wildcard tools/*.mk)
-include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk compact/compact.mk compact-fast/compact_fast.mk compact-lp/compact_lp.mk compact-lp/trace.mk eco/revision3/revision3.mk flow/check/mask_list.mk)
+include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk compact/compact.mk compact-fast/compact_fast.mk compact-lp/compact_lp.mk compact-lp/trace.mk eco/revision3/revision3.mk flow/check/mask_list.mk tests/formal/formal.mk)
 
 SIGNOFF_CONFIG := signoff/primdist.toml
 ECO_CONFIG := signoff/primdist-eco.toml
@@ -93,7 +93,8 @@ signoff: final views eco-synth eco-layout fast-gds fast-eco-synth fast-eco-layou
 	signoff run $(COMPACT_FAST_CONFIG) -j $(THREADS); compact_fast=$$?; \
 	signoff run $(COMPACT_LP_CONFIG) -j $(THREADS); compact_lp=$$?; \
 	$(MAKE) signoff-scripts signoff-scripts-eco signoff-scripts-fast signoff-scripts-fast-eco \
-	  signoff-scripts-compact signoff-scripts-compact-fast signoff-scripts-compact-lp || exit 1; \
+	  signoff-scripts-compact signoff-scripts-compact-fast signoff-scripts-compact-lp \
+	  proof-release-middle proof-release-middle-selftest || exit 1; \
 	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$fast_eco -eq 0 ] && [ $$compact -eq 0 ] && \
 	  [ $$compact_fast -eq 0 ] && [ $$compact_lp -eq 0 ]
 

@@ -17,6 +17,12 @@ committed files by make, into ``build/``.
      - ``signoff run signoff/primdist.toml --only lock,design,bench,mutants,coverage``
    * - ``make bench``
      - every testbench run in Verilator
+   * - ``make proof-release-middle``
+     - the proof, on every level's RTL and for each engine, that a slice's
+       middle release register holds zero while its clock gate is shut, so
+       that the mutant holding that gate open changes no output; with
+       ``proof-release-middle-selftest``, which must find a counterexample on
+       a copy whose gate shuts too early
    * - ``make model``
      - the Murphi models of the ordering protocol (outside CI)
    * - ``make synth``
