@@ -196,9 +196,17 @@ in the section Register-slave faults of every level.
      - A mutant that holds a clock-gate enable at 1 survived.
      - coverage
      - It changes clock activity only: the gated register already holds
-       the value that the open gate loads. Kept as a known survivor.
+       the value that the open gate loads. Kept as a known survivor of
+       sign-off's draw, and proved: in the functional mode, from the first
+       clock edge in a core reset on, the middle release register holds
+       zero whenever its gate is shut, which is the value the open gate
+       would load then (with the gate shut, ``release_pipe_valid`` and
+       ``rst`` are 0).
      - record Function checks at the closure of the base and on the
-       revision
+       revision; ``make proof-release-middle`` on the RTL of all seven
+       levels and all eight engines, and its self-test, which finds a
+       counterexample when ``release_valid`` is left out of the enable
+       (run 68)
    * - F6
      - The README picture was a routing blur in which macros, regions and
        pins could not be told apart.

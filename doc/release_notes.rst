@@ -646,6 +646,18 @@ Closed
   now also runs the power recovery's testbench on its patched sources (runs
   53 and 63).
 
+- The one mutant that survives sign-off's draw on every level,
+  ``release_pipe_valid`` stuck at 1 in the clock-gate enable of
+  ``release_middle_load`` (``rtl/slice.sv``), changes no output in the
+  functional mode after the first core reset. ``make
+  proof-release-middle`` proves by k-induction, on the RTL of all seven
+  levels and for all eight engines, that the middle release register holds
+  zero whenever its gate is shut, which is the value that the held-open
+  gate loads then; its self-test finds a counterexample when
+  ``release_valid`` is left out of the enable (run 68, design review F5).
+  The proof assumes ``scan_en`` low: after a scan load the register may hold
+  any value, and a capture can then tell the mutant apart.
+
 - Release 1.4's hand-off was built at a later commit than its clean
   ``make signoff``. Release 1.5's ``make signoff`` and ``make handoff`` both
   exited 0 in one clean clone at commit a5c377c, with nothing changed
@@ -775,11 +787,6 @@ Open items
 - The flow's drop estimate and sign-off's differ by 2.0 to 2.6 mV on the
   rails next to the worst cells after the activity is matched; the cause is
   not known (record Closure findings on the signed-off base layout).
-- One mutant survives in both revisions and in the grade: ``release_pipe_valid`` stuck at 1
-  in the clock-gate enable of ``release_middle_load`` (``rtl/slice.sv``),
-  which only lets a register load a value it already holds. The argument
-  that it changes no output is in the Design review (F5); it is not
-  proved.
 - Slack, power and drop touching the register files are estimates: the
   macro has a typical-only view, derated by 10% at every corner.
 - DRC: 37 draws of the drc check on the base and 36 on the revision found

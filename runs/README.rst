@@ -828,3 +828,15 @@ that the stage was not reached.
      - 25 of 25 steps in 1,262 s
      - -
      - Register-slave repair
+   * - 68
+     - 40cffc6
+     - 8
+     - proof of the surviving mutant: the middle release register holds zero while its gate is shut
+     - -
+     - -
+     - -
+     - -
+     - -
+     - proved on the RTL of all seven levels, all eight engines; the self-test's copy fails at step 9
+     - -
+     - Proof of the surviving mutant
