@@ -252,11 +252,12 @@ unset_dont_use $repair(hold_cells)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(max_buffer_percent)
 set_dont_use $repair(hold_cells)
 
-# Put back the input port buffers that repair took out
+# Buffer each input port that reaches logic
 # Sign-off wants a buffer between every input port and the logic it feeds.
-# Repair may take out the buffer that placement put at a port, so each input
-# whose net reaches a cell other than a buffer gets one at its pin, held
-# against later repair. Clock and scan-enable ports already reach buffers.
+# Repair may take out the buffer that placement put at a port, and a port's
+# net may reach logic without one from placement on (scan_en here), so each
+# input whose net reaches a cell other than a buffer gets one at its pin,
+# held against later repair. The clock ports reach buffers.
 set port_buffers {}
 set core [[block] getCoreArea]
 foreach bterm [[block] getBTerms] {
@@ -281,7 +282,7 @@ foreach bterm [[block] getBTerms] {
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
     -buffer_name port_buffer -net_name port_buffer]
   lappend port_buffers [get_cells [get_full_name $buffer]]
-  stage_log [format "port buffer: %s had lost its buffer, one put back at %.1f %.1f um" [$bterm getName] $x $y]
+  stage_log [format "port buffer: %s reached logic without a buffer, one put at %.1f %.1f um" [$bterm getName] $x $y]
 }
 if {[llength $port_buffers]} {
   set_dont_touch $port_buffers
