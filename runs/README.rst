@@ -840,3 +840,15 @@ that the stage was not reached.
      - proved on the RTL of all seven levels, all eight engines; the self-test's copy fails at step 9
      - -
      - Proof of the surviving mutant
+   * - 69
+     - 6f32e79
+     - 8
+     - fresh clone: primdist-compact and primdist-compact-fast rebuilt after the port-buffer step's text change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEF and netlist of both equal to runs 58 and 59
+     - -
+     - Register-slave repair

@@ -109,8 +109,10 @@ the layout that the flows of commit 74bff6c build (run 62).
   clear pins, and ``scan_en``, whose net reached an inverter and the scan
   enables of two flops (one in the grade) directly from the placement on,
   in both levels. The stage's
-  log line says that each port "had lost its buffer", which is true of
-  ``core_rst_n`` only.
+  log line said that each port "had lost its buffer", which was true of
+  ``core_rst_n`` only; commit 6f32e79 mends the line and the comment above
+  the step, and the layouts it gives are byte for byte those signed off
+  (run 69).
 - The spare check followed the scan chain's net through buffers alone, and
   on the compact repair had put an inverter pair before
   ``spare_22_flop_0``'s scan input. It now follows inverters too and fails
@@ -440,3 +442,14 @@ few minutes and nothing else. The compact lane was the longest (1,251 s,
 (1,094 s), the grade lane (1,000 s) and the base's and the grade's layout
 lane (471 s). Run 63 had taken 1,793 s with one layout lane, on a machine
 shared with a sign-off run.
+
+Run 69: compact layouts after the port-buffer step's text
+---------------------------------------------------------
+
+Commit 6f32e79 changes only the comment and the log line of the port-buffer
+step in the clock stages of ``primdist-compact`` and
+``primdist-compact-fast``. ``make compact-gds compact-fast-gds`` in a fresh
+clone of that commit with an empty build folder exited 0 after 839 s. The
+DEF and netlist of both levels equal byte for byte those signed off in
+runs 58 and 59, and the stage logs now read "core_rst_n reached logic
+without a buffer" and "scan_en reached logic without a buffer".
