@@ -53,6 +53,13 @@ and the same clone, pulled to commit c8e80bf, rebuilt the power recovery's
 layout of run 61 (run 62). The power recovery's first layout on the
 repaired sources drew 39.806 mW at sign-off, above its goal (run 60); a
 clock tree setting for its placement took it back under the goal (run 61).
+Every level then passed all of its own checks on its repaired layout, the
+power recovery's port-trace and interval-power comparisons among them (runs
+64 and 65), and ``make handoff`` built the views of all seven in the
+working build (run 66), not yet as a release. A proof on the RTL of every
+level shows that the one mutant that survives sign-off's draw changes no
+output in the functional mode (run 68). CI gives the compact levels a lane
+of their own and ends it with that proof.
 
 .. image:: images/compact_lp_layout.png
    :alt: final layout of the power-recovered compact derivative in the compact's rectangle
