@@ -754,9 +754,15 @@ Open items
   handoff`` built every view of the seven repaired layouts in the working
   build and exited 0 (run 66), but those views are not released, and the
   integration notes keep release 1.5's checksums.
-- The repaired layouts of runs 54 to 61 have had only each sign-off's own
-  drc check (pass); the drc draws and window counts below were made on the
-  layouts before the repair.
+- DRC of the repaired layouts of runs 54 to 61: 11 or 12 draws of the drc
+  check on each found no violation and covered 149 (base and revision), 148
+  (grade) and 146 (revision 3) of the 176 windows outside the notch, and
+  124 (compact), 122 (its grade) and 124 (power recovery) of the 150 of the
+  compact die. The windows never drawn lie inside FIFO macros or hold up to
+  321 logic cells each; they are listed with their cells in the record DRC
+  coverage of both layouts, section Release 1.6 (run 70). The drc draws and
+  window counts in the next items were made on the layouts before the
+  repair, which releases 1.0 to 1.5 hold.
 - DRC of ``primdist-compact-lp`` on run 49's layout: 27 draws found no
   violation and covered 137 of its 150 windows. Windows 0,1, 0,2 and 0,5 hold no cell; 5,5, 6,6,
   11,3, 11,5, 13,0, 13,1, 13,2, 13,4, 13,5 and 13,6 hold 1 to 75 logic

@@ -852,3 +852,15 @@ that the stage was not reached.
      - DEF and netlist of both equal to runs 58 and 59
      - -
      - Register-slave repair
+   * - 70
+     - a99d370 to a93d887
+     - 8
+     - drc draws on the seven repaired layouts (seeds 1 to 10 or 11)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 73 draws, 0 violations; 149, 149, 148, 146, 124, 122 and 124 windows covered
+     - -
+     - DRC coverage of both layouts

@@ -275,3 +275,102 @@ so the draws hold for it. The tally is in ``drc_coverage_compact_lp.txt``.
 Windows 0,1, 0,2 and 0,5 hold no cell. The other ten hold 1 to 75 logic
 cells each (5,5 holds 67 among 2,957 fill and tap cells, 11,5 holds 75),
 and were never drawn.
+
+Release 1.6: the repaired layouts (run 70)
+------------------------------------------
+
+All seven levels were laid out again from the repaired sources and signed
+off in runs 54 to 61, each with the drc check's own draw. Run 70 added
+draws on those layouts in the working build, with ``signoff run CONFIG
+--only drc --seed N --out build/signoff/drc-LEVEL-sN -j 4``, three to five
+at a time: seeds 1 to 10 on every level and seed 11 on the base, the
+revision and the grade (73 draws, 668 s each on average). The DEF and
+netlist of every layout are those of the sign-off runs (run 62 rebuilt
+them byte for byte, and run 69 the compact's and its grade's after a
+change of text). The tallies, from ``runs/drc_windows.py`` (with ``--die
+149.04 98.82 --notch 149.04 98.82`` for the compact levels), are in
+``drc_coverage_repaired_LEVEL.txt``, and the cells of the windows that no
+draw reached are counted from each final DEF with
+``runs/drc_window_cells.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws
+     - Windows covered
+     - Violations
+     - Markers in the stock rules
+   * - ``primdist`` (run 54)
+     - 12: run 54 and seeds 1 to 11
+     - 149 of 176
+     - 0 in every draw
+     - 30,642 to 34,506
+   * - ``primdist-eco`` (run 55)
+     - 12: run 55 and seeds 1 to 11
+     - 149 of 176
+     - 0 in every draw
+     - 30,789 to 34,625
+   * - ``primdist-fast`` (run 56)
+     - 12: run 56 and seeds 1 to 11
+     - 148 of 176
+     - 0 in every draw
+     - 29,668 to 33,066
+   * - ``primdist-fast-eco`` (run 57)
+     - 11: run 57 and seeds 1 to 10
+     - 146 of 176
+     - 0 in every draw
+     - 30,471 to 33,066
+   * - ``primdist-compact`` (run 58)
+     - 11: run 58 and seeds 1 to 10
+     - 124 of 150
+     - 0 in every draw
+     - 28,524 to 32,553
+   * - ``primdist-compact-fast`` (run 59)
+     - 11: run 59 and seeds 1 to 10
+     - 122 of 150
+     - 0 in every draw
+     - 29,388 to 33,091
+   * - ``primdist-compact-lp`` (run 61)
+     - 11: run 61 and seeds 1 to 10
+     - 124 of 150
+     - 0 in every draw
+     - 27,825 to 32,287
+
+Every draw passed (``PASS drc 3 of 3 items``). A seed draws the same
+windows on layouts of one die, so the base and the revision have the same
+149 windows.
+
+Windows that no draw reached, with their logic cells and their fill, tap
+and decap cells:
+
+- Base and revision: 12,2, 12,3, 15,2 and 15,3 lie inside two FIFO
+  macros and hold no cell. 0,9 (97 logic cells), 4,9 (105), 5,1 (101), 5,2
+  (72), 11,6 (71), 10,8 (60) and 2,0 (58) hold the most logic; 1,9, 2,9,
+  3,9, 5,0, 6,0, 6,1, 6,3, 6,6, 7,6, 8,6, 10,6, 12,7, 12,8, 12,9, 13,7 and
+  13,9 hold 0 to 37 logic cells among 1,674 to 3,421 fill and tap cells (12,7
+  holds 8 on the base and 16 on the revision).
+- Grade and revision 3: the same four macro windows, and 0,9 (139 logic
+  cells), 4,9 (126), 5,2 (117), 10,8 (80), 3,9 (67), 11,6 (64), 2,0 (60),
+  5,1 (57) and 10,9 (35), with 0 to 37 in 1,9, 2,9, 5,0, 6,0, 6,1, 6,3,
+  6,6, 7,6, 8,6, 10,6, 12,7, 12,8, 12,9, 13,7 and 13,9. Revision 3 also
+  missed 7,1 (138 logic cells) and 15,4 (32).
+- Compact derivative, its grade and its power recovery: 0,1, 0,2, 0,4 and
+  0,5 (and 0,6 on the grade and the power recovery) lie inside the west
+  FIFO macros and hold no cell, and 13,0 to 13,6 but 13,3, 11,3, 11,5 and
+  11,8 lie mostly inside the east ones, with 0 to 87 logic cells in the
+  strips beside them. The rest hold logic that no draw reached: on the
+  compact 4,4 (225), 6,1 (217), 6,0 (184), 4,6 (161), 5,2 (158), 2,9 (79),
+  3,9 (73), 5,1 (58), 5,5 (48) and 2 to 23 in 5,0, 6,6, 7,6 and 8,6; on
+  its grade 4,4 (295), 6,0 (215), 4,6 (193), 6,1 (176), 5,2 (174), 3,9
+  (112), 2,9 (80), 5,5 (40) and 1 to 16 in 5,0, 5,1, 5,6, 6,6, 7,6 and 8,6;
+  on the power recovery 6,1 (321), 4,4 (232), 6,0 (192), 4,6 (151), 5,2
+  (120), 3,9 (97), 5,7 (97), 2,9 (68), 5,5 (46), 5,1 (38) and 3 to 7 in 6,6
+  and 8,6.
+
+On the compact's grade, ``drc_windows.py`` credited two clips of seed 7
+to window 1,6 (``window8.gds`` and ``window35.gds``, the second with 31
+shapes of its own) and reported FAIL for that draw. The window is counted
+once, and the other clip's true window is not credited, so the grade's
+count is the lower one. The draws were stopped at this count to leave
+time for CI; new windows came at one to three a draw at the end.
