@@ -864,3 +864,15 @@ that the stage was not reached.
      - 73 draws, 0 violations; 149, 149, 148, 146, 124, 122 and 124 windows covered
      - -
      - DRC coverage of both layouts
+   * - 71
+     - a93d887
+     - 8
+     - .ci/run in a fresh clone, with the mutant proof in the compact lane
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27 of 27 steps in 1,319 s
+     - -
+     - Register-slave repair

@@ -453,3 +453,14 @@ clone of that commit with an empty build folder exited 0 after 839 s. The
 DEF and netlist of both levels equal byte for byte those signed off in
 runs 58 and 59, and the stage logs now read "core_rst_n reached logic
 without a buffer" and "scan_en reached logic without a buffer".
+
+Run 71: CI with the mutant proof
+--------------------------------
+
+``.ci/run`` in a fresh clone of commit a93d887, with an empty home, on an
+otherwise idle machine: 27 of 27 steps passed and it exited 0 in 1,319 s
+(22.0 min; the lanes ended after 1,311 s). The compact lane, now ending
+with ``proof-release-middle`` (119 s) and its self-test (6 s), was the
+longest; the revision lane took 1,004 s, the grade lane 984 s and the
+base's and the grade's layout lane 437 s. Later commits change records and
+documents only.
