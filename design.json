@@ -2,6 +2,7 @@
   "top": "primdist",
   "files": [
     "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1r1w.sv",
     "rtl/spine.sv",

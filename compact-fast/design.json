@@ -2,6 +2,7 @@
   "top": "primdist",
   "files": [
     "build/compact-fast/src/rtl/reset_sync.sv",
+    "build/compact-fast/src/rtl/sync_bit.sv",
     "build/compact-fast/src/rtl/clock_gate.sv",
     "build/compact-fast/src/rtl/sram_1r1w.sv",
     "build/compact-fast/src/rtl/spine.sv",

@@ -2,6 +2,7 @@
   "top": "primdist",
   "files": [
     "build/compact-lp/patched/rtl/reset_sync.sv",
+    "build/compact-lp/patched/rtl/sync_bit.sv",
     "build/compact-lp/patched/rtl/clock_gate.sv",
     "build/compact-lp/patched/rtl/sram_1r1w.sv",
     "build/compact-lp/patched/rtl/spine.sv",

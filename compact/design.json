@@ -2,6 +2,7 @@
   "top": "primdist",
   "files": [
     "build/compact/src/rtl/reset_sync.sv",
+    "build/compact/src/rtl/sync_bit.sv",
     "build/compact/src/rtl/clock_gate.sv",
     "build/compact/src/rtl/sram_1r1w.sv",
     "build/compact/src/rtl/spine.sv",

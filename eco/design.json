@@ -2,6 +2,7 @@
   "top": "primdist",
   "files": [
     "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/sync_bit.sv",
     "build/eco/src/rtl/clock_gate.sv",
     "build/eco/src/rtl/sram_1r1w.sv",
     "build/eco/src/rtl/spine.sv",

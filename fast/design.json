@@ -2,6 +2,7 @@
   "top": "primdist",
   "files": [
     "build/fast/src/rtl/reset_sync.sv",
+    "build/fast/src/rtl/sync_bit.sv",
     "build/fast/src/rtl/clock_gate.sv",
     "build/fast/src/rtl/sram_1r1w.sv",
     "build/fast/src/rtl/spine.sv",

@@ -96,19 +96,17 @@ module regs #(
 
   // Bring the core reset to axi_clk for the ready outputs
   // The AXI master stays out of a core reset, so a core reset moves the
-  // readies only just after an axi_clk edge: two axi_clk flops without a
-  // reset sample core_rst, and the readies are low from the second axi_clk
-  // edge after core_rst rises until the second axi_clk edge after it falls.
-  // The first flop may go metastable at the reset's asynchronous assertion,
-  // and the second stage gives it a cycle to settle; the release is a timed
-  // core_clk to axi_clk path.
-  logic        core_rst_axi_first;
+  // readies only just after an axi_clk edge: the bit synchronizer samples
+  // core_rst, and the readies are low from the second axi_clk edge after
+  // core_rst rises until the second axi_clk edge after it falls. The release
+  // is a timed core_clk to axi_clk path.
   logic        core_rst_axi;
 
-  always_ff @(posedge axi_clk) begin
-    core_rst_axi_first <= core_rst;
-    core_rst_axi <= core_rst_axi_first;
-  end
+  sync_bit u_sync (
+    .clk (axi_clk),
+    .d   (core_rst),
+    .q   (core_rst_axi)
+  );
 
   // Drop the ready outputs in an AXI reset at once, and in a core reset at axi_clk edges
   assign s_axi_awready = awready_register && !axi_rst && !core_rst_axi;

@@ -44,7 +44,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "each reset input is asserted asynchronously and released through its domain's two-stage synchronizer; the core reset reaches the AXI ready outputs only through two axi_clk flops, a timed path between the related clocks"
+reason = "each reset input is asserted asynchronously and released through its domain's two-stage synchronizer (reset_sync); the core reset reaches the AXI ready outputs only through the register block's bit synchronizer (sync_bit u_regs.u_sync, two axi_clk flops), a timed path between the related clocks"
 
 # The bump map that the floorplan writes, the base's under the same tile,
 # held equal to the committed copy

@@ -2,6 +2,7 @@
   "top": "primdist",
   "files": [
     "build/fast-eco/src/rtl/reset_sync.sv",
+    "build/fast-eco/src/rtl/sync_bit.sv",
     "build/fast-eco/src/rtl/clock_gate.sv",
     "build/fast-eco/src/rtl/sram_1r1w.sv",
     "build/fast-eco/src/rtl/spine.sv",
