@@ -6,7 +6,7 @@ THREADS ?= 8
 
 # Load stage rules
 include $(wildcard tools/*.mk)
-include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk compact/compact.mk compact-fast/compact_fast.mk compact-lp/compact_lp.mk compact-lp/trace.mk eco/revision3/revision3.mk flow/check/mask_list.mk tests/formal/formal.mk)
+include $(wildcard flow/flow.mk tb/bench.mk model/model.mk eco/eco.mk fast/fast.mk compact/compact.mk compact-fast/compact_fast.mk compact-lp/compact_lp.mk compact-lp/trace.mk eco/revision3/revision3.mk flow/check/mask_list.mk tests/formal/formal.mk flow/check/sync_rules.mk)
 
 SIGNOFF_CONFIG := signoff/primdist.toml
 ECO_CONFIG := signoff/primdist-eco.toml
