@@ -35,6 +35,17 @@ committed files by make, into ``build/``.
      - ``signoff run --early`` on the placed DEF
    * - ``make check-targets``
      - the floorplan and scan target check, and its self-test
+   * - ``make check-sync``, ``check-sync-final``
+     - the synchronizer rule check (``flow/check/sync_rules.py``) on the
+       placed and on the final netlist: every register that another
+       domain's reset synchronizer reaches through logic alone, and the
+       stage after it, must match the scan swap's and stitcher's patterns
+       and the setup's ``scan(synchronizers)``, and be a plain flop; with a
+       self-test on a copy whose ``u_sync`` instance is renamed, which must
+       fail on both stages. The suffixes ``-eco`` (final only), ``-fast``,
+       ``-fast-eco`` (final only), ``-compact``, ``-compact-fast`` and
+       ``-compact-lp`` run it on the other levels; each level's own checks
+       of ``make signoff`` take the final netlist's
    * - ``make check-function-eco``
      - the same for the run-retirement revision (``signoff/primdist-eco.toml``)
    * - ``make bench-eco``
