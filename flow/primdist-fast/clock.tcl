@@ -223,6 +223,42 @@ unset_dont_use $repair(hold_cells)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(max_buffer_percent)
 set_dont_use $repair(hold_cells)
 
+# Buffer each input port that reaches logic
+# Sign-off wants a buffer between every input port and the logic it feeds.
+# Repair may take out the buffer that placement put at a port (core_rst_n,
+# whose net then reaches the reset synchronizers' clear pins), so each input
+# whose net reaches a cell other than a buffer gets one at its pin, held
+# against later repair. The clock ports reach buffers.
+set port_buffers {}
+set core [[block] getCoreArea]
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUFx|HB[0-9])} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([microns [expr {([$box xMin] + [$box xMax]) / 2}]], [microns [$core xMin]] + 1.0), \
+    [microns [$core xMax]] - 2.0)}]
+  set y [expr {min(max([microns [expr {([$box yMin] + [$box yMax]) / 2}]], [microns [$core yMin]] + 1.0), \
+    [microns [$core yMax]] - 2.0)}]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer]
+  lappend port_buffers [get_cells [get_full_name $buffer]]
+  stage_log [format "port buffer: %s reached logic without a buffer, one put at %.1f %.1f um" [$bterm getName] $x $y]
+}
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose

@@ -14,9 +14,18 @@ set floorplan(utilization_max) 46.5
 # The specified 3 mW per macro at 937.5 MHz, scaled with the clock
 set final(macro_power) 0.0036
 
+# Clock tree: macro clock buffers
+# Each macro's clock buffer stands at the end of the rails beside the
+# macro's halo, up to 9 um from the strap that feeds them. With a BUFx12f
+# at such a rail end beside a table bank, the rail fell by 9.7 mV over the
+# 8 um from its strap to the buffer, the layout's worst point on VDD at
+# sign-off (14.4 mV, 2.05%). The grade's macro buffers are therefore BUFx8
+# at most, the largest that its earlier layouts took.
+set cts(macro_buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
 # Floorplan: regions
 # The reset synchronizers join the register block at the AXI pins, where
-# the core reset reaches the ready outputs' axi_clk flops.
+# the core reset reaches the bit synchronizer in front of the ready outputs.
 set regions [lmap entry $regions {
   expr {[lindex $entry 0] eq "south" ? {south {^u_(regs|core_reset|axi_reset)\.} {0.27 0.0 0.60 0.16}} : $entry}
 }]
