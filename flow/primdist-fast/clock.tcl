@@ -106,6 +106,21 @@ set leaves [clock_leaf_buffers core_clk]
 stage_log [format "core_clk has %d leaf buffers, mean insertion %.1f ps at %s" \
   [llength $leaves] $core_mean $cts(balance_corner)]
 set halo_x [expr {$macros(halo_sites) * $site_width}]
+
+# Centres of the supply straps on M9, which feed the rails below them
+set supply_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9" && [$wire getDY] > [$wire getDX]} {
+        lappend supply_straps [list [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] $net_name \
+          [microns [$wire yMin]] [microns [$wire yMax]]]
+      }
+    }
+  }
+}
+set supply_straps [lsort -unique $supply_straps]
+
 set macro_buffers {}
 foreach inst $macro_insts {
   set pin_box [[$inst findITerm [lindex $cts(macro_clock_pins) 0]] getBBox]
@@ -127,8 +142,33 @@ foreach inst $macro_insts {
     [$inst findITerm $pin] connect $parent
     lappend clock_pins [get_pins [$inst getName]/$pin]
   }
+  # The buffer stands midway between the two straps nearest the macro on
+  # its pin side, one of each net, where the rails of both nets are fed,
+  # and not at the rails' end at the halo: there the buffer's current, most
+  # of what the rail carries, ran up to 9 um of VDD rail and gave the
+  # layout's worst drop. With no such pair within strap_reach, it stands
+  # just outside the halo.
   set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
-  set location [list [expr {$pin_x + $side * ($halo_x + 1.0)}] $pin_y]
+  set box [$inst getBBox]
+  set edge [expr {$side < 0 ? [microns [$box xMin]] - $halo_x : [microns [$box xMax]] + $halo_x}]
+  set buffer_x [expr {$pin_x + $side * ($halo_x + 1.0)}]
+  set outside {}
+  foreach strap $supply_straps {
+    lassign $strap x net_name y0 y1
+    set distance [expr {$side * ($x - $edge)}]
+    if {$distance >= 0 && $pin_y >= $y0 && $pin_y <= $y1} {
+      lappend outside [list $distance $x $net_name]
+    }
+  }
+  set outside [lsort -real -index 0 $outside]
+  if {[llength $outside] >= 2} {
+    lassign [lindex $outside 0] near_distance near_x near_net
+    lassign [lindex $outside 1] far_distance far_x far_net
+    if {$near_net ne $far_net && $far_distance <= $cts(macro_strap_reach)} {
+      set buffer_x [expr {($near_x + $far_x) / 2}]
+    }
+  }
+  set location [list $buffer_x $pin_y]
   set buffer [insert_buffer -buffer_cell [lindex $cts(macro_buffers) 0] -load_pins $clock_pins \
     -location $location -buffer_name macro_clock_buffer -net_name macro_clock]
   set buffer_inst [[block] findInst [get_full_name $buffer]]
@@ -159,8 +199,8 @@ foreach inst $macro_insts {
   $input connect $source
   $buffer_inst swapMaster [[ord::get_db] findMaster $master]
   lappend macro_buffers $buffer
-  stage_log [format "macro %s: %s on %s, clock at %.1f ps" \
-    [plain_name [$inst getName]] $master [$source getName] $arrival]
+  stage_log [format "macro %s: %s on %s at x %.3f um, clock at %.1f ps" \
+    [plain_name [$inst getName]] $master [$source getName] $buffer_x $arrival]
 }
 estimate_parasitics -placement
 

@@ -15,13 +15,13 @@ set floorplan(utilization_max) 46.5
 set final(macro_power) 0.0036
 
 # Clock tree: macro clock buffers
-# Each macro's clock buffer stands at the end of the rails beside the
-# macro's halo, up to 9 um from the strap that feeds them. With a BUFx12f
-# at such a rail end beside a table bank, the rail fell by 9.7 mV over the
-# 8 um from its strap to the buffer, the layout's worst point on VDD at
-# sign-off (14.4 mV, 2.05%). The grade's macro buffers are therefore BUFx8
-# at most, the largest that its earlier layouts took.
-set cts(macro_buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# A macro's clock buffer draws most of the current of the rail it stands
+# on. At the rails' end beside the halo, up to 9 um from the strap that
+# feeds them, it gave the worst drop on VDD at sign-off (2.05% and 2.048%
+# on two layouts, at table bank 1 and slice 1's macro). The clock stage
+# puts it midway between the nearest VDD and VSS straps on the macro's pin
+# side, if both lie within macro_strap_reach of the halo.
+set cts(macro_strap_reach) 12.0
 
 # Floorplan: regions
 # The reset synchronizers join the register block at the AXI pins, where
