@@ -102,7 +102,7 @@ $(eval $(call compact_timing,5_route,$(COMPACT_REPORTS)/5_route_utilization.txt 
 $(eval $(call compact_timing,6_final,$(COMPACT_REPORTS)/6_final_utilization.txt $(COMPACT_REPORTS)/6_final_power.txt))
 
 # Stream the final layout with the platform's layer map
-$(COMPACT_PNR_DIR)/6_final.gds: $(COMPACT_PNR_DIR)/6_final.def flow/primdist/gds.py
+$(COMPACT_PNR_DIR)/6_final.gds: $(COMPACT_PNR_DIR)/6_final.def $(COMPACT_PNR_DIR)/6_final.odb flow/primdist/gds.py
 	@mkdir -p $(COMPACT_PNR_DIR)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(COMPACT_PNR_DIR)/gds/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(COMPACT_PNR_DIR)

@@ -109,7 +109,7 @@ $(eval $(call compact_fast_timing,6_final,$(COMPACT_FAST_REPORTS)/6_final_utiliz
 $(eval $(call compact_fast_timing,7_eco,$(COMPACT_FAST_REPORTS)/7_eco_utilization.txt $(COMPACT_FAST_REPORTS)/7_eco_violations.txt))
 
 # Stream the ECO layout with the platform's layer map
-$(COMPACT_FAST_PNR_DIR)/7_eco.gds: $(COMPACT_FAST_PNR_DIR)/7_eco.def flow/primdist/gds.py
+$(COMPACT_FAST_PNR_DIR)/7_eco.gds: $(COMPACT_FAST_PNR_DIR)/7_eco.def $(COMPACT_FAST_PNR_DIR)/7_eco.odb flow/primdist/gds.py
 	@mkdir -p $(COMPACT_FAST_PNR_DIR)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(COMPACT_FAST_PNR_DIR)/gds/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(COMPACT_FAST_PNR_DIR)

@@ -133,7 +133,7 @@ $(eval $(call compact_lp_timing,7_recover,$(COMPACT_LP_REPORTS)/7_recover_utiliz
 $(eval $(call compact_lp_timing,8_eco,$(COMPACT_LP_REPORTS)/8_eco_utilization.txt $(COMPACT_LP_REPORTS)/8_eco_violations.txt))
 
 # Stream the ECO layout with the platform's layer map
-$(COMPACT_LP_PNR_DIR)/8_eco.gds: $(COMPACT_LP_PNR_DIR)/8_eco.def flow/primdist/gds.py
+$(COMPACT_LP_PNR_DIR)/8_eco.gds: $(COMPACT_LP_PNR_DIR)/8_eco.def $(COMPACT_LP_PNR_DIR)/8_eco.odb flow/primdist/gds.py
 	@mkdir -p $(COMPACT_LP_PNR_DIR)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(COMPACT_LP_PNR_DIR)/gds/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(COMPACT_LP_PNR_DIR)

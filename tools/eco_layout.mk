@@ -44,7 +44,7 @@ $(ECO_PNR_DIR)/7_eco.odb: $(ECO_PNR_DIR)/stamps/eco.sum
 $(ECO_PNR_DIR)/7_eco.def $(ECO_PNR_DIR)/7_eco.v: $(ECO_PNR_DIR)/7_eco.odb
 
 # Stream the ECO layout as the base's is streamed
-$(ECO_PNR_DIR)/7_eco.gds: $(ECO_PNR_DIR)/7_eco.def flow/primdist/gds.py
+$(ECO_PNR_DIR)/7_eco.gds: $(ECO_PNR_DIR)/7_eco.def $(ECO_PNR_DIR)/7_eco.odb flow/primdist/gds.py
 	@mkdir -p $(ECO_PNR_DIR)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_PNR_DIR)/gds/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_PNR_DIR)

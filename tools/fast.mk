@@ -102,7 +102,7 @@ $(eval $(call fast_timing,5_route,$(FAST_REPORTS)/5_route_utilization.txt $(FAST
 $(eval $(call fast_timing,7_eco,$(FAST_REPORTS)/7_eco_utilization.txt $(FAST_REPORTS)/7_eco_violations.txt))
 
 # Stream the ECO layout with the platform's layer map
-$(FAST_PNR_DIR)/7_eco.gds: $(FAST_PNR_DIR)/7_eco.def flow/primdist/gds.py
+$(FAST_PNR_DIR)/7_eco.gds: $(FAST_PNR_DIR)/7_eco.def $(FAST_PNR_DIR)/7_eco.odb flow/primdist/gds.py
 	@mkdir -p $(FAST_PNR_DIR)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FAST_PNR_DIR)/gds/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FAST_PNR_DIR)

@@ -68,7 +68,7 @@ $(REVISION3_REPORTS)/8_metal_timing.txt: $(REVISION3_PNR_DIR)/8_metal.odb $(FAST
 	cat $@
 
 # Stream the patched layout as the grade's is streamed
-$(REVISION3_PNR_DIR)/8_metal.gds: $(REVISION3_PNR_DIR)/8_metal.def flow/primdist/gds.py
+$(REVISION3_PNR_DIR)/8_metal.gds: $(REVISION3_PNR_DIR)/8_metal.def $(REVISION3_PNR_DIR)/8_metal.odb flow/primdist/gds.py
 	@mkdir -p $(REVISION3_PNR_DIR)/gds $(REVISION3_REPORTS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(REVISION3_PNR_DIR)/gds/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(REVISION3_PNR_DIR)

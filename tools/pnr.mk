@@ -85,7 +85,7 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_ALLOW_EMPTY := fakeregfile_128x64
 KLAYOUT ?= klayout
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/primdist/gds.py
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb flow/primdist/gds.py
 	@mkdir -p $(GDS_DIR)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(GDS_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(PNR_DIR)
