@@ -15,8 +15,8 @@ A reading of the plan of the compact derivative added the cases marked J,
 and a reading of the plan of its speed grade the cases marked K. The cases
 marked L, from a reading of the plan of its power recovery, are in the
 section Review of the power recovery of the compact derivative below, and
-the cases marked M, two faults of the register slave shared by every level,
-in the section Register-slave faults of every level.
+the cases marked M, three faults of the register slave shared by every
+level, in the section Register-slave faults of every level.
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +333,9 @@ in the section Register-slave faults of every level.
        next edge during a core reset (case R4 again).
      - wrong result
      - The readies are a register ANDed with the AXI reset and with the
-       core reset brought to ``axi_clk`` through two flops (case M1), so
-       they fall at once in an AXI reset and at the second ``axi_clk`` edge
-       after a core reset is asserted. The reset synchronizers are placed at
+       core reset brought to ``axi_clk`` through a bit synchronizer (cases
+       M1 and M3), so they fall at once in an AXI reset and at the second
+       ``axi_clk`` edge after a core reset is asserted. The reset synchronizers are placed at
        the AXI pins. ``eN_rq_credit`` stays ANDed with the core reset, since
        the engines' link state is reset with ``core_rst_n``.
      - the locked reset runs ``reset_core``, ``reset_axi`` and
@@ -632,9 +632,10 @@ port window of 53.3 ps is sign-off's.
        Power recovery of the compact derivative).
      - the count of gates with a repeated input in the final netlist
        (``make compact-lp-repeated-inputs``), 5,588 against the compact's
-       5,478 (run 49) and 5,385 on the repaired layout (run 61), and
-       sign-off's ``hold_slack_ns`` goal of at least 6 ps:
-       +11.1 ps at FF (run 49) and +10.8 ps on the repaired layout (run 61)
+       5,478 (run 49), 5,385 on the repaired layout (run 61) and 5,378 on
+       the layout with the bit synchronizer (run 84), and sign-off's
+       ``hold_slack_ns`` goal of at least 6 ps: +11.1 ps at FF (run 49),
+       +10.8 ps (run 61) and +10.1 ps (run 84)
    * - L2
      - Power recovery of the compact derivative: in the first plan the
        route stage repaired hold to 5 ps and the timing ECO to 4 ps, while
@@ -651,7 +652,8 @@ port window of 53.3 ps is sign-off's.
        layout (``make compact-lp-hold-table``,
        ``runs/compact_lp_hold_margins.tsv``): worst +0.67 to +3.91 ps near
        the floor, and sign-off's ``hold_slack_ns`` of at least 6 ps:
-       +11.1 ps at FF (run 49) and +10.8 ps on the repaired layout (run 61)
+       +11.1 ps at FF (run 49), +10.8 ps on the repaired layout (run 61)
+       and +10.1 ps on the layout with the bit synchronizer (run 84)
    * - L3
      - Power recovery of the compact derivative: the owner rows and the
        engine enables are idle at the workload but load only on a register
@@ -666,7 +668,7 @@ port window of 53.3 ps is sign-off's.
        term from the register storage's gate
        (``tests/cases/compact_lp_storage_no_reset.patch``, a ``[[fault]]``
        of ``signoff/primdist-compact-lp.toml``), which the bench must
-       catch, all passed and the fault caught (runs 49 and 61), and among the
+       catch, all passed and the fault caught (runs 49, 61 and 84), and among the
        level's own checks the four-state check
        (``make compact-lp-xcheck``) and the port-trace comparison's
        self-test, which must find a port difference when the credit wait's
@@ -685,7 +687,8 @@ port window of 53.3 ps is sign-off's.
        after its RTL patch (``make check-targets-compact-lp``) with its
        self-test: 54.96% on the stage's estimate of the taps and 54.76%
        with the placed taps (run 49), 54.99% and 54.78% on the repaired RTL
-       (run 61)
+       (run 61), and 54.78% with the placed taps on the RTL with the bit
+       synchronizer (run 84)
 
 The reading also noted that a macro clock earlier than the registers'
 eases hold at the macros' inputs at the cost of their input setup and of
@@ -695,9 +698,10 @@ limit, and the macro clock was not moved.
 Register-slave faults of every level
 ------------------------------------
 
-Both faults are in the sources that every level shares, so every level of
-releases 1.0 to 1.5 carries them. The layouts made after the fix (record
-Register-slave repair) do not.
+The three faults are in the sources that every level shares. Every level
+of releases 1.0 to 1.5 carries M1 and M2, and M3 is in the first repair of
+M1, which no release holds. The layouts made after the fixes (records
+Register-slave repair and Bit synchronizer wrapper) carry none of them.
 
 .. list-table::
    :header-rows: 1
@@ -719,8 +723,9 @@ Register-slave repair) do not.
        and not by the block, and no response came: the register bus hung.
        Case G1 had kept the fall at once to avoid case R4.
      - high
-     - Two ``axi_clk`` flops without a reset sample the core reset, and the
-       readies are ANDed with the second instead of the core reset. A core
+     - The bit synchronizer ``u_regs.u_sync`` (``sync_bit``, two
+       ``axi_clk`` flops without a reset) samples the core reset, and the
+       readies are ANDed with its output instead of the core reset. A core
        reset lowers them at the second ``axi_clk`` edge after it is
        asserted and raises them at the second ``axi_clk`` edge after its
        release edge R. A transfer taken before they fall has its core step
@@ -751,3 +756,24 @@ Register-slave repair) do not.
      - the locked bench's run ``registers``, which holds this case (STATUS
        must read 0x0000_0200), on every level (failed before the fix, pass
        after; record Register-slave repair)
+   * - M3
+     - The two ``axi_clk`` flops of M1's fix were written in the register
+       block itself, not behind a synchronizer wrapper. The layout flow
+       finds synchronizers by instance name (``u_core_reset``,
+       ``u_axi_reset``, ``u_sync``), so the scan swap made both flops scan
+       flops, the ``axi_clk`` chain passed through the stage that may go
+       metastable and could start or end on it, and no check treated
+       either as a synchronizer.
+     - low
+     - The two flops are the bit synchronizer ``sync_bit`` in a file of its
+       own, instantiated as ``u_regs.u_sync``, so the flow's rules keep
+       both plain and off the chains. The ports are unchanged.
+     - ``make check-sync`` and ``check-sync-final`` (each level's suffix),
+       which find every register that another domain's reset synchronizer
+       reaches through logic alone and fail unless the flow's rules cover
+       it and the stage after it, with a self-test that renames
+       ``u_sync``; on every level's final netlist before the fix the check
+       failed (first stage a scan flop on a chain, outside every rule), and
+       after it it passes on every level's final netlist and on the placed
+       netlists of the five levels that are placed (runs 72 to 84, record
+       Bit synchronizer wrapper)

@@ -410,7 +410,8 @@ supply_layers       rails on M1 and M2, straps on M8 and M9, nothing above M9
 signal_layers       signal pins and wires on M1 to M7, routed wires too
 scan_chains         16 chains from ``scan_in[i]`` to ``scan_out[i]``, each on
                     one clock, lengths within one flop per clock, no chain
-                    starting or ending on a synchronizer, every scan flop on
+                    starting or ending on a synchronizer (``u_core_reset``,
+                    ``u_axi_reset``, any ``u_sync``), every scan flop on
                     a chain
 ==================  =========================================================
 
@@ -435,10 +436,11 @@ the placement, to the base's floorplan.
 
 One thing differs from the base's floorplan: the south region also holds
 the two reset synchronizers (``u_core_reset``, ``u_axi_reset``), so that they
-stand at the AXI pins, where the core reset reaches the ready outputs'
-``axi_clk`` flops. The routing stage can add one more buffer at the
-``axi_clk`` port when the sizes of the port's buffers leave the means of the
-two clocks more than 5 ps apart.
+stand at the AXI pins, where the core reset reaches the register block's
+bit synchronizer (``u_regs.u_sync``) in front of the ready outputs. The
+routing stage can add one more buffer at the ``axi_clk`` port when the
+sizes of the port's buffers leave the means of the two clocks more than
+5 ps apart.
 
 The power grid is the base's. The final stage and sign-off count 3.6 mW per
 macro, the specified 3 mW scaled with the clock. The floorplan stage writes
@@ -448,6 +450,20 @@ on VSS with this grid (run 20, an estimate on the macro's typical-only
 view), so it was kept. The drop map of ``doc/images/fast_drop.png`` shows
 the worst points at the clock buffers of the west macros and over the
 table macros.
+
+The grade's clock stage places each macro's clock buffer midway between
+the two M9 straps nearest the macro on its pin side, one of each net, when
+both lie within 12 um of the halo (``cts(macro_strap_reach)``); the base
+places it just outside the halo. There it stood at the end of a channel
+rail fed from one side and drew most of that rail's current: on the first
+layout of the wrapped sources sign-off read 2.05% on VDD at table bank 1's
+buffer, where the rail fell 9.7 mV over the 8 um from its strap, and with
+buffers of BUFx8 at most, 2.048% at slice 1's (record Bit synchronizer
+wrapper). Between the straps it read 1.85% on VDD and 0.89% on VSS. The
+clock stage also puts a buffer back at every input port whose net reaches
+logic after its repair (``core_rst_n`` and ``scan_en`` on that layout), as
+the compact levels' clock stages do, since sign-off wants a buffer between
+every input port and its logic.
 
 The grade's final layout is ``build/fast/pnr/7_eco``, written by the timing
 ECO stage (``flow/primdist-fast/eco.tcl``) on the routed layout
@@ -852,7 +868,8 @@ with ``make compact-fast-floorplan``, ``compact-fast-place``,
 settings and adds the grade's (3.6 mW per macro, the south region with the
 reset synchronizers and the timing ECO) and the grid below. Figures in this
 section come from run 39, the level's signed-off layout before the
-register-slave repair; run 59 signed off its repaired layout.
+register-slave repair; run 59 signed off its repaired layout, and run 83
+its layout with the bit synchronizer.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~

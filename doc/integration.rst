@@ -848,8 +848,8 @@ Power is signed off at the workload alone. The level's own check compares
 an idle interval and the ordered-heavy test ``all_ordered`` with the
 compact, with the layout tool's power analysis on sign-off's parasitics,
 and fails if either interval rises (``make compact-lp-power-compare``). On
-the present layout it reads 1.94 mW less idle and 1.88 mW less in
-``all_ordered`` (record Register-slave repair, run 65).
+the present layout it reads 1.93 mW less idle and 1.82 mW less in
+``all_ordered`` (record Bit synchronizer wrapper, run 84).
 
 ``make handoff-compact-lp`` builds its views from its ECO layout
 (``build/compact-lp/pnr/8_eco``) into ``build/handoff/compact-lp/``: the

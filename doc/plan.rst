@@ -100,14 +100,24 @@ ANDed with the core domain's synchronized reset, so they fall as soon as the
 reset is asserted; their partners' link state is reset with ``core_rst_n``.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are a register ANDed
 with the AXI domain's synchronized reset, which also resets the AXI master,
-and with the core domain's synchronized reset brought to ``axi_clk`` through
-two flops without a reset, because the register storage is in the core
-domain and the AXI master stays out of a core reset. A core reset therefore
-lowers the readies just after the second ``axi_clk`` edge after it is
-asserted and raises them just after the second ``axi_clk`` edge after its
-release edge. The first flop may go metastable at the asynchronous
-assertion, and the second gives it an ``axi_clk`` cycle; the release is a
-timed path between the two related clocks.
+and with the core domain's synchronized reset brought to ``axi_clk`` by the
+register block's bit synchronizer (``sync_bit``, instance ``u_regs.u_sync``),
+because the register storage is in the core domain and the AXI master stays
+out of a core reset. A core reset therefore lowers the readies just after
+the second ``axi_clk`` edge after it is asserted and raises them just after
+the second ``axi_clk`` edge after its release edge. ``sync_bit`` holds two
+``axi_clk`` flops without a reset: the first may go metastable at the
+asynchronous assertion, and the second gives it an ``axi_clk`` cycle; the
+release is a timed path between the two related clocks.
+
+Every synchronizer is behind a wrapper: ``reset_sync`` for the two reset
+inputs (``u_core_reset``, ``u_axi_reset``) and ``sync_bit`` for a bit
+brought into another domain (an instance named ``u_sync``). The layout flow
+finds them by these instance names: their flops stay plain, and no scan
+chain passes through, starts or ends on them. ``make check-sync`` and
+``make check-sync-final`` (with a level's suffix) hold every register that
+another domain's reset synchronizer reaches through logic alone, and the
+stage after it, to those rules on each level's placed and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -683,8 +693,9 @@ its 20,010 endpoints, 1,131 have less than 177.8 ps of slack at
      - +111.8 ps
      - -66.0 ps
      - core reset synchronizer through a gate to the outputs
-     - bring the core reset to ``axi_clk`` through two flops, so that the
-       outputs start at ``axi_clk`` flops (findings G1 and M1)
+     - bring the core reset to ``axi_clk`` through the bit synchronizer
+       ``u_regs.u_sync``, so that the outputs start at ``axi_clk`` flops
+       (findings G1, M1 and M3)
    * - ``eN_rq_credit``
      - 8
      - +135.8 ps
@@ -755,10 +766,11 @@ Ready outputs at reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` follow the core
-reset through the register block's two ``axi_clk`` flops, as in every level
-(section Clocks, resets and modes). The core reset synchronizer therefore
-reaches the readies only through a full ``core_clk`` to ``axi_clk`` path to
-the first flop, and the outputs start at ``axi_clk`` flops. The reset
+reset through the register block's bit synchronizer ``u_regs.u_sync``, as
+in every level (section Clocks, resets and modes). The core reset
+synchronizer therefore reaches the readies only through a full ``core_clk``
+to ``axi_clk`` path to the first flop, and the outputs start at ``axi_clk``
+flops. The reset
 synchronizers are placed in the register block's region, at the AXI pins.
 
 Timing ECO stage

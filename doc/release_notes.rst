@@ -26,45 +26,52 @@ only just after ``axi_clk`` edges, through two ``axi_clk`` flops that
 sample the core reset, so an AXI master that stays out of a core reset
 sees the same handshakes as the block; and ``ORDERED_IDLE`` stays 0 while
 an ordered primitive waits in the input buffer. The locked testbench holds
-both rules. The repair is in the shared sources, so all seven levels were
-laid out again from them: the base, the grade, the compact derivative, its
-grade and its power recovery by their flows, the run-retirement revision
-by its gate patch on the new base, and revision 3 by its metal change on
-the new grade. The grade's early clock of the core reset synchronizer, its
+both rules. The two flops that bring the core reset to the readies are
+the bit synchronizer ``sync_bit``, instantiated as ``u_regs.u_sync``, so
+that the layout flow's synchronizer rules keep them plain and off the scan
+chains (case M3), and ``make check-sync`` holds every level's netlists to
+those rules. The grade's early clock of the core reset synchronizer, its
 trim and the reset-release false path, which served the old ready path,
 are gone. The compact's tile is fixed at the rectangle of release 1.4,
-which the compact's levels share. Each level signed off again in runs 54
-to 61 (record Register-slave repair); the figures are in the README and in
-the table Repaired layouts below.
+which the compact's levels share. The repair is in the shared sources, so
+all seven levels were laid out again from them and signed off in runs 73
+to 84 (record Bit synchronizer wrapper): the base, the grade, the compact
+derivative, its grade and its power recovery by their flows, the
+run-retirement revision by its gate patch on the new base, and revision 3
+by its metal change on the new grade. The figures are in the README and in
+the table Repaired layouts below. On the way the grade's clock stage gained two steps: it puts a
+buffer back at every input port that reaches logic after its repair, and
+it places each macro's clock buffer midway between the nearest VDD and VSS
+straps instead of at the end of the channel's rails, where it gave the
+grade's worst drop.
 
-On its repaired layout the power recovery signed off in run 61 with
-39.34 mW at the workload (goal at most 39.66 mW), its cells drawing 7.93 mW
-against the repaired compact's 9.90 mW (run 58), setup +24.1 ps at SS, hold
-+10.8 ps at FF, a drop of 1.66% and 1.31%, 14,728 um2 at 54.78% starting
-utilization and 35,826 placed cells.
+On its layout of the wrapped sources the power recovery signed off in run
+84 with 39.47 mW at the workload (goal at most 39.66 mW), its cells drawing
+8.05 mW against the compact's 9.82 mW (run 82), setup +26.5 ps at SS, hold
++10.1 ps at FF, a drop of 1.42% and 1.24%, 14,728 um2 at 54.78% starting
+utilization and 36,065 placed cells.
 
 The release is not yet declared. ``make signoff`` of the seven levels,
 ``make handoff`` and ``signoff run --release`` on each level have not been
 run in a fresh clone at a commit that holds the repair; until they pass,
-release 1.5 (commit a5c377c) is the latest release. A fresh clone of
-commit 74bff6c with an empty build folder rebuilt six of the layouts equal,
-byte for byte in DEF and netlist, to those signed off in runs 54 to 59,
-and the same clone, pulled to commit c8e80bf, rebuilt the power recovery's
-layout of run 61 (run 62). The power recovery's first layout on the
-repaired sources drew 39.806 mW at sign-off, above its goal (run 60); a
-clock tree setting for its placement took it back under the goal (run 61).
-Every level then passed all of its own checks on its repaired layout, the
-power recovery's port-trace and interval-power comparisons among them (runs
-64 and 65), and ``make handoff`` built the views of all seven in the
-working build (run 66), not yet as a release. A proof on the RTL of every
-level shows that the one mutant that survives sign-off's draw changes no
-output in the functional mode (run 68). CI gives the compact levels a lane
-of their own and ends it with that proof.
+release 1.5 (commit a5c377c) is the latest release. Fresh clones of
+commits b65d840 and 7c990e3 with empty build folders rebuilt the seven
+layouts of runs 73 to 84 byte for byte in DEF and netlist (run 85). The
+power recovery's first layout on the repaired sources had drawn 39.806 mW
+at sign-off, above its goal (run 60); a clock tree setting for its
+placement took it back under the goal (run 61), and it holds on the
+wrapped sources (run 84). Every level passed its own checks on its layout
+of the wrapped sources but two parts of the compact levels' port
+comparisons (Open items). A proof on the RTL of every level shows that the
+one mutant that survives sign-off's draw changes no output in the
+functional mode (run 68). CI gives the compact levels a lane of their own
+and ends it with that proof, and runs the synchronizer rule check after
+each placement.
 
 .. image:: images/compact_lp_layout.png
    :alt: final layout of the power-recovered compact derivative in the compact's rectangle
 
-The level's ECO layout of run 61 (``make compact-lp-picture``), and the
+The level's ECO layout of run 84 (``make compact-lp-picture``), and the
 cells' power by region beside the compact's on the layouts of runs 31 and
 49, before the repair (``make compact-lp-power-map``):
 
@@ -307,9 +314,11 @@ Targets and measured results
 ----------------------------
 
 The table Repaired layouts gives each level's figures on its layout of the
-repaired sources of release 1.6 (runs 54 to 61, record Register-slave
-repair), against the same targets as below. Starting utilization is the
-floorplan stage's, after the scan swap with spares and placed taps.
+sources of release 1.6, with the register-slave repair and its bit
+synchronizer (runs 73 to 84, record Bit synchronizer wrapper), against the
+same targets as below. The SLVT share is that of the final netlist.
+Starting utilization is the floorplan stage's, after the scan swap with
+spares and placed taps.
 
 .. list-table:: Repaired layouts
    :header-rows: 1
@@ -325,74 +334,74 @@ floorplan stage's, after the scan swap with spares and placed taps.
      - SLVT share
      - Testbench, mutants, coverage
    * - ``primdist`` (base)
-     - 54
-     - +57.8 ps
-     - +5.6 ps
-     - 41.35
-     - 1.69%, 1.26%
-     - 34,174
+     - 73
+     - +82.8 ps
+     - +4.3 ps
+     - 41.42
+     - 1.53%, 1.24%
+     - 34,278
      - 45.80%
-     - 0.4%
+     - 0.3%
      - 10 runs pass, 29 of 30 mutants, 100% of lines
    * - ``primdist-eco`` (run-retirement revision)
-     - 55
-     - +45.3 ps
-     - +5.6 ps
-     - 41.40
-     - 1.69%, 1.21%
-     - 34,387
+     - 74
+     - +18.7 ps
+     - +4.6 ps
+     - 41.46
+     - 1.53%, 1.25%
+     - 34,436
      - (the base's)
-     - 0.4%
+     - 0.3%
      - 12 runs pass, 29 of 30 mutants, 100% of lines
    * - ``primdist-fast`` (speed grade)
-     - 56
-     - +47.5 ps
-     - +6.3 ps
-     - 49.41
-     - 1.90%, 1.19%
-     - 36,699
+     - 80
+     - +30.9 ps
+     - +6.8 ps
+     - 49.66
+     - 1.85%, 0.89%
+     - 37,086
      - 46.11%
-     - 7.3%
+     - 6.9%
      - 12 runs pass, 29 of 30 mutants, 100% of lines
    * - ``primdist-fast-eco`` (revision 3 of the grade)
-     - 57
-     - +47.5 ps
-     - +6.3 ps
-     - 49.41
-     - 1.90%, 1.19%
-     - 36,699
+     - 81
+     - +30.9 ps
+     - +6.8 ps
+     - 49.66
+     - 1.85%, 0.89%
+     - 37,086
      - (the grade's)
-     - 7.3%
+     - 6.9%
      - 12 runs pass, 29 of 30 mutants, 100% of lines
    * - ``primdist-compact`` (compact derivative)
-     - 58
-     - +62.7 ps
-     - +6.2 ps
-     - 41.32
-     - 1.46%, 1.19%
-     - 34,062
+     - 82
+     - +77.5 ps
+     - +7.8 ps
+     - 41.23
+     - 1.50%, 1.19%
+     - 34,046
      - 54.65%
-     - 2.1%
+     - 1.2%
      - 12 runs pass, 29 of 30 mutants, 100% of lines
    * - ``primdist-compact-fast`` (speed grade of the compact)
-     - 59
-     - +7.6 ps
-     - +5.5 ps
-     - 49.39
-     - 0.70%, 0.86%
-     - 38,282
-     - 54.72%
-     - 7.0%
+     - 83
+     - +23.0 ps
+     - +6.7 ps
+     - 49.50
+     - 0.70%, 0.92%
+     - 37,391
+     - 54.71%
+     - 7.8%
      - 12 runs pass, 29 of 30 mutants, 100% of lines
    * - ``primdist-compact-lp`` (power recovery)
-     - 61
-     - +24.1 ps
-     - +10.8 ps
-     - 39.34
-     - 1.66%, 1.31%
-     - 35,826
+     - 84
+     - +26.5 ps
+     - +10.1 ps
+     - 39.47
+     - 1.42%, 1.24%
+     - 36,065
      - 54.78%
-     - 0.1%
+     - 0.2%
      - 12 runs pass, 29 of 30 mutants, 100% of lines
 
 
@@ -646,12 +655,16 @@ Closed
   edges, and ``ORDERED_IDLE`` counts an ordered primitive in the input
   buffer. The locked testbench, which failed on the earlier sources as its
   locked pending list gave, passes on every level (run 52), and every level
-  signed off again on its repaired layout (runs 54 to 61) and passed all of
-  its own checks there, the power recovery's port-trace comparison (12 of
-  12 runs equal at every port and cycle) and interval power comparison (no
-  interval rises) among them, each with its self-test (runs 64 and 65). CI
-  now also runs the power recovery's testbench on its patched sources (runs
-  53 and 63).
+  signed off on its layout of the repaired sources (runs 54 to 61, and
+  runs 73 to 84 with the bit synchronizer). CI also runs the power
+  recovery's testbench on its patched sources (runs 53 and 63).
+
+- The first repair's synchronizer had no wrapper (design review, case M3):
+  the two ``axi_clk`` flops are now ``sync_bit`` ``u_regs.u_sync``, plain
+  flops on no scan chain. ``make check-sync`` and ``check-sync-final``
+  fail on every level's netlists before the wrapper and pass on all of
+  them after it, each with a self-test that must fail (run 72), and every
+  level signed off again on its new layout (runs 73 to 84). Every level passed its own checks on its new layout but the two parts of the compact levels' port comparisons listed in Open items.
 
 - The one mutant that survives sign-off's draw on every level,
   ``release_pipe_valid`` stuck at 1 in the clock-gate enable of
@@ -750,11 +763,25 @@ Open items
 
 - Release 1.6 is not declared: the fresh-clone ``make signoff`` of seven
   levels, ``make handoff`` and ``signoff run --release`` on each level have
-  not been run at a commit that holds the register-slave repair. ``make
-  handoff`` built every view of the seven repaired layouts in the working
-  build and exited 0 (run 66), but those views are not released, and the
-  integration notes keep release 1.5's checksums.
-- DRC of the repaired layouts of runs 54 to 61: 11 or 12 draws of the drc
+  not been run at a commit that holds the register-slave repair and its
+  bit synchronizer. ``make handoff`` built the views of the layouts before
+  the wrapper in the working build (run 66); no views of the layouts of
+  runs 73 to 84 were built, and the integration notes keep release 1.5's
+  checksums.
+- Two parts of the compact levels' port comparisons fail on the layouts
+  of the wrapped sources. ``make compact-lp-ports-signoff`` has no sign-off
+  figure for ``pa_valid``'s hold at FF (run 84): sign-off lists only the
+  worst path of each endpoint, and no endpoint's worst hold path starts at
+  that port on this layout. The compact grade's comparison passes, but its
+  self-test fails (run 83): with the move reversed it fails on the readies
+  at FF hold and on other ports, but not on ``s_axi_arready`` at SS setup,
+  which the self-test requires, since this layout moves that output's SS
+  delay by 0.6 ps, within the 3 ps tolerance.
+- The grade's worst drop on VDD is 1.85% (run 80), 0.15 points under the
+  limit, at a flop at the rail end beside table bank 1, where the macro
+  clock buffer stood before.
+- The layouts of runs 73 to 84 were drawn by DRC only in each sign-off's
+  own 40 windows. DRC of the repaired layouts of runs 54 to 61: 11 or 12 draws of the drc
   check on each found no violation and covered 149 (base and revision), 148
   (grade) and 146 (revision 3) of the 176 windows outside the notch, and
   124 (compact), 122 (its grade) and 124 (power recovery) of the 150 of the
@@ -776,14 +803,14 @@ Open items
   gate, as finding L1 asked: none of the patterns in its netlist of run 49
   (5,588 gates, 4,183 of them ``AO32x1`` with A2 tied to A3) has a smaller
   gate without the repeated input in the kit, and the tile leaves no room
-  for the larger ones. The repaired layout of run 61 holds 5,385 such
+  for the larger ones. The layout of run 84 holds 5,378 such
   gates, whose patterns were counted but not read one by one. The stages keep the flow's faster reading of such gates
   for hold.
 - The hold margins of the master and the register block are 8.5 ps, 0.02 ps
   below the floor plus the scan inputs' difference before rounding; those
   paths read +12.1 ps at sign-off in run 31.
 - On its own extraction the flow reads ``primdist-compact-lp``'s setup at
-  +16.8 ps after the timing ECO, where sign-off reads +24.1 ps (run 61);
+  +11.0 ps after the timing ECO, where sign-off reads +26.5 ps (run 84);
   the ECO judges setup on sign-off's parasitics.
 - The power recovery stage gained only about 0.01 mW (run 46), since the
   logic it can size draws about 1.3 mW and most of it lies on paths near its
