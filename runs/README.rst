@@ -876,3 +876,183 @@ that the stage was not reached.
      - 27 of 27 steps in 1,319 s
      - -
      - Register-slave repair
+   * - 72
+     - bfae96e to b65d840
+     - 8
+     - sync rule check on the final netlists of runs 54 to 61 and on the new netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - FAIL on all eight old netlists (u_regs.core_rst_axi_first a scan flop outside every rule); PASS on every new one, self-tests fail as they must
+     - -
+     - Bit synchronizer wrapper
+   * - 73
+     - b65d840
+     - 8
+     - primdist: layout and signoff --record, own checks
+     - 34,278
+     - +82.8 / 0 (sign-off)
+     - +410.7 (sign-off)
+     - +4.3 FF (sign-off)
+     - 97
+     - 0 router violations, drc pass, drop 1.53% / 1.24%
+     - 16,867, 45.80% at the floorplan
+     - Bit synchronizer wrapper
+   * - 74
+     - b65d840
+     - 8
+     - primdist-eco: gate patch, ECO layout and signoff --record, own checks
+     - 34,436
+     - +18.7 / 0 (sign-off)
+     - +410.9 (sign-off)
+     - +4.6 FF (sign-off)
+     - -
+     - 0 router violations, drc pass, drop 1.53% / 1.25%
+     - as run 73
+     - Bit synchronizer wrapper
+   * - 75
+     - b65d840
+     - 8
+     - primdist-fast: layout and signoff --record
+     - 36,910
+     - +25.5 / 0 (sign-off)
+     - -
+     - +8.0 FF (sign-off)
+     - 155
+     - SIGNOFF FAIL: port_buffers (core_rst_n), drop 2.05% / 1.46%
+     - 16,867, 46.11% at the floorplan
+     - Bit synchronizer wrapper
+   * - 76
+     - f747a8a
+     - 8
+     - primdist-fast: port buffer, macro clock buffers up to BUFx8; signoff --only ir,electrical
+     - -
+     - -
+     - -
+     - -
+     - -
+     - electrical pass, drop 2.048% on VDD
+     - as run 75
+     - Bit synchronizer wrapper
+   * - 77
+     - f747a8a + change
+     - 8
+     - primdist-fast: macro clock buffer at the VDD strap; flow estimate only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flow's drop 1.63% / 2.70%, not signed off
+     - as run 75
+     - Bit synchronizer wrapper
+   * - 78
+     - 7c990e3
+     - 8
+     - primdist-fast: macro clock buffer between the straps; signoff --only ir,electrical
+     - -
+     - -
+     - -
+     - -
+     - 152
+     - electrical pass, drop 1.852% / 0.890%
+     - as run 75
+     - Bit synchronizer wrapper
+   * - 79
+     - 7c990e3
+     - 8
+     - primdist-fast: signoff --record
+     - 37,086
+     - +30.9 / 0 (sign-off)
+     - -
+     - +6.8 FF (sign-off)
+     - 152
+     - SIGNOFF FAIL: drc and lvs on a GDS of run 77's layout
+     - as run 75
+     - Bit synchronizer wrapper
+   * - 80
+     - 6ad6249
+     - 8
+     - primdist-fast: GDS streamed again, signoff --record, own checks
+     - 37,086
+     - +30.9 / 0 (sign-off)
+     - +469.7 (sign-off)
+     - +6.8 FF (sign-off)
+     - 152
+     - 0 router violations, drc pass, drop 1.85% / 0.89%
+     - as run 75
+     - Bit synchronizer wrapper
+   * - 81
+     - 6ad6249
+     - 8
+     - primdist-fast-eco: metal change and signoff --record, own checks
+     - 37,086
+     - +30.9 / 0 (sign-off)
+     - +469.7 (sign-off)
+     - +6.8 FF (sign-off)
+     - -
+     - 0 router violations, drc pass, frozen pass (1 cell removed), drop 1.85% / 0.89%
+     - as run 75
+     - Bit synchronizer wrapper
+   * - 82
+     - b65d840
+     - 8
+     - primdist-compact: layout and signoff --record, own checks
+     - 34,046
+     - +77.5 / 0 (sign-off)
+     - +442.5 (sign-off)
+     - +7.8 FF (sign-off)
+     - 90
+     - 0 router violations, drc pass, drop 1.50% / 1.19%
+     - 14,197, 54.65% at the floorplan
+     - Bit synchronizer wrapper
+   * - 83
+     - b65d840
+     - 8
+     - primdist-compact-fast: layout and signoff --record, own checks
+     - 37,391
+     - +23.0 / 0 (sign-off)
+     - +475.0 (sign-off)
+     - +6.7 FF (sign-off)
+     - 67
+     - 0 router violations, drc pass, drop 0.70% / 0.92%; port check self-test misses s_axi_arready at SS
+     - 14,197, 54.71% at the floorplan
+     - Bit synchronizer wrapper
+   * - 84
+     - b65d840
+     - 8
+     - primdist-compact-lp: layout and signoff --record, own checks
+     - 36,065
+     - +26.5 / 0 (sign-off)
+     - +474.1 (sign-off)
+     - +10.1 FF (sign-off)
+     - 49
+     - 0 router violations, drc pass, drop 1.42% / 1.24%, 39.47 mW; port check has no FF hold figure for pa_valid
+     - 14,197, 54.78% at the floorplan
+     - Bit synchronizer wrapper
+   * - 85
+     - b65d840, 7c990e3
+     - 8
+     - fresh clones rebuild the seven layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEF and netlist equal to runs 73, 74, 80 to 84
+     - -
+     - Bit synchronizer wrapper
+   * - 86
+     - 6ad6249
+     - 8
+     - .ci/run in a fresh clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 32 of 32 steps, lanes 1,792 s on a machine shared with a sign-off
+     - -
+     - Bit synchronizer wrapper
