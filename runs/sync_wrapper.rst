@@ -222,10 +222,9 @@ one at a time, with ``check-sync-final`` of each level among them. The results:
   comparison, 12 of 12 runs equal at all 93 ports over 288,160 cycles, and
   its self-test, 6 of 12 runs differ; the interval power comparison, idle
   -1.932 mW and ``all_ordered`` -1.815 mW against the compact, no interval
-  rising; and ``check-sync-final-compact-lp``, which passed. The interval
-  comparison's self-test, which plays the compact grade's layout as the
-  later level, was still building its gate-level bench when this record
-  was written.
+  rising, and its self-test, which plays the compact grade's layout as the
+  later level and must fail on the rise, failed as it must; and
+  ``check-sync-final-compact-lp``, which passed.
 - ``signoff-scripts-fast-eco`` passed: the final netlist proved equal to
   revision 3's RTL, the scan shift through every chain, the four-state
   check, the SLVT share, the spare check, the mask list (M2 to M4 and V1
