@@ -36,7 +36,8 @@ ci: check-function check-function-eco place equiv check-early check-targets \
 	check-function-fast fast-place check-early-fast check-targets-fast check-function-fast-eco ci-mask-selftest \
 	compact-src compact-place check-early-compact check-targets-compact \
 	compact-fast-src compact-fast-place check-early-compact-fast check-targets-compact-fast \
-	compact-lp-src compact-lp-place check-early-compact-lp check-targets-compact-lp check-function-compact-lp
+	compact-lp-src compact-lp-place check-early-compact-lp check-targets-compact-lp check-function-compact-lp \
+	check-scan-tie
 
 check-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
