@@ -1,6 +1,7 @@
 // Scan output check of the RTL: with no chains before layout, every
 // scan_out bit reads 0 in functional use, with traffic at the ports, and in
-// scan shift with scan_in toggling (Interface, section Ports)
+// scan shift with scan_in toggling (Primitive distributor interface, section
+// Ports)
 `timescale 1ps/1ps
 module scan_tie_tb;
 
