@@ -23,6 +23,12 @@ committed files by make, into ``build/``.
        that the mutant holding that gate open changes no output; with
        ``proof-release-middle-selftest``, which must find a counterexample on
        a copy whose gate shuts too early
+   * - ``make check-scan-tie``
+     - the scan output check on every level's RTL
+       (``tests/scan/scan_tie_tb.sv``): every ``scan_out`` bit reads 0 at
+       each ``core_clk`` edge in functional use with traffic at the ports
+       and in scan shift with ``scan_in`` toggling; with a fault run on a
+       copy whose scan outputs are tied to 1, which must fail
    * - ``make model``
      - the Murphi models of the ordering protocol (outside CI)
    * - ``make synth``

@@ -629,6 +629,15 @@ Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with
 clock domain and never mix clocks. The scan flops have an inverting output,
 so a chain may invert.
 
+The RTL and the synthesized netlist have no chains and tie every
+``scan_out`` bit to 0 in both modes. The scan stitch after placement drives
+``scan_out[i]`` from the last flop of chain i, so in the laid-out netlist
+and the hand-off views each bit follows that flop in functional use and
+carries no function there. A chip simulation on the RTL reads 0 where one
+on the netlist reads the chain's last flop; nothing should depend on
+``scan_out`` with ``scan_en`` low. ``make check-scan-tie`` holds every
+level's RTL to the tie in both modes, in CI.
+
 Compact derivative
 ------------------
 

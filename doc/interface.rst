@@ -115,7 +115,10 @@ port (``e0_wk_valid`` to ``e7_wk_valid`` and so on).
      - out
      - 16
      - both
-     - scan chain outputs (0 in functional use)
+     - scan chain outputs: 0 in both modes in the RTL and the synthesized
+       netlist, which have no chains; from the layout's scan stitch on,
+       bit i is the inverting output of chain i's last flop, which in
+       functional use follows that flop and carries no function
 
 Formats
 -------

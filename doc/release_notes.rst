@@ -65,8 +65,8 @@ of the wrapped sources but two parts of the compact levels' port
 comparisons (Open items). A proof on the RTL of every level shows that the
 one mutant that survives sign-off's draw changes no output in the
 functional mode (run 68). CI gives the compact levels a lane of their own
-and ends it with that proof, and runs the synchronizer rule check after
-each placement.
+and ends it with that proof and the scan output check of every level's RTL
+(run 87), and runs the synchronizer rule check after each placement.
 
 .. image:: images/compact_lp_layout.png
    :alt: final layout of the power-recovered compact derivative in the compact's rectangle
@@ -665,6 +665,15 @@ Closed
   fail on every level's netlists before the wrapper and pass on all of
   them after it, each with a self-test that must fail (run 72), and every
   level signed off again on its new layout (runs 73 to 84). Every level passed its own checks on its new layout but the two parts of the compact levels' port comparisons listed in Open items.
+
+- The scan outputs before layout: ``make check-scan-tie`` holds the RTL of
+  all seven levels to 0 on every ``scan_out`` bit at each ``core_clk``
+  edge, in 302 functional cycles with work items and AXI responses at the
+  ports and in 100 shift cycles at 10 ns with ``scan_in`` toggling, and
+  fails on each level's copy with the outputs tied to 1 (run 87); CI runs
+  it at the end of the compact lane (run 88). The laid-out netlists drive
+  ``scan_out`` from the chains, so the tie shows only in the RTL and the
+  synthesized netlist (integration notes, section Scan).
 
 - The one mutant that survives sign-off's draw on every level,
   ``release_pipe_valid`` stuck at 1 in the clock-gate enable of
