@@ -1056,3 +1056,27 @@ that the stage was not reached.
      - 32 of 32 steps, lanes 1,792 s on a machine shared with a sign-off
      - -
      - Bit synchronizer wrapper
+   * - 87
+     - bf9828b
+     - 8
+     - scan output check of every level's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7 of 7 levels read 0 on every scan_out bit in 302 functional and 100 shift samples; 7 of 7 copies tied to 1 fail
+     - -
+     - Scan output check
+   * - 88
+     - e98bb52
+     - 8
+     - .ci/run in a fresh clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 33 of 33 steps, lanes 1,548 s
+     - -
+     - Scan output check
